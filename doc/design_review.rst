@@ -1,0 +1,188 @@
+=========================
+Narooma-RPL Design Review
+=========================
+
+1 Findings
+==========
+
+The architecture plan was reviewed before design work began, from the
+requirements and the plan alone. The review worked concrete cases through the
+plan step by step and recomputed its budgets, and each finding below was shown
+with a failing case. Findings DR-1 to DR-12 come from that review. R2-1 to R2-4
+come from the same kind of review of later changes. Every fix is carried by the
+Narooma-RPL Specification and the Narooma-RPL Interface Specification. The last
+column names the testbench run, or the run record in runs/, that covers the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Three 9,216-byte frames wait on a starved sniffer copy, and a fourth
+       frame's normal copy is picked cut-through with 160 ring segments free.
+       Its writer stalls at segment 160, its reader waits for that segment and
+       the ring waits for the sniffer copy, so the slice deadlocks.
+     - serious
+     - A head is accepted only when the ring has room for 288 segments, which
+       it reserves, so an open frame always completes.
+     - ``ring_full``
+   * - DR-2
+     - 64-byte frames with egress held not ready. 136 frames fill the window
+       and the descriptor queue while the ring holds 272 segments. Frame 137
+       finds no descriptor slot at its eop, a normal copy is lost and later
+       start addresses are wrong.
+     - serious
+     - A head is accepted only when a descriptor slot is free (fewer than
+       128 + ``WINDOW_FRAMES`` frames held), which it reserves.
+     - ``backpressure``
+   * - DR-3
+     - A rate-limited target keeps a positive deficit while the normal target
+       has spent its own. The refill waited for every pending target to reach
+       zero or less, so normal traffic ran at the sniffer's rate. A weight of 0
+       starved its target.
+     - serious
+     - Refill judged on targets with ``wgt_rate_ok`` set, deficits capped at
+       the quantum, weights 1 to 15 (0 counts as 1). The rule was corrected
+       again by R2-1.
+     - ``rate_limit``
+   * - DR-4
+     - A cut-through copy is picked at cycle 4, but a 1,514-byte frame's
+       length is known only at cycle 47. The pick's charge cannot feed the
+       next pick, and waiting for the length breaks the latency.
+     - serious
+     - The pick charges the segments written so far (all of them for a closed
+       frame), and each later segment is charged when read. Every segment is
+       charged once.
+     - ``weights``
+   * - DR-5
+     - The register port had no ``ctrl_clk`` registers. A control reset let a
+       request through, and a core reset cleared the acknowledge in under one
+       control period, so an access was repeated, completed with reset data,
+       or acknowledged without being performed.
+     - serious
+     - ``reg_`` inputs and outputs registered on ``ctrl_clk``, request
+       register cleared by the control reset, acknowledge and read data held
+       by the core until the request is seen low, minimum reset lengths.
+     - ``resets``, ``reset_sweep``, ``registers``
+   * - DR-6
+     - The cycle table counted the egress register edge as the transfer, so
+       the plan had 11 cycles with one spare, and a target at zero deficit
+       needed a refill cycle before its first pick.
+     - serious
+     - Admission and window bypass merged into cycle 3, transfer at edge 10,
+       two stages spare. An idle target holds its quantum.
+     - ``latency``, with the first frame after reset and after an idle period
+   * - DR-7
+     - Nothing put a frame's normal copy ahead of its extra copies, so a
+       tagged copy picked first delayed the normal head by a whole frame.
+     - minor
+     - Within a frame the normal copy is picked first.
+     - ``latency``, with extra copies on the same frames
+   * - DR-8
+     - Drops are decided at the head while occupancy counts segments as
+       written, so eight slices can each admit a 288-segment extra copy just
+       under a target's share.
+     - minor
+     - The specification states the headroom, 8 x (288 + 8) = 2,368 segments
+       above SHARE, and the share registers are set with it.
+     - ``drops``
+   * - DR-9
+     - A lookup write between a frame's head lookup and its window read gives
+       that frame's copies the old mask with the new tag word.
+     - minor
+     - None to the design. The outcome is stated in the interface
+       specification. Keeping the tag word in the descriptor would need 90
+       bits, more than the 64-bit descriptor word.
+     - ``registers``, lookup writes during traffic
+   * - DR-10
+     - The descriptor macro turned by 90 degrees (16.72 um tall) does not fit
+       the 18 um strip with row halos and hold buffers at its pins.
+     - minor
+     - The lookup and descriptor macros stand upright in the west zone, pins
+       facing east.
+     - First slice floorplan and placement, with the layout picture, runs/
+   * - DR-11
+     - The kit's SRAM Liberty gives about 3 mW for every size at 1.11 GHz,
+       which the plan did not count, and a 1.0% / 2.0% split left the top too
+       little for about 1.3 W/mm2 of SRAM power fed from bump points.
+     - minor
+     - Split 0.5% slice and 2.5% top. SRAM power from the specification's
+       estimates on a run-time view without internal power. Top fed at bump
+       points on M9.
+     - Sign-off power and IR runs at both levels
+   * - DR-12
+     - The plan cited the SHARP paper's retiming for the one-cycle pick loop,
+       but retiming keeps a loop's register count (Property 2) and cannot
+       shorten it.
+     - minor
+     - The pick loop cites the paper's forwarding cases. Retiming is cited for
+       placing the occupancy loop's registers in the channels.
+     - None (documentation)
+   * - R2-1
+     - All weights 1. A closed 288-segment frame A to target 3 is picked and
+       takes target 3 to -224. Frame B has its normal copy to 3 and an extra
+       copy to 5, which stands at +64 with ``wgt_rate_ok`` set. The extra copy
+       waits for the normal copy, the normal copy waits for a refill, and the
+       refill waits for target 5. Ingress stops.
+     - serious
+     - Refill when no copy that the order rules allow now is eligible but some
+       allowed copy has ``wgt_rate_ok`` set. A copy waiting behind another
+       never holds off the refill.
+     - ``weights`` (this case), ``workload``
+   * - R2-2
+     - After power-up the lookup SRAM holds random data, and frames are
+       replicated to targets from random mask bits.
+     - serious
+     - After every core reset each slice writes zero to all 128 entries, with
+       ``ing_ready`` and ``cfg_ready`` low until done. The interface
+       specification states that the table is cleared.
+     - ``resets``
+   * - R2-3
+     - An 11 ns core reset is shorter than the register handshake. The core
+       leaves reset while the old request is still high and performs the
+       access again.
+     - serious
+     - The control port drops the crossed request itself when the
+       acknowledge arrives, and starts again only after ``reg_req`` falls.
+       Minimum lengths recounted to 32 core cycles and 8 control cycles.
+     - ``reset_sweep``, ``resets``
+   * - R2-4
+     - A core reset cuts a frame, the sender goes on with its rest, and the
+       headless segments written to the ring misalign every later frame.
+     - serious
+     - After a core reset the slice accepts and discards segments until the
+       first sop, without moving the write pointer or making a descriptor.
+     - ``resets``
+
+2 Not examined
+==============
+
+The review did not examine shift-mode timing, the scan chain plans, the
+``cfg_`` handshake through the channel stage, or the depth of the egress skid
+buffer under backpressure. These are covered by the designers' own checks,
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Check
+   * - Shift-mode timing
+     - Sign-off timing in the ``shift`` mode at both corners, at both levels
+   * - Scan chain plans
+     - Scan shift simulation through every chain, and the floorplan and scan
+       check run in CI
+   * - ``cfg_`` handshake through the channel stage
+     - ``registers`` and ``reset_sweep``, with accesses to every slice
+   * - Egress skid-buffer depth
+     - ``backpressure``
+
+Any later change of the architecture gets the same review, and its findings
+are added to the table above.

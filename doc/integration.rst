@@ -1,0 +1,175 @@
+=============================
+Narooma-RPL Integration Notes
+=============================
+
+1 Block
+=======
+
+Narooma-RPL (``narooma_rpl``) is handed to the chip as one hard block of about
+267 by 937 um in ASAP7, with eight ``rpl_slice`` partitions inside. It takes
+the eight ingress streams of the switch classifier on its west edge and drives
+eight egress streams towards host DMA on its east edge. The register port and
+both clocks enter at the west end of the central band. The LEF view gives the
+position of every pin.
+
+The hand-off views listed below are built by the Makefile from a clean
+checkout (the README names the targets). None of them is committed.
+
+==============  ==============================================================
+View            Contents
+==============  ==============================================================
+GDS             Merged layout of the top with the eight slices and all SRAMs
+LEF             Abstract with pins, obstructions on M1 to M9, supply pins
+Liberty         Timing views of the block at the slow corner (SS, 0.63 V,
+                100 C) and the fast corner (FF, 0.77 V, 0 C)
+Netlist         Routed Verilog netlist of the top, with the slice netlist
+SPEF            Extracted parasitics of the top and the slice, one file per
+                corner
+SDC             Constraints of the ``func`` and ``shift`` modes
+==============  ==============================================================
+
+The SRAM macros have a typical view only. Timing through them therefore
+carries a 10% derate, and every SRAM power figure of the block is an
+estimate.
+
+2 Clocks
+========
+
+The block needs the clocks listed below at its pins. The uncertainties are the
+allowance for the chip's jitter and margin, and the chip's clock must stay
+within them.
+
+=============  ===========  ==========  ====================  ============================
+Clock          func         shift       Uncertainty           Relation
+=============  ===========  ==========  ====================  ============================
+``core_clk``   901 ps       10 ns       27 ps setup, 8 ps     asynchronous to ``ctrl_clk``
+                                        hold
+``ctrl_clk``   4.0 ns       10 ns       27 ps setup, 8 ps     asynchronous to ``core_clk``
+                                        hold
+=============  ===========  ==========  ====================  ============================
+
+The core clock tree of the block starts at the ``core_clk`` pin at the west end
+of the band. The I/O budgets of section 4 count from the mean clock arrival at
+the block's port registers, not from the clock pin. The chip must therefore
+launch and capture the ``ing_`` and ``egr_`` signals with a clock that arrives
+at the block's registers at that mean, taking the block's insertion delay from
+its Liberty view. Every path between the two clocks lies inside the block.
+
+3 Resets
+========
+
+Both resets are active low. They may be asserted asynchronously at any time
+and released at any time, because each has its own synchronizer inside the
+block. The clock of each domain must run while its reset is asserted, for at
+least the minimum length below, because the logic behind the synchronizers
+resets synchronously.
+
+================  =========================  =====================================
+Reset             Minimum length             Domain
+================  =========================  =====================================
+``core_rst_n``    32 ``core_clk`` cycles     slices and all core logic of the top
+``ctrl_rst_n``    8 ``ctrl_clk`` cycles      register port
+================  =========================  =====================================
+
+After ``core_rst_n`` is released each slice clears its lookup table, which
+takes about 130 core cycles. ``ing_ready`` stays 0 until then, and STATUS reads
+0xFF when every slice is ready. A slice then discards ingress segments until
+the first segment with sop, so the classifier need not stop in mid-frame. A
+core reset ends any copy in progress at egress without ``egr_eop``, and the DMA
+side must drop such a partial copy. It is followed by a copy that starts with
+``egr_sop``. A core reset also returns every top register to its reset value,
+so the block must be configured again after it. A control reset alone leaves
+traffic and configuration untouched.
+
+4 Port budgets
+==============
+
+The block I/O budgets are listed below. They are the specification's and are
+the same for every slice's ports. The minimum input and output delays are 0 ps.
+
+============  =====  ===========  ============  =====================  ======
+Ports         Mode   Input delay  Output delay  Driver                 Load
+============  =====  ===========  ============  =====================  ======
+``ing_*``     func   360 ps       360 ps        ``BUFx2_ASAP7_75t_R``  4 fF
+``egr_*``     func   405 ps       405 ps        ``BUFx2_ASAP7_75t_R``  10 fF
+``reg_*``     func   2.0 ns       2.0 ns        ``BUFx2_ASAP7_75t_R``  10 fF
+every port    shift  4.0 ns       4.0 ns        ``BUFx2_ASAP7_75t_R``  10 fF
+============  =====  ===========  ============  =====================  ======
+
+The ingress budget assumes a classifier that abuts the block's west edge, and
+the egress budget a DMA interface across one routing channel on the east edge.
+An input delay is the time the chip takes before the block's pin, and an
+output delay the time it takes after it, so the chip must meet its part of the
+901 ps cycle on each ``ing_`` and ``egr_`` net. Every block output is driven
+from a flip-flop and every block input reaches one through at most a few
+gates. The inputs are held to the driver and the outputs to the load above.
+
+5 Supply
+========
+
+The block has one supply pair, VDD and VSS, at 0.70 V nominal. The top's M8
+and M9 carry the supply mesh, and the block expects its feed at bump points on
+M9, at the positions and pitch that its power-grid settings state. The chip's
+bumps must sit at those points, or closer together, for the IR-drop figure of
+the block to hold.
+
+The static IR-drop limit is 3% per rail (21 mV at 0.70 V). The block uses 0.5%
+inside each slice and 2.5% from the bump points through the top, so no part of
+the 3% is left for the chip between its bumps and the block. The SRAM power,
+on which the IR analysis rests, is an estimate of 3.5 mW for each of the 64
+frame-buffer macros and 1.5 mW for each of the 16 other macros, 248 mW in all,
+at full rate.
+
+The block uses M1 to M7 for signals and M8 and M9 for its supply. The chip
+must route nothing over the block.
+
+6 Scan
+======
+
+Scan is full, with 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bit
+4s + c is chain c of slice s (s = 0 to 7, c = 0 to 3), bits 32 to 34 are the
+top's ``core_clk`` chains and bit 35 its ``ctrl_clk`` chain. No chain mixes
+clocks. The chain lengths are recorded in runs/.
+
+To shift, the tester sets ``scan_en`` and ``test_mode`` to 1 and runs both
+clocks at 10 ns, with the 4.0 ns budgets of section 4. In ``test_mode`` the
+reset synchronizers pass the reset pins straight through, so the resets are
+controlled by the tester. In functional use ``scan_en`` and ``test_mode`` must
+be tied or driven to 0.
+
+7 Register port
+===============
+
+The chip drives the register port on ``ctrl_clk``, with the 2.0 ns budgets of
+section 4. Every ``reg_`` input is registered inside the block. An access is
+driven as follows:
+
+1. Wait until ``reg_ack`` is 0.
+2. Set ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and raise
+   ``reg_req`` in the same cycle or later. Hold all four stable.
+3. Wait for ``reg_ack`` = 1. After a read, take ``reg_rdata`` while
+   ``reg_ack`` is 1.
+4. Drop ``reg_req``.
+5. Wait for ``reg_ack`` = 0 before the next access.
+
+The time to ``reg_ack`` is not fixed. A top register answers within a few
+control cycles, and a slice access waits for the slice, which serves its frame
+traffic first and holds accesses during the lookup clear. A driver should
+therefore wait without a short time-out. A 64-bit slice register is written
+with SLICE_DATA_LO and SLICE_DATA_HI first and then the slice address. A read
+of a slice address returns the low half and leaves the high half in
+SLICE_DATA_HI.
+
+An access cut by a control reset is not acknowledged. A ``reg_req`` held at
+1 across the reset is not taken again, so the chip's side must drop
+``reg_req`` and raise it again to start the next access.
+
+After a core reset, configure the block in this order:
+
+1. Read STATUS until it is 0xFF.
+2. Write SHARE, WEIGHT, RATE and BURST of each target in use. A SHARE value
+   protects a buffer space of SHARE + 2,368 segments for its target.
+3. Write the lookup entries that should replicate.
+
+The register map, the handshake and every reset outcome are given in the
+Narooma-RPL Interface Specification.

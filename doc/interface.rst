@@ -1,0 +1,471 @@
+===================================
+Narooma-RPL Interface Specification
+===================================
+
+1 Conventions
+=============
+
+The block is seen at two levels, the top (``narooma_rpl``), which the chip
+instantiates, and the slice (``rpl_slice``), which the top instantiates eight
+times. Every signal is active high except the resets, which end in ``_n``.
+Every port is on ``core_clk`` except the ``reg_`` ports, which are on
+``ctrl_clk``. A transfer on a valid/ready interface takes place at a rising
+edge where both signals are 1. Byte i of a 256-bit segment is
+``data[8i+7:8i]``, and byte 0 is first on the wire. A target is a function
+number from 0 to 31, and a 32-bit mask has target t at bit t.
+
+2 Top ports
+===========
+
+The ports of ``narooma_rpl`` are listed below. The ``ing_`` and ``egr_`` ports
+carry the signals of the eight slices as packed vectors, with slice 0 in the
+lowest bits (slice s takes bits [5s+4:5s] of a 5-bit field, [256s+255:256s]
+of the data). They connect straight to the slice pins, and the top adds no
+logic on them.
+
+======================  ===  =====  ==========  ==================================================
+Port                    Dir  Width  Clock       Function
+======================  ===  =====  ==========  ==================================================
+``core_clk``            in   1                  Core clock, 901 ps
+``ctrl_clk``            in   1                  Control clock, 4.0 ns, asynchronous to the core
+``core_rst_n``          in   1                  Core reset, asserted asynchronously
+``ctrl_rst_n``          in   1                  Control reset, asserted asynchronously
+``scan_en``             in   1                  Scan shift enable, 0 in ``func``
+``test_mode``           in   1                  Test mode, 0 in ``func``
+``scan_in``             in   36                 Scan inputs (section 2.1)
+``scan_out``            out  36                 Scan outputs (section 2.1)
+``ing_valid``           in   8      core_clk    Ingress segment valid, one bit per slice
+``ing_ready``           out  8      core_clk    Ingress ready
+``ing_data``            in   2048   core_clk    Ingress segment, 256 bits per slice
+``ing_sop``             in   8      core_clk    First segment of a frame
+``ing_eop``             in   8      core_clk    Last segment of a frame
+``ing_empty``           in   40     core_clk    Empty bytes of the eop segment
+``ing_src_func``        in   40     core_clk    Source function, valid with sop
+``ing_vlan_class``      in   16     core_clk    VLAN class, valid with sop
+``ing_dest_func``       in   40     core_clk    Normal destination, valid with sop
+``egr_valid``           out  8      core_clk    Egress segment valid
+``egr_ready``           in   8      core_clk    Egress ready
+``egr_data``            out  2048   core_clk    Egress segment
+``egr_sop``             out  8      core_clk    First segment of a copy
+``egr_eop``             out  8      core_clk    Last segment of a copy
+``egr_empty``           out  40     core_clk    Empty bytes of the eop segment
+``egr_func``            out  40     core_clk    Target of the copy, valid on every segment
+``egr_mirror``          out  8      core_clk    1 on every segment of an extra (tagged) copy
+``reg_req``             in   1      ctrl_clk    Register request
+``reg_ack``             out  1      ctrl_clk    Register acknowledge
+``reg_write``           in   1      ctrl_clk    1 for a write, 0 for a read
+``reg_addr``            in   16     ctrl_clk    32-bit word address
+``reg_wdata``           in   32     ctrl_clk    Write data
+``reg_rdata``           out  32     ctrl_clk    Read data, valid while ``reg_ack`` is 1 after a
+                                                read
+======================  ===  =====  ==========  ==================================================
+
+2.1 Scan ports
+--------------
+
+Bit 4s + c of ``scan_in`` and ``scan_out`` (s = 0 to 7, c = 0 to 3) is chain c
+of slice s, connected to that slice's ``scan_in[c]`` and ``scan_out[c]``. Bits
+32 to 34 are the top's ``core_clk`` chains and bit 35 is its ``ctrl_clk``
+chain. The scan outputs are tied to 0 in the RTL and are stitched in layout.
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 10 ns.
+
+3 Slice ports
+=============
+
+The ports of ``rpl_slice`` are listed below in the order of the module header.
+Every output is driven straight from a flip-flop, and every input reaches a
+flip-flop through at most a few gates. The edge is given as drawn in
+orientation R0, where the south edge faces the band.
+
+======================  ===  =====  =====  ==================================================
+Port                    Dir  Width  Edge   Function
+======================  ===  =====  =====  ==================================================
+``core_clk``            in   1      south  Core clock
+``core_rst_n``          in   1      south  Synchronous core reset from the top, active low
+``scan_en``             in   1      south  Scan shift enable
+``test_mode``           in   1      south  Test mode
+``scan_in``             in   4      south  Scan chain inputs
+``scan_out``            out  4      south  Scan chain outputs, tied 0 in the RTL
+``ing_valid``           in   1      west   Ingress segment valid
+``ing_ready``           out  1      west   Ingress ready
+``ing_data``            in   256    west   Ingress segment
+``ing_sop``             in   1      west   First segment of a frame
+``ing_eop``             in   1      west   Last segment of a frame
+``ing_empty``           in   5      west   Empty bytes in the eop segment (0 to 31), ignored
+                                           when eop is 0
+``ing_src_func``        in   5      west   Source function, valid with sop
+``ing_vlan_class``      in   2      west   VLAN class, valid with sop
+``ing_dest_func``       in   5      west   Normal destination, valid with sop
+``egr_valid``           out  1      east   Egress segment valid
+``egr_ready``           in   1      east   Egress ready
+``egr_data``            out  256    east   Egress segment
+``egr_sop``             out  1      east   First segment of a copy
+``egr_eop``             out  1      east   Last segment of a copy
+``egr_empty``           out  5      east   Empty bytes in the eop segment
+``egr_func``            out  5      east   Target of the copy, valid on every segment
+``egr_mirror``          out  1      east   1 on every segment of a tagged copy
+``occ_write_mask``      out  32     south  Admitted copy mask of a segment written
+``occ_read_valid``      out  1      south  One segment read for a copy
+``occ_read_target``     out  5      south  Target of that read
+``wgt_weight``          in   128    south  Weight per target, target t at [4t+3:4t]
+``wgt_over_share``      in   32     south  Target over its buffer share
+``wgt_rate_ok``         in   32     south  Target may be picked by its rate limit
+``cfg_valid``           in   1      south  Configuration request valid
+``cfg_ready``           out  1      south  Configuration request ready
+``cfg_write``           in   1      south  1 for a write, 0 for a read
+``cfg_addr``            in   10     south  Slice address
+``cfg_wdata``           in   64     south  Write data
+``cfg_rvalid``          out  1      south  Read data valid, one cycle per read
+``cfg_rdata``           out  64     south  Read data
+======================  ===  =====  =====  ==================================================
+
+4 Ingress
+=========
+
+A segment is transferred when ``ing_valid`` and ``ing_ready`` are both 1. A
+frame is one or more segments, the first with ``ing_sop`` and the last with
+``ing_eop`` (both on a frame of one segment). Its length in bytes is 32 x
+segments minus ``ing_empty`` of the eop segment. Supported frames are 64 to
+9,216 bytes (2 to 288 segments), and frames of one segment are handled as
+well. ``ing_src_func``, ``ing_vlan_class`` and ``ing_dest_func`` are sampled
+only on a segment with sop.
+
+``ing_ready`` is 0 in the following cases, and may also be 0 for internal
+reasons:
+
+* during core reset and during the lookup clear that follows it,
+* while the write buffer is full,
+* when a head segment would find no room. A head needs room for 288 segments
+  in the ring and a free descriptor slot, that is fewer than 128 +
+  ``WINDOW_FRAMES`` frames held.
+
+A sender must hold ``ing_valid`` and the segment stable until the transfer.
+``ing_valid`` may be raised at any time.
+
+The following cases change how segments are taken:
+
+* A segment with sop inside an open frame is an ordinary segment of that frame
+  (sop ignored).
+* A frame that reaches 288 segments without eop is closed there. Its 288th
+  segment is stored as its last, with empty 0, so its length is 9,216 bytes.
+  Every later segment up to and including the next eop is accepted and
+  discarded, and counts in CNT_DISCARDS, sop or not.
+* After every core reset and its lookup clear, segments are accepted and
+  discarded up to the first segment with sop, which starts a frame. The
+  discarded segments move no write pointer, make no descriptor and count in
+  CNT_DISCARDS.
+
+With egress always ready a slice sustains one ingress segment per cycle for
+normal copies only, and one ingress segment every two cycles with one extra
+copy of every 1,514-byte frame.
+
+5 Egress
+========
+
+A segment is transferred when ``egr_valid`` and ``egr_ready`` are both 1.
+While ``egr_valid`` is 1 and ``egr_ready`` is 0, every ``egr_`` output holds.
+``egr_ready`` may be held at 0 for any time, and no data is lost, because the
+backpressure reaches ingress.
+
+Each copy is one burst of consecutive transfers, with sop on the first segment,
+eop and the empty count on the last, ``egr_func`` equal to the copy's target
+and ``egr_mirror`` set on every segment of an extra copy. Idle cycles
+(``egr_valid`` = 0) may occur inside a burst. A copy is never interrupted by
+another copy.
+
+* The normal copy goes to ``ing_dest_func``, untagged, and is the frame byte
+  for byte.
+* An extra copy is the 16-byte mirror tag followed by the frame's bytes. It is
+  16 bytes longer than the frame, and its segment count and empty count follow
+  from that length. A 64-byte frame gives a tagged copy of 80 bytes in 3
+  segments with empty 16, and a 9,216-byte frame one of 289 segments.
+
+The mirror tag is laid out as below, byte 0 first.
+
+=========  ====================================================================
+Bytes      Field
+=========  ====================================================================
+0 to 3     Tag word, lookup entry bits [63:32], little endian (byte 0 is bits
+           [39:32], byte 3 is bits [63:56])
+4          ``src_func``, zero-extended
+5          ``vlan_class``, zero-extended
+6          Normal destination (``dest_func``)
+7          Target of this copy
+8 to 9     Frame length in bytes, 14 bits, little endian, upper bits 0 (the
+           frame's own length, without the tag)
+10 to 15   Zero
+=========  ====================================================================
+
+The copy order rules are these:
+
+* Copies of one slice to one target leave in ingress frame order.
+* Within a frame the normal copy is picked before the frame's extra copies.
+* Copies to different targets interleave in any order, at copy granularity.
+
+Without contention and with ``egr_ready`` held at 1, the head segment of a
+normal copy is transferred at most 12 cycles after its ingress transfer edge.
+Every later segment of that copy follows at one per cycle when the frame
+arrives at one segment per cycle.
+
+5.1 Admission, drops and weights
+--------------------------------
+
+The lookup index of a frame is src_func x 4 + vlan_class (0 to 127). Its copy
+mask is the normal destination plus the extra target mask of its lookup entry,
+and a mask bit equal to the normal destination is ignored. An extra copy to
+target t is dropped at the head when ``wgt_over_share[t]`` is 1 as the slice
+sees it, and counts once in CNT_DROPS. The normal copy is never dropped. The
+status used for a drop lags the occupancy by at most 8 cycles, and a target's
+occupancy can exceed its SHARE register by at most 2,368 segments (Narooma-RPL
+Specification, section 2.8).
+
+Each target's share of egress segments follows its weight through deficit
+round robin, with a quantum of 64 x weight segments. Over any interval in
+which a target has a copy ready to pick with ``wgt_rate_ok`` set at every
+refill, the segments sent to it differ from the sum of its quanta over that
+interval by at most 1,823 segments. The scheduling rules are given in the
+Narooma-RPL Specification, section 2.5.
+
+6 Signals between the levels
+============================
+
+6.1 Occupancy
+-------------
+
+``occ_write_mask`` carries, for one cycle, the admitted copy mask of a
+segment's frame (normal destination bit included), once for every segment
+written into the ring and at the same fixed delay for every segment. It is 0
+otherwise, and it reports at most one segment per cycle. ``occ_read_valid``
+pulses once for every segment read for a copy, with the copy's target on
+``occ_read_target``, at most once per cycle. Both may be active in the same
+cycle. Over a frame's life every target in its admitted mask gets exactly as
+many read events as the frame has segments. The extra segment of a tagged
+copy is not counted.
+
+6.2 Weights and status
+----------------------
+
+The ``wgt_`` inputs are levels, updated by the top every cycle and the same for
+every slice. They are formed from the occupancy of each target, summed over
+all slices in 14 bits, and from the top registers of section 8.1:
+
+* ``wgt_over_share[t]`` = occupancy[t] > SHARE[t].
+* ``wgt_weight[t]`` = W while occupancy[t] <= SHARE[t] / 2, else min(15, 2W),
+  with W = WEIGHT[t] and 0 taken as 1.
+* ``wgt_rate_ok[t]`` = (RATE[t] = 0) or (tokens[t] > 0).
+
+The token bucket of target t holds signed tokens with 8 fraction bits. After a
+reset and while RATE[t] is 0 it is full (256 x BURST[t]). Every cycle
+tokens = min(tokens + RATE[t] - 256 x n, 256 x BURST[t]), where n is the number
+of read events for t from all slices in that cycle.
+
+From a slice's occupancy event to a pick of that slice that uses the result
+there are at most 8 register stages (7 as designed), the same for every slice.
+
+6.3 Configuration
+-----------------
+
+The top reaches a slice's configuration over the ``cfg_`` port. A request
+(``cfg_write``, ``cfg_addr``, ``cfg_wdata``) is transferred at an edge where
+``cfg_valid`` and ``cfg_ready`` are both 1 at the slice pins. A write has no
+response. A read is answered by exactly one cycle of ``cfg_rvalid`` with
+``cfg_rdata``, a variable number of cycles later, because the lookup port
+serves head lookups first. ``cfg_rvalid`` has no ready. ``cfg_ready`` is 0
+during core reset and the lookup clear, and may be 0 while the slice holds a
+request.
+
+The top keeps at most one request outstanding per slice. It sends the next
+request only after a write has been transferred or a read has returned. The
+channel stage between the top's registers and the slice pins holds a request
+until the slice has taken it, so every request reaches the slice exactly once.
+
+7 Register port
+===============
+
+The register port is a four-phase handshake on ``ctrl_clk``:
+
+1. The user raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The block raises ``reg_ack``. After a read, ``reg_rdata`` is valid while
+   ``reg_ack`` is 1.
+3. The user drops ``reg_req``, and may change the other inputs.
+4. The block drops ``reg_ack``. The next request may then be raised.
+
+Every ``reg_`` input is registered on ``ctrl_clk``, and ``reg_ack`` and
+``reg_rdata`` come from ``ctrl_clk`` registers. An access is performed exactly
+once in the core domain. For a slice address ``reg_ack`` rises only after the
+slice has taken the write or returned the read, so its time is not fixed.
+Accesses are served one at a time.
+
+8 Registers
+===========
+
+8.1 Top registers
+-----------------
+
+``reg_addr`` is a 32-bit word address, and ``reg_wdata`` and ``reg_rdata`` are
+32 bits. The top register map is listed below. The index t is a target (0 to
+31) and s a slice (0 to 7). Addresses not listed read 0 and ignore writes.
+
+=====================  ===============  ======  ==========  ==========================================
+Address                Name             Access  Reset       Bits
+=====================  ===============  ======  ==========  ==========================================
+0x0000                 ID               RO      0x52504C01  constant
+0x0001                 STATUS           RO      0           [7:0] slice s lookup clear done (1 = ready
+                                                            for traffic), other bits 0
+0x0002                 SLICE_DATA_LO    RW      0           low 32 bits of a slice access
+0x0003                 SLICE_DATA_HI    RW      0           high 32 bits of a slice access
+0x0100 + t             RATE[t]          RW      0           [15:0] tokens per cycle in 1/256 segment,
+                                                            0 = no rate limit
+0x0120 + t             BURST[t]         RW      0x120       [9:0] bucket depth in segments
+0x0140 + t             SHARE[t]         RW      0x3FFF      [13:0] buffer share in segments
+0x0160 + t             WEIGHT[t]        RW      1           [3:0] weight, 0 acts as 1
+0x0180 + t             OCCUPANCY[t]     RO      0           [13:0] segments held for target t over
+                                                            all slices
+0x2000 + 0x400 s + a   slice s, a       RW                  slice address a = 0x000 to 0x3FF,
+                                                            section 8.2
+=====================  ===============  ======  ==========  ==========================================
+
+Unused bits of a register read 0. A write to a slice address sends
+{SLICE_DATA_HI, SLICE_DATA_LO} as ``cfg_wdata``, and the ``reg_wdata`` of that
+write is ignored. A read of a slice address returns ``cfg_rdata[31:0]`` in
+``reg_rdata`` and also stores ``cfg_rdata[63:0]`` into SLICE_DATA_HI and
+SLICE_DATA_LO. A lookup entry is thus written with three accesses (SLICE_DATA_LO
+with the mask, SLICE_DATA_HI with the tag word, then the slice address), and
+read with the slice address followed by SLICE_DATA_HI for the tag word.
+
+8.2 Slice registers
+-------------------
+
+Slice addresses are 10 bits with 64-bit data. The slice register map is listed
+below, where i is a lookup index (0 to 127). Addresses not listed read 0 and
+ignore writes, and the counters wrap.
+
+=============  ============  ======  ==================  ==========================================
+Address        Name          Access  Reset               Bits
+=============  ============  ======  ==================  ==========================================
+0x000 + i      LOOKUP[i]     RW      0 (cleared after    [31:0] extra target mask,
+                                     every core reset)   [63:32] tag word
+0x100          CNT_FRAMES    RW      0                   [31:0] frames accepted (heads)
+0x101          CNT_COPIES    RW      0                   [31:0] copies transferred at egress,
+                                                         counted at eop
+0x102          CNT_DROPS     RW      0                   [31:0] extra copies dropped at admission
+0x103          CNT_DISCARDS  RW      0                   [31:0] ingress segments discarded
+0x104          SLICE_STATUS  RO      0                   [0] lookup clear done, [15:8] frames
+                                                         held (0 to 140)
+=============  ============  ======  ==================  ==========================================
+
+9 Where requests meet
+=====================
+
+The outcomes wherever two requests can meet on one address or resource are
+listed below. These outcomes are part of the specification and the testbench
+checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Lookup entry
+     - Head lookup and register write of that entry in one cycle
+     - The head lookup is served first and the write is applied afterwards.
+   * - Lookup entry
+     - Register write between a frame's head lookup and its window entry
+     - The frame gets the old mask with the new tag word. At the ports, a frame
+       whose head came before the write carries the old mask and either tag
+       word, and a frame whose head came after it carries the new mask and tag
+       word.
+   * - Lookup entry
+     - Head lookup and register read in one cycle
+     - The head lookup is served first. The read returns the entry as it stands
+       when it is served.
+   * - Lookup table
+     - Register access during the lookup clear
+     - ``cfg_ready`` is 0, so the access waits and is performed after the
+       clear. A read then returns 0.
+   * - Frame-buffer bank
+     - Write and read of one bank in one cycle
+     - The read goes first. The write waits in the write buffer, and a read of
+       a segment still there is served from it. This is not visible at the
+       ports.
+   * - Occupancy of a target
+     - Increments and decrements from several slices in one cycle
+     - All are applied in that cycle (the net change).
+   * - Token bucket
+     - Refill and charge in one cycle
+     - Both are applied, and the result is then capped at the burst.
+   * - Counter
+     - Read in a cycle in which it counts
+     - The read returns the value before that cycle's event.
+   * - Counter
+     - Write in a cycle in which it counts
+     - The counter takes the written value plus that cycle's event.
+   * - RATE, BURST, SHARE, WEIGHT
+     - Write during traffic
+     - The new value is used from the cycle after the write is performed in the
+       core. Its effect reaches the slices within the 8-cycle loop.
+   * - Register port
+     - Access across a reset of either domain
+     - Section 10.
+
+The following orders are free, and a testbench must accept any of them:
+
+* The interleaving of copies to different targets, including the order among
+  the extra copies of one frame. Only the rules of section 5 bind.
+* Which eligible target is picked in a cycle, beyond the weighted shares of
+  section 5.1.
+* The number of cycles that ``ing_ready`` is 0 for internal reasons, and the
+  number of idle cycles inside an egress burst when the copy's frame arrives
+  slower than one segment per cycle.
+* The latency of a slice access on the ``cfg_`` port, and therefore of
+  ``reg_ack``.
+* Whether an extra copy is dropped when its target's share status changes
+  within 8 cycles of the frame's head.
+
+10 Resets at the ports
+======================
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. The minimum lengths are 32 ``core_clk`` cycles for ``core_rst_n`` and 8
+``ctrl_clk`` cycles for ``ctrl_rst_n``, with both clocks running. No port
+accepts a transfer while the logic behind it is in reset: ``ing_ready`` is 0,
+``egr_valid`` is 0, ``cfg_ready`` is 0 and ``reg_ack`` is not raised. The
+outcomes of each reset, alone or with the other, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Outcome
+   * - ``core_rst_n`` alone
+     - Every core register of the slices and the top takes its reset value.
+       Frames held and copies in progress are lost, and a copy in progress at
+       egress ends without eop. Occupancy is 0 and the token buckets are full.
+   * - After ``core_rst_n``
+     - Each slice writes zero to all 128 lookup entries (about 130 cycles).
+       ``ing_ready`` and ``cfg_ready`` stay 0 until then, and STATUS bit s
+       rises when slice s is ready. Ingress segments are then discarded up to
+       the first segment with sop.
+   * - Register access and ``core_rst_n`` alone
+     - Not acknowledged while the core is in reset. An access pending at the
+       control port is performed after the reset ends and then acknowledged
+       exactly once. An access whose ``reg_ack`` has already risen is not
+       repeated.
+   * - Register access and ``ctrl_rst_n`` alone
+     - ``reg_ack`` is 0 and no new access is taken during the reset. An access
+       already passed to the core is performed there once but is not
+       acknowledged. The port takes a new access only after it has seen
+       ``reg_req`` at 0, and it keeps watching ``reg_req`` through the reset.
+       A ``reg_req`` held at 1 across the reset is therefore not taken again,
+       and the user must drop it and raise it for the next access.
+   * - Both resets
+     - The core outcome and the control outcome both apply. No access is
+       acknowledged, and after both have ended the port is idle.
+   * - First cycle after a reset
+     - A register access or an ingress segment presented in the first cycle
+       after a reset (for the core, after the lookup clear) is taken normally.

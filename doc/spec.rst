@@ -1,0 +1,859 @@
+=========================
+Narooma-RPL Specification
+=========================
+
+1 Design
+========
+
+Narooma-RPL is the frame replication arbiter of the SmartNIC's embedded
+switch, on a chip that carries two 400GbE ports and host PCIe. The switch
+classifier sends every frame to its normal destination function. This block
+stores each frame once and sends it to host DMA as the normal copy plus extra
+copies for promiscuous, trust-mode and sniffer functions. A target is one of 32
+functions (the PF and the VFs), numbered 0 to 31. The normal destination of a
+frame is also a target number.
+
+The block takes eight ingress streams. Each stream is served by one slice
+(``rpl_slice``), a hardened partition placed eight times. The top
+(``narooma_rpl``) holds the slices and the logic that they use together: the
+per-target rate limiters, the buffer occupancy summed over all slices and the
+weights derived from it, the registers and the control port. The design is
+built in ASAP7 for a core clock of 1.11 GHz (901 ps) at SS, 0.63 V, 100 C. At
+full size it holds about 290,000 cells (about 32,000 in each slice and 30,000
+in the top's own logic) and 80 SRAMs.
+
+The names below are fixed, because the sign-off limits and the scripts find
+objects by them.
+
+============================  ================================================
+Item                          Name
+============================  ================================================
+Top level and module          ``narooma_rpl``
+Slice level and module        ``rpl_slice``
+Slice instances               ``u_slice_0`` to ``u_slice_7`` (slice s serves
+                              ingress stream s)
+Channel stages                ``u_channel_0`` to ``u_channel_7``
+Other top instances           ``u_rate_limiter``, ``u_occupancy``,
+                              ``u_registers``, ``u_control_port``,
+                              ``u_core_reset_sync``, ``u_ctrl_reset_sync``
+Core clock                    ``core_clk``, 901 ps
+Control clock                 ``ctrl_clk``, 4.0 ns, asynchronous to the core
+Resets                        ``core_rst_n``, ``ctrl_rst_n``, active low
+Modes                         ``func`` and ``shift``
+Sizing parameter              ``WINDOW_FRAMES`` of ``rpl_slice``
+============================  ================================================
+
+Frames are 64 to 9,216 bytes long and travel as 32-byte segments of 256 bits,
+so a frame has 2 to 288 segments. Normal copies are lossless. An extra copy can
+be dropped when its frame is admitted, if its target holds more than its share
+of the buffer. A slice takes and sends one segment per cycle, and with one
+extra copy of every 1,514-byte frame it sustains one ingress segment every two
+cycles. Without contention the head segment of a normal copy leaves the slice
+at most 12 cycles after it entered.
+
+The ports, protocols and registers are given in the Narooma-RPL Interface
+Specification. This document gives the design behind them, its timing and its
+physical plan.
+
+2 Slice
+=======
+
+2.1 Units
+---------
+
+A slice handles one ingress stream. Its units are listed below in data-flow
+order, one module per unit.
+
+========================  ==================================================  ==============================
+Module                    Function                                            Memory
+========================  ==================================================  ==============================
+``rpl_ingress``           Ingress register, head detection, lookup index
+``rpl_lookup``            Replication lookup, arbitration of the lookup port  one 128x64 (``fakeram7_128x64``)
+``rpl_admission``         Copy mask, share drops, occupancy events
+``rpl_frame_buffer``      Four banks, write buffer, read multiplexer          eight 256x128 (``fakeram_256x128``)
+``rpl_descriptor_queue``  Descriptor FIFO behind the window, window bypass    one 128x64 (``fakeram7_128x64``)
+``rpl_window``            The ``WINDOW_FRAMES`` oldest frames with copies
+                          still to pick
+``rpl_copy_scheduler``    Deficit-weighted pick of one copy per cycle
+``rpl_reader``            Segment read sequence of the current copy
+``rpl_egress``            Mirror-tag build, tag shifter, egress register and
+                          skid buffer
+``rpl_slice_config``      Configuration port, lookup programming and clear,
+                          counters
+========================  ==================================================  ==============================
+
+Every output of the slice is driven straight from a flip-flop, and every input
+reaches a flip-flop through at most a few gates. The slice ports can then have
+tight budgets that are equal for all eight instances.
+
+2.2 Ingress and admission
+-------------------------
+
+A segment enters the ingress register at an edge where ``ing_valid`` and
+``ing_ready`` are both high. The first segment of a frame (the head, marked by
+``ing_sop``) carries the source function, the VLAN class and the normal
+destination. The head reads the lookup entry at index ``{src_func,
+vlan_class}``, that is src_func x 4 + vlan_class (0 to 127). Bits [31:0] of
+the 64-bit entry are the extra target mask and bits [63:32] the mirror tag
+word.
+
+The copy mask of a frame is its normal destination plus the mask bits of its
+entry. A mask bit equal to the normal destination is ignored, so a frame never
+gets a tagged copy to its own normal destination. An extra copy to target t is
+dropped at the head when ``wgt_over_share[t]`` is set, as the slice sees it
+when it forms the mask, and each dropped copy counts once in CNT_DROPS. The
+normal copy is never dropped. It waits for buffer space through backpressure
+instead.
+
+Every segment written into the ring is reported on ``occ_write_mask`` with the
+frame's admitted mask (normal destination included), for one cycle and at the
+same fixed delay for every segment. Every segment read for a copy is reported
+by one pulse of ``occ_read_valid`` with the copy's target on
+``occ_read_target``. Each target in a frame's admitted mask therefore gets
+exactly as many read events as the frame has segments, and the occupancy is
+back at zero when the slice is empty. The extra segment that a mirror tag can
+add is not counted.
+
+A segment with ``ing_sop`` that arrives while a frame is open is taken as an
+ordinary segment of that frame. A frame that reaches 288 segments without ``ing_eop`` is closed
+there, with its 288th segment stored as the last and an empty count of 0. The
+segments that follow, up to and including the next ``ing_eop``, are accepted
+and discarded, and each counts in CNT_DISCARDS. One-segment frames are handled
+even though they lie below the supported length.
+
+2.3 Frame buffer and ring
+-------------------------
+
+The frame buffer is a ring of 1,024 segments (32 KB) in four banks. A bank is
+two 256x128 macros side by side, giving 256 words of 256 bits. Segment address
+a is held in bank a mod 4, so consecutive segments use consecutive banks. A
+frame occupies consecutive ring addresses, and frames lie in ingress order.
+
+The ring follows these rules:
+
+* A head segment is accepted only when the ring has room for a frame of the
+  maximum length (288 segments) and a descriptor slot is free, and it reserves
+  both. At ``ing_eop`` the part of the 288 segments that the frame did not use
+  is returned.
+* Ring space is freed in frame order, when the oldest frame has read or
+  dropped all of its copies.
+* Every SRAM is single ported. A read has priority over a write to the same
+  bank. The write then waits in the write buffer and is written in the next
+  cycle in which its bank is free. A read of a segment that is still in the
+  write buffer is served from it.
+* ``ing_ready`` is deasserted while the write buffer is full and while a head
+  segment would find no room.
+
+The reservation is needed because copies are cut-through. Without it, an open
+frame whose copy was picked could stall its writer on a full ring, while the
+ring waits for a starved copy of an older frame and the reader waits for the
+writer. Only one frame of a slice is open at a time, so at most 288 segments
+are ever reserved. The bounds that follow from the rules are derived in the
+table below.
+
+==============================================  ================  ==================================
+Quantity                                        Value             Derivation
+==============================================  ================  ==================================
+Longest frame                                   288 segments      9,216 bytes / 32 bytes
+Ring                                            1,024 segments    4 banks x 256 words
+Segments held when a head is still accepted     at most 736       1,024 - 288
+Frames held (open frame included)               at most 136       128 descriptor words + 8 window
+                                                                  slots (130 to 140 over the
+                                                                  range of ``WINDOW_FRAMES``)
+Ring used by 136 frames of 64 bytes             272 segments      136 x 2
+==============================================  ================  ==================================
+
+The last row shows that for short frames the descriptor bound, not the ring,
+stops ingress. The descriptor slot is therefore reserved at the head as well,
+so a frame always has a descriptor to write at its ``ing_eop``.
+
+2.4 Descriptors and window
+--------------------------
+
+A descriptor holds the frame length in bytes (14 bits), the normal destination
+(5 bits), the admitted extra mask (32 bits) and the lookup index (7 bits), 58
+of the 64 bits of a descriptor word. The ring start of a frame is not stored,
+because it follows from the start and length of the frame before it.
+
+The window holds the ``WINDOW_FRAMES`` oldest frames that still have copies to
+pick. When the descriptor queue is empty and the window has a free slot, the
+descriptor is bypassed into the window at the head, and the window entry gets
+the length at ``ing_eop``. Every other descriptor is written complete into the
+descriptor SRAM at ``ing_eop`` and moves into the window in frame order. The
+window is therefore always refilled in frame order.
+
+The tag word of a frame with extra copies is read from its lookup entry when
+the frame enters the window. The lookup port serves head lookups first, and
+then window reads and register accesses. A register write to an entry between
+a frame's head lookup and its window read therefore gives that frame the old
+mask with the new tag word. The Interface Specification states this outcome.
+
+2.5 Copy scheduler
+------------------
+
+The scheduler keeps one signed deficit per target, counted in segments. The
+quantum of target t is q[t] = 64 x w[t], where w[t] is the target's nibble of
+``wgt_weight`` and a weight of 0 counts as 1. The rules below decide each
+cycle's pick.
+
+==================  ========================================================
+Term                Rule
+==================  ========================================================
+Pending copy        A (frame, target) copy in the window that has not been
+                    picked
+Allowed             The oldest pending copy of its target in the window, and,
+                    for an extra copy, its frame's normal copy already picked
+Eligible            Allowed, ``wgt_rate_ok[t]`` = 1 and deficit[t] > 0
+Pick                At most one per cycle, among eligible copies, by round
+                    robin over targets
+Charge              At the pick, the segments of the frame written so far (the
+                    whole length for a closed frame). Each later segment of an
+                    open frame is charged when it is read.
+Refill              When no copy is eligible but some allowed copy has
+                    ``wgt_rate_ok`` = 1, every target with a pending copy gets
+                    deficit = min(deficit + q, q)
+Idle target         A target with nothing pending holds deficit = q
+==================  ========================================================
+
+The normal copy of a frame is picked before its extra copies, so a tagged copy
+never delays the head of the normal copy by a whole frame. Every segment is
+charged exactly once, whether the frame was open or closed at the pick. A
+target that has been idle holds its quantum, so its first pick needs no refill
+cycle.
+
+The refill is judged only on allowed copies. A pending copy that the order
+rules hold back can keep a positive deficit for good, for example an extra copy
+to a target at +64 that waits for its frame's normal copy while the normal
+target waits for the refill. A refill that waited for every pending target to
+reach a deficit of zero or less would then never come, and the slice would
+hang. Under the rule above such a waiting copy never holds off the refill.
+
+The deficits stay within bounds that follow from the rules. A deficit is at
+most q[t], which is 960 segments at the weight of 15. A pick needs a deficit of
+at least 1, and until the next pick of that target it can be charged only for
+copies already picked. At most three copies are picked and not yet fully read
+(one in the reader and two in the command queue), each of at most 288
+segments, so a deficit never falls below 1 - 3 x 288 = -863. A signed counter
+of 11 bits or more holds the range. A target that has an allowed copy with
+``wgt_rate_ok`` set at a refill has a deficit of 0 or less, so that refill adds
+exactly its quantum. Over any interval in which this holds at every refill, the
+segments charged to the target differ from the sum of the quanta it received by
+at most 960 + 863 = 1,823 segments, however long the interval. The shares of
+backlogged targets therefore follow their weights.
+
+One pick per cycle is sustained, with each pick's charge feeding the next
+pick. This loop is the hardest timing path of the slice. It is closed by
+forwarding. The per-target eligibility vector is kept in registers, and the
+current pick's own charge and its effect on the order rules are applied to it
+for the next cycle, instead of recomputing both from the window. This is the
+internal forwarding of the SHARP paper (section Preliminaries, Graph Model,
+case 2), where a unit's result is bypassed into its own next operation.
+Retiming cannot shorten this loop, because retiming keeps the register count
+of every loop (SHARP paper, section Optimization Phase in SHARP, Property 2).
+
+The scheduler picks ahead into a two-entry command queue, so the reader starts
+the next copy in the cycle after the last segment of the current one and
+copies follow each other with no idle egress cycle.
+
+2.6 Reader and egress
+---------------------
+
+The reader sends segment k of a copy only after segment k has been accepted
+into the write path, so a copy of an open frame follows its writer at a fixed
+distance. The read multiplexer is distributed over the bank pairs. Each pair
+ANDs its read data with its registered bank select and ORs the result into the
+bus that runs east over the macros, so only 256 read wires cross each macro.
+That path is the SRAM clock-to-output (218 ps, plus the 10% derate of a
+typical-only view, about 240 ps), about 170 um of M6 and four AND-OR stages,
+within one cycle of 874 ps after the setup uncertainty.
+
+The normal copy is the frame byte for byte. An extra copy is the 16-byte mirror
+tag followed by the frame, so it is 16 bytes longer, and the tag shifter moves
+the frame by half a segment behind the tag. The tag layout and byte order are
+given in the Interface Specification. The egress register drives every
+``egr_`` output from a flip-flop, and ``egr_ready`` reaches a flip-flop
+through at most a few gates, so a skid buffer holds the segments already on
+their way when ``egr_ready`` falls.
+
+Copies of one slice to one target leave in ingress frame order. Within a frame
+the normal copy is picked before the extra copies. Copies to different targets
+interleave in any order, and a copy is never interrupted by another.
+
+2.7 Cycle plan
+--------------
+
+The plan below is the budget for the head segment of a normal copy with no
+contention and ``egr_ready`` held high. Cycle 0 is the edge at which
+``ing_valid`` and ``ing_ready`` are both high, and the target is at most 12
+cycles from that edge to the edge at which the segment is transferred at the
+egress port.
+
+=====  =======================  ==========================================================
+Cycle  Unit                     Work
+=====  =======================  ==========================================================
+0      ingress                  Segment accepted into the ingress register
+1      ingress, lookup          Lookup read started, segment presented to its bank
+2      frame buffer, admission  Segment written, lookup data returned
+3      admission, window        Copy mask and share drops formed, descriptor bypassed into
+                                the window
+4      scheduler                Copy picked
+5      reader                   Read address registered at the bank
+6      frame buffer             SRAM read
+7      frame buffer             Read multiplexer registered beside the east edge
+8      egress                   Tag shifter registered
+9      egress                   Egress register, ``egr_valid`` high
+10     egress                   Segment transferred at the egress port
+=====  =======================  ==========================================================
+
+The plan spends 10 of the 12 cycles, which leaves two stages for the floorplan
+to use. The first frame after a reset and the first frame after an idle period
+follow the same plan, because an idle target holds its quantum. Every later
+segment of the copy follows at one per cycle when the frame arrives at one
+segment per cycle.
+
+2.8 Drops and share headroom
+----------------------------
+
+A drop is decided at the head, while the occupancy counts segments as they are
+written, so the frame length is not known when the decision is made. The share
+status that a slice uses also lags the occupancy by the occupancy loop, which
+is at most 8 cycles (section 3.4). Take the last head admitted for target t
+while the slices saw t under its share. The occupancy was within the share at
+most 8 cycles before that admission. After that point each slice writes at most
+one segment per cycle for those 8 cycles, and then only the rest of the one
+frame that it has open, at most 288 segments in all. The occupancy of t can
+therefore exceed SHARE[t] by at most 8 x (288 + 8) = 2,368 segments.
+
+A SHARE value therefore protects a buffer space of SHARE + 2,368 segments for
+its target. The reset value 0x3FFF (16,383) lies above the largest possible
+occupancy of 8 x 1,024 = 8,192 segments, so no extra copy is dropped until
+SHARE is programmed.
+
+2.9 Configuration and counters
+------------------------------
+
+``rpl_slice_config`` takes the accesses of the top's register file over the
+``cfg_`` port. It writes and reads lookup entries through the lookup port,
+after head lookups, and holds four 32-bit counters (frames accepted, copies
+transferred, extra copies dropped and ingress segments discarded), which wrap.
+After every core reset it writes zero to all 128 lookup entries before the
+slice takes traffic or accesses (section 5). The slice address map is given in
+the Interface Specification.
+
+3 Top
+=====
+
+3.1 Units
+---------
+
+The units of the top are listed below. Every flip-flop of the top except those
+of ``rpl_control_port`` is on ``core_clk``.
+
+=====================  ======================  ==============================================
+Module                 Instance                Function
+=====================  ======================  ==============================================
+``rpl_rate_limiter``   ``u_rate_limiter``      32 token buckets, charged by the segments that
+                                               all slices read for each target
+``rpl_occupancy``      ``u_occupancy``         Per-target occupancy over all slices, weights
+                                               and over-share status
+``rpl_registers``      ``u_registers``         Register file in the core domain,
+                                               configuration ports to the slices
+``rpl_control_port``   ``u_control_port``      Register port on ``ctrl_clk`` and its crossing
+``rpl_channel_stage``  ``u_channel_0`` to      One register stage per slice, placed in that
+                       ``u_channel_7``         slice's channel
+``rpl_reset_sync``     ``u_core_reset_sync``,  Reset synchronizers of the two domains
+                       ``u_ctrl_reset_sync``
+=====================  ======================  ==============================================
+
+3.2 Rate limiter
+----------------
+
+Each target has a token bucket with signed tokens and 8 fraction bits. RATE[t]
+gives tokens per cycle in 1/256 of a segment, and BURST[t] gives the bucket
+depth in segments (reset 0x120, one frame of 288 segments). Every cycle the
+bucket is updated as
+
+   tokens = min(tokens + RATE[t] - 256 x n, 256 x BURST[t])
+
+where n is the number of read events for t from all slices in that cycle (0 to
+8). ``wgt_rate_ok[t]`` is set when RATE[t] is 0 or tokens > 0. After a reset and
+while RATE[t] is 0 the bucket is full and the target is not limited. Segments
+added by a mirror tag are not read events and are not charged.
+
+3.3 Occupancy and weights
+-------------------------
+
+The occupancy of target t is the number of segments written for t minus the
+number read for t, over all slices, in 14 bits. A segment counts once for each
+target in its frame's admitted mask, so the occupancy of one target never
+exceeds 8,192 segments. From it the band logic forms the status broadcast to
+every slice:
+
+* ``wgt_over_share[t]`` is set while occupancy[t] > SHARE[t].
+* ``wgt_weight[t]`` is W while occupancy[t] <= SHARE[t] / 2, and min(15, 2W)
+  above that, where W is WEIGHT[t] and a weight of 0 counts as 1. A target
+  backlogged past half its share thus gets double weight, which drains it.
+
+3.4 Occupancy loop
+------------------
+
+The occupancy loop runs from a slice's occupancy event to a pick of that slice
+that uses the updated weights and status. The same loop carries the rate
+limiter's charge and ``wgt_rate_ok``. Its registers are fixed and the same for
+every slice, as listed below. The target is at most 8 cycles, and the design
+uses 7.
+
+=====  =============================  ==========================================
+Stage  Register                       Placed in
+=====  =============================  ==========================================
+1      ``occ_`` output register       slice, band-facing edge
+2      Channel register               top, the slice's channel
+3      Occupancy accumulator          band
+4      Weight and status register     band
+5      Channel register               top, the slice's channel
+6      ``wgt_`` input register        slice, band-facing edge
+7      Pick register that uses them   slice
+=====  =============================  ==========================================
+
+The longest legs are those between the band and the channels of ``u_slice_3``
+and ``u_slice_7``, about 360 um apart (section 6.4). The leg from the channel
+register to the accumulator is estimated at 770 ps of the 874 ps available.
+If it needs more, the spare eighth stage is placed at the band input. Retiming
+keeps a loop's register count (SHARP paper, section Optimization Phase in SHARP,
+Property 2), so these registers can be moved along the loop to where the wires
+need them, here into the channels, but the loop cannot be made shorter than its
+register count. The headroom of section 2.8 is sized for the full 8 cycles.
+
+3.5 Registers and control port
+------------------------------
+
+The register port is a four-phase handshake on ``ctrl_clk``.
+``rpl_control_port`` registers ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata``, and its request register is cleared by the control reset. It
+captures the access into hold registers and raises a level request ``xreq``,
+which is synchronized into the core domain. The address and data are sampled
+under it, since they are stable while ``xreq`` is high. The core performs the
+access once and holds its acknowledge ``xack`` and read data until it sees
+``xreq`` low. ``xack`` returns through a synchronizer, and ``reg_ack`` and
+``reg_rdata`` are launched from ``ctrl_clk`` registers.
+
+The control port drops ``xreq`` itself as soon as it sees ``xack``, and then
+raises ``reg_ack``. The crossed request therefore never depends on the user,
+and a core reset of the minimum length (section 5) cannot make the core see
+an old request again. A new
+access is started only after ``reg_req`` has been seen low and ``xack`` has
+been seen low.
+
+``rpl_registers`` holds the top registers and reaches the slices over their
+``cfg_`` ports, one access at a time. A slice write sends the 64 bits held in
+SLICE_DATA_HI and SLICE_DATA_LO, and ``reg_ack`` rises only after the slice
+has taken the write or returned the read.
+
+3.6 Channel stages
+------------------
+
+Each slice has one channel stage, placed in the channel on the slice's
+band-facing side, and for ``u_slice_0`` and ``u_slice_4`` in the band itself.
+It registers the slice's ``occ_``, ``wgt_`` and ``cfg_`` signals once in each
+direction, and the core reset passes every slice through the same number of
+register stages, so all slices leave reset in the same cycle. The ``cfg_``
+request passes the stage elastically, so the slice takes every request exactly
+once. The ``ing_`` and ``egr_`` signals do not pass the channel stage. They run
+straight from the top ports to the slice pins, and the top adds no logic on
+them.
+
+4 Clocks, modes and test
+========================
+
+The clocks and their timing are listed below.
+
+=============  ==========  ==================  ===================  ===========================================
+Clock          Period      Setup uncertainty   Hold uncertainty     Registers
+=============  ==========  ==================  ===================  ===========================================
+``core_clk``   901 ps      27 ps               8 ps                 every slice register, top except the
+                                                                    control port
+``ctrl_clk``   4.0 ns      27 ps               8 ps                 ``rpl_control_port``
+both, shift    10 ns       27 ps               8 ps                 all
+=============  ==========  ==================  ===================  ===========================================
+
+``ctrl_clk`` is asynchronous to ``core_clk``. Every path between the two clocks
+passes through the handshake of the control port, with ``xreq`` and ``xack`` on
+two-flop synchronizers (``rpl_sync``) and the address and data held stable under
+the handshake. The constraints bound these paths rather than cutting them.
+
+The ``func`` mode has ``scan_en`` and ``test_mode`` at 0. In the ``shift`` mode
+both are 1, and both clocks run at 10 ns. Setup and hold are met in both modes
+at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C),
+with extracted parasitics and derates of 5% on cells and nets. Instances that
+have only a typical view, such as the SRAMs, take 10%. Power and IR drop are
+analysed at the typical corner (TT, 0.70 V, 25 C).
+
+Wide register groups with an enable (data registers of 64 bits and more) are
+clock gated through ``rpl_clock_gate``, which holds an ``ICGx1_ASAP7_75t_L``
+cell with ``scan_en`` on its test enable. Logic uses synchronous resets only,
+because no ASAP7 scan flop has an asynchronous reset. Only the reset
+synchronizers use the asynchronous assertion.
+
+Scan is full. Every register is on a chain except the stages of the reset
+synchronizers. No chain mixes clocks and no chain ends on a synchronizer's
+first stage. In ``test_mode`` the reset synchronizers pass their reset pins
+through, so the resets are controlled from the pins. The chains are assigned to
+the 36 top scan ports as listed below. In the RTL the slice ``scan_out`` pins
+and top ``scan_out[35:32]`` are tied to 0, and the chains are stitched in
+layout.
+
+==================  ======  ============  =================================  ===============
+Chains              Count   Clock         Slice pins                         Top ports
+==================  ======  ============  =================================  ===============
+slice s, chain c    32      ``core_clk``  ``scan_in[c]``, ``scan_out[c]``    bit 4s + c
+top core            3       ``core_clk``  none                               bits 32 to 34
+top control         1       ``ctrl_clk``  none                               bit 35
+==================  ======  ============  =================================  ===============
+
+5 Resets
+========
+
+The two resets are listed below. Each is asserted asynchronously at the top and
+released synchronously by its ``rpl_reset_sync``.
+
+================  ============================  ========================  ==========================================
+Reset             Release                       Minimum length            Clears
+================  ============================  ========================  ==========================================
+``core_rst_n``    ``u_core_reset_sync``, then   32 ``core_clk`` cycles    every core register of the slices and the
+                  equal register stages to                                top. The lookup tables are cleared after
+                  every slice                                             release.
+``ctrl_rst_n``    ``u_ctrl_reset_sync``         8 ``ctrl_clk`` cycles     the registers of ``rpl_control_port``
+================  ============================  ========================  ==========================================
+
+Both clocks must run while their reset is asserted, since the logic resets
+synchronously. Each reset can be asserted alone, at any time, and its outcomes
+are these:
+
+* A core reset alone discards every frame and copy in the slices, sets the
+  occupancy to zero, fills the token buckets and returns the top registers to
+  their reset values. A copy in progress at egress ends without ``egr_eop``.
+  An access pending at the control port is not acknowledged while the core is
+  in reset. It is performed after the reset ends and then acknowledged exactly
+  once. An access whose ``reg_ack`` has already risen is not repeated.
+* A control reset alone leaves the core running. ``reg_ack`` is 0 and no new
+  access is taken during the reset. An access already passed to the core is
+  performed there once, but it is not acknowledged.
+
+After every core reset each slice writes zero to all 128 lookup entries, one a
+cycle, which takes about 130 cycles. ``ing_ready`` and ``cfg_ready`` stay 0
+until the clear is done, and STATUS bit s rises when slice s is ready. A lookup
+SRAM holds random data after power-up, so without the clear a slice could
+replicate frames to targets that were never programmed.
+
+After every core reset, and after the lookup clear, a slice accepts and
+discards segments until the first segment with ``ing_sop``. Those segments move
+no write pointer, make no descriptor and count in CNT_DISCARDS. The sender may
+still be sending the rest of a frame that the reset cut, and those headless
+segments would otherwise misalign every later frame in the ring.
+
+No port accepts a transfer while the logic behind it is in reset:
+``ing_ready`` is 0, ``egr_valid`` is 0, ``cfg_ready`` is 0 and ``reg_ack`` is
+not raised.
+
+The minimum lengths cover every clock, pipeline and handshake that a reset must
+clear. The derivation below assumes two-flop synchronizers, so that a level is
+seen at most three periods of the receiving clock after it changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Step
+     - Time
+     - Reset
+   * - ``xack``, raised just before the reset, seen by the control port
+       (3 ctrl periods)
+     - 12.0 ns
+     - core
+   * - Control port drops ``xreq`` (1 ctrl period)
+     - 4.0 ns
+     - core
+   * - ``xreq`` low seen by the core (3 core periods)
+     - 2.7 ns
+     - core
+   * - Release through the synchronizer and the slice stages (4 core periods)
+     - 3.6 ns
+     - core
+   * - Sum for the core reset
+     - 22.3 ns
+     - core, 32 cycles = 28.8 ns
+   * - Control synchronizer, request register cleared (2 ctrl periods)
+     - 8.0 ns
+     - control
+   * - ``xreq`` low seen by the core, ``xack`` dropped (4 core periods)
+     - 3.6 ns
+     - control
+   * - ``xack`` low seen by the control port (3 ctrl periods)
+     - 12.0 ns
+     - control
+   * - Sum for the control reset
+     - 23.6 ns
+     - control, 8 cycles = 32 ns
+
+A core reset of the 32-cycle minimum thus ends only after the core sees the
+true level of ``xreq``, so an acknowledged access is never performed a second
+time. A control reset of the 8-cycle minimum ends with both sides of the
+handshake idle, so an access can start in the first cycle after it.
+
+6 Floorplan
+===========
+
+6.1 Slice outline
+-----------------
+
+The slice outline is about 2.5:1, wide, at 62% starting utilization, counted as
+standard cells and macros over the core. The derivation is shown below. The
+outline is set from the cell area of the first synthesis, snapped to the row
+grid, and fixed at RTL freeze.
+
+==========================================  ===============  =================================
+Quantity                                    Value            Derivation
+==========================================  ===============  =================================
+Frame-buffer macros                         11,235.8 um2     8 x 16.72 x 84.00 um
+Lookup and descriptor macros                722.3 um2        2 x 16.72 x 21.60 um
+Macros                                      11,958 um2
+Standard cells (estimate)                   4,200 um2        about 32,000 cells
+Core at 62%                                 26,062 um2       (11,958 + 4,200) / 0.62
+Width at 2.5:1                              255.3 um         square root of 2.5 x 26,062
+Height                                      102.1 um         26,062 / 255.3
+Strip south of the macro row                18.1 um          102.1 - 84.0
+Cell density outside the macros             30%              4,200 / (26,062 - 11,958)
+==========================================  ===============  =================================
+
+6.2 Slice placement
+-------------------
+
+The eight frame-buffer macros stand upright in one row, aligned to the north
+edge, and form four bank pairs with bank 0 nearest the west edge. The macros'
+pins lie on one edge (M4). The left macro of each pair is mirrored, so the pin
+edges of a pair face a channel between them that holds the bank's address,
+write data and AND-OR read stage. The lookup and descriptor macros stand
+upright in the west zone, mirrored so that their pin edges face east into the
+logic. Turned by 90 degrees the descriptor macro would be 16.72 um tall, which
+leaves no room in the 18.1 um strip for row halos and the hold buffers at its
+pins.
+
+The strip between the macro row and the south edge holds the window, the
+scheduler and the band interface. The last stage of the read multiplexer, the
+tag shifter and the egress registers are placed in the east zone. The write
+data and the read bus cross the macros on M6, which the macros leave free (they
+block M1 to M4). Slice routing uses M1 to M6, and the slice supply pins are on
+M6.
+
+6.3 Slice pins
+--------------
+
+The slice pins are grouped by interface and edge. The lower stack is flipped
+about the horizontal axis, so the band-facing edge is the south edge as drawn
+in both orientations, and west and east keep their meaning. The pin counts
+below leave ample pitch on every edge.
+
+======  ===================================  ====  ===========  ==================
+Edge    Groups                               Pins  Edge length  Edge per pin
+======  ===================================  ====  ===========  ==================
+West    ``ing_``                             277   102.1 um     0.37 um (7 M4
+                                                                tracks)
+East    ``egr_``                             271   102.1 um     0.38 um (7 M4
+                                                                tracks)
+South   ``occ_`` 38, ``wgt_`` 192, ``cfg_``  384   255.3 um     0.66 um (13 M5
+        142, clock, reset and test 12                           tracks)
+======  ===================================  ====  ===========  ==================
+
+The clock pin sits at the middle of the band-facing edge.
+
+6.4 Top and die
+---------------
+
+Four slices are stacked above the band in orientation R0 (``u_slice_0`` next to
+the band, ``u_slice_3`` at the top edge), and four below it flipped about the
+horizontal axis (``u_slice_4`` next to the band). The plain channels between
+slices are 12 um. Each slice's channel stage is placed in the channel on its
+band-facing side, and for ``u_slice_0`` and ``u_slice_4`` in the band. Margins
+of 6 um at the west and east die edges hold the port buffers. The die size
+follows from these figures.
+
+======  ============  =====================================================
+Axis    Size          Derivation
+======  ============  =====================================================
+Width   267.3 um      255.3 + 2 x 6 (edge margins)
+Height  936.8 um      8 x 102.1 (slices) + 6 x 12 (channels) + 48 (band)
+Area    0.250 mm2     about 267 x 937 um
+======  ============  =====================================================
+
+The rows of the die, counted from its south edge, are listed below. Each
+channel belongs to the slice on its far side from the band.
+
+====================  ===============  ============================
+Row                   y (um)           Holds
+====================  ===============  ============================
+``u_slice_7``         0 to 102.1       slice, flipped
+channel               102.1 to 114.1   ``u_channel_7``
+``u_slice_6``         114.1 to 216.2   slice, flipped
+channel               216.2 to 228.2   ``u_channel_6``
+``u_slice_5``         228.2 to 330.3   slice, flipped
+channel               330.3 to 342.3   ``u_channel_5``
+``u_slice_4``         342.3 to 444.4   slice, flipped
+band                  444.4 to 492.4   top logic, ``u_channel_0``,
+                                       ``u_channel_4``
+``u_slice_0``         492.4 to 594.5   slice, R0
+channel               594.5 to 606.5   ``u_channel_1``
+``u_slice_1``         606.5 to 708.6   slice, R0
+channel               708.6 to 720.6   ``u_channel_2``
+``u_slice_2``         720.6 to 822.7   slice, R0
+channel               822.7 to 834.7   ``u_channel_3``
+``u_slice_3``         834.7 to 936.8   slice, R0
+====================  ===============  ============================
+
+Each slice's ``ing_`` and ``egr_`` ports sit on the die edge beside the
+slice, at the slice's own pin pitch. The channel of ``u_slice_3`` lies about
+360 um from the middle of the band,
+which sets the longest leg of the occupancy loop. Top signals use M1 to M7.
+Vertical top nets cross the slices on M7, which the slices leave free, and M8
+and M9 carry the supply mesh.
+
+6.5 Clock tree and skew
+-----------------------
+
+``core_clk`` enters at the west end of the band, and its tree runs up and down
+the stacks in the channels to the clock pin of each slice. The top tree reaches
+each slice pin earlier than the top registers by the slice's own insertion
+delay, so the registers of both levels arrive together. The target is a core
+skew of at most 120 ps across the hierarchy, which must hold the slice's own
+skew, the spread of the eight slice pin arrivals and the skew of the top's
+registers together. ``ctrl_clk`` and the register port sit at the west end of
+the band, next to ``rpl_control_port``.
+
+7 Budgets
+=========
+
+7.1 Block I/O budgets
+---------------------
+
+The block I/O budgets are the specification's and are locked. A budget applies
+in both directions of its interface, and it counts from the mean clock arrival
+at the block's registers. The last column gives the time left inside the block
+after the setup uncertainty (period - 27 ps - delay).
+
+============  =====  ===========  ============  =====================  ======  ===========
+Ports         Mode   Input delay  Output delay  Driver                 Load    Inside
+============  =====  ===========  ============  =====================  ======  ===========
+``ing_*``     func   360 ps       360 ps        ``BUFx2_ASAP7_75t_R``  4 fF    514 ps
+``egr_*``     func   405 ps       405 ps        ``BUFx2_ASAP7_75t_R``  10 fF   469 ps
+``reg_*``     func   2.0 ns       2.0 ns        ``BUFx2_ASAP7_75t_R``  10 fF   1,973 ps
+every port    shift  4.0 ns       4.0 ns        ``BUFx2_ASAP7_75t_R``  10 fF   5,973 ps
+============  =====  ===========  ============  =====================  ======  ===========
+
+Ingress comes from the classifier, which abuts the block, and egress goes to
+host DMA across a channel. The minimum input and output delays are 0 ps, so
+the block meets hold at its ports for signals that change right at the clock
+edge.
+
+7.2 Slice port budgets
+----------------------
+
+The slice port budgets are derived from the block budgets and the top's wiring.
+One set holds unchanged for all eight instances in both orientations, with no
+per-instance constraint or exception, so each budget is set by the worst
+instance. The budgets are defined per port group as follows:
+
+* ``ing_`` inputs and ``ing_ready``. The slice input delay is 360 ps plus the
+  top's delay from the port to the slice pin (the port buffer and the 6 um
+  margin), and the output delay is derived alike.
+* ``egr_`` outputs and ``egr_ready``. The slice output delay is 405 ps plus the
+  top's delay from the slice pin to the port.
+* ``occ_``, ``wgt_``, ``cfg_`` and ``core_rst_n``. These run between a slice
+  register at the band-facing edge and a channel register. The slice side
+  takes the time to its pin, and the budget gives the rest of the 874 ps to the
+  top's wire and the channel register.
+* ``scan_in``, ``scan_out`` and ``scan_en`` in the ``shift`` mode. The 4.0 ns
+  tester budget plus the top's delay to the slice pin.
+
+The first set takes the top's delays from its placement. After both levels are
+routed, the design is timed flat with the parasitics of both levels, and the
+set is revised once from that run. For a port group with slice slack S (at
+the slice's own sign-off) and top-side slack T_i of instance i, the flat slack
+of instance i is about S + T_i. The revision moves the group's budget by
+(S - min T_i) / 2, towards the side that is short, so that both levels keep
+the same margin for the worst instance. Both budget sets and the worst flat
+port slack per instance are recorded in runs/, and the set in use stands in
+the slice constraints with its derivation.
+
+7.3 Power, IR drop and cells
+----------------------------
+
+The SRAM power is the specification's estimate, 3.5 mW for each 256x128 and
+1.5 mW for each 128x64 at full rate. These figures are estimates and rest on
+the SRAMs' typical-only model. The kit's SRAM Liberty carries one clock energy
+for every size (1.345 pJ on each clock edge, about 3.0 mW at 1.11 GHz), so the
+power and IR analysis uses a run-time copy of that view without internal power
+and adds the estimate to each instance. The totals are derived below.
+
+======================  ===============  ==============================
+Quantity                Estimate         Derivation
+======================  ===============  ==============================
+SRAM power per slice    31 mW            8 x 3.5 + 2 x 1.5
+SRAM power of the die   248 mW           8 x 31
+Over the macro row      1.3 W/mm2        28 mW / (255.3 x 84.0 um)
+Over the die            1.0 W/mm2        248 mW / 0.250 mm2
+======================  ===============  ==============================
+
+The static IR-drop target is 3% per rail. Drops of the two levels add, so the
+target is split as 0.5% for the slice, from its M6 supply pins to its cells,
+and 2.5% for the top, from the bump points to the slice pins and the top's
+cells. At the typical supply of 0.70 V these are 3.5 mV and 17.5 mV of 21 mV.
+The slice is fed over M6 pins across its whole area, so its current travels
+only a short way. The top carries the current of the whole die from bump
+points on M9 over the M8 and M9 mesh, and gets the larger share. The top's
+supply sources are those bump points at the pitch that the power-grid settings
+state, not the whole strap mesh.
+
+SLVT cells are at most 35% of the cells at each level, and LVT is unrestricted.
+
+8 Figures
+=========
+
+The top testbench prints the figures below, which the locked limits hold.
+
+=======================  =============  ==============================================================
+FIGURE line              Target         Workload and measure
+=======================  =============  ==============================================================
+``line_rate_permille``   at least 1000  All slices, normal copies only, mixed frame lengths, egress
+                                        always ready. Ingress segments accepted per cycle, rounded,
+                                        the least over the slices.
+``copy_rate_permille``   at least 500   All slices, one extra copy of every frame, 1,514-byte frames,
+                                        egress always ready. Ingress segments accepted per cycle,
+                                        rounded, the least over the slices.
+``copy_latency_cycles``  at most 12     One frame at a time, no contention. The largest
+                                        ingress-to-egress latency of any segment of a normal copy.
+=======================  =============  ==============================================================
+
+A 1,514-byte frame fills 48 segments both with and without its tag (1,514 and
+1,530 bytes), so egress carries 96 segments per 48 ingress segments and the
+copy rate can reach 500. A frame whose tagged copy needs one more segment than
+the frame itself lowers the copy rate to N / (2N + 1) for a frame of N
+segments.
+
+9 Sizing parameter
+==================
+
+The window depth ``WINDOW_FRAMES`` is the sizing parameter of ``rpl_slice``. It
+is planned at 8 and accepted from 2 to 12, and the top instantiates the slices
+without overriding it. It is set at the first synthesis to bring the slice
+nearest to 32,000 cells. A shallower window loses copy throughput behind
+rate-limited targets, because fewer frames are open to the scheduler while the
+oldest copies wait for tokens. The descriptor bound moves with it (128 +
+``WINDOW_FRAMES`` frames held, 130 to 140).
+
+10 Implementation status
+========================
+
+The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
+port slack per instance and the testbench figures) are recorded in runs/ and
+summarized in the README against the targets above. No figure in this document
+is a measured result. The tools that run each step, and their versions, are
+listed in tools/README.rst.
