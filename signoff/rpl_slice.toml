@@ -1,0 +1,85 @@
+# ------------------------------------------------------------------------------
+# rpl_slice.toml
+# Slice sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/rpl_slice.limits.toml"
+design  = "designs/rpl_slice.json"
+
+[files]
+synth = "build/rpl_slice/1_synth.v"
+def   = "build/rpl_slice/6_dplace.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rpl_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rpl_slice_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets, one set for all eight instances
+# ------------------------------------------------------------------------------
+
+# Ingress: 360 ps at the top's west ports, port buffer and wire on top
+[[timing.port]]
+name      = "ing_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Egress: 405 ps at the top's east ports, port buffer and wire on top
+[[timing.port]]
+name      = "egr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.435]
+output_ns = [0.0, 0.435]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Band, reset and test: the top's share of the cycle to the channel register
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan shift: tester budget plus the top's buffer and wire to an outer slice
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
