@@ -1,0 +1,195 @@
+# ------------------------------------------------------------------------------
+# level.mk
+# Top level settings and stages
+# ------------------------------------------------------------------------------
+
+TOP_BUILD   := $(BUILD)/narooma_rpl
+TOP_REPORTS := $(TOP_BUILD)/reports
+VIEW_DIR    := $(TOP_BUILD)/views
+TOP_THREADS := 4
+
+TOP_RTL := \
+  rtl/rpl_pkg.sv \
+  rtl/lib/rpl_sync.sv \
+  rtl/lib/rpl_reset_sync.sv \
+  rtl/lib/rpl_clock_gate.sv \
+  rtl/top/rpl_channel_stage.sv \
+  rtl/top/rpl_occupancy.sv \
+  rtl/top/rpl_rate_limiter.sv \
+  rtl/top/rpl_registers.sv \
+  rtl/top/rpl_control_port.sv \
+  rtl/top/narooma_rpl.sv
+
+# ------------------------------------------------------------------------------
+# Slice views
+# ------------------------------------------------------------------------------
+
+# The abstract is taken from the placed slice, with its own kit views.
+SLICE_PLACED   := $(BUILD)/rpl_slice/6_dplace.odb
+SLICE_ABSTRACT := $(VIEW_DIR)/rpl_slice.lef
+VIEW_CORNERS   := SS TT FF
+SLICE_VIEWS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rpl_slice_$(corner).lib)
+
+# ------------------------------------------------------------------------------
+# Top views and constraints
+# ------------------------------------------------------------------------------
+
+TOP_VTS        := L R SL
+TOP_LIBS       := $(call kit_libs,$(TOP_VTS),SS) $(VIEW_DIR)/rpl_slice_SS.lib
+TOP_CELL_LEFS  := $(call kit_lefs,$(TOP_VTS))
+TOP_MACRO_LEFS := $(SLICE_ABSTRACT)
+TOP_SDC        := constraints/narooma_rpl_func.sdc
+TOP_SDC_SHIFT  := constraints/narooma_rpl_shift.sdc
+TOP_SDC_FILES  := $(TOP_SDC) $(TOP_SDC_SHIFT)
+
+# The reset synchronizers assert asynchronously and need DFFASRHQN; they stay
+# off the scan chains.
+TOP_SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
+TOP_PNR_DONT_USE   := $(filter-out SDF* ICG*,$(DONT_USE))
+
+# ------------------------------------------------------------------------------
+# Settings by stage
+# ------------------------------------------------------------------------------
+
+TOP_SETTINGS := flow/narooma_rpl/settings.tcl
+
+# ------------------------------------------------------------------------------
+# Stage environment
+# ------------------------------------------------------------------------------
+
+top_views = \
+  --set THREADS=$(THREADS) \
+  --set 'TECH_LEF=$(TECH_LEF)' \
+  --set 'CELL_LEFS=$(TOP_CELL_LEFS)' \
+  --set 'MACRO_LEFS=$(TOP_MACRO_LEFS)' \
+  --set 'LIBS=$(TOP_LIBS)' \
+  --set 'SDC=$(TOP_SDC)' \
+  --set 'RC_SETTINGS=$(RC_SETTINGS)' \
+  --set 'PLATFORM_DIR=$(PLATFORM_DIR)' \
+  --set 'DONT_USE=$(TOP_PNR_DONT_USE)' \
+  --set 'PNR_VERSION=$(PNR_VERSION)' \
+  --set REPORTS=$(TOP_REPORTS)
+
+top_common_inputs = --input flow/common/open.tcl --input $(TOP_SETTINGS) \
+  $(addprefix --input ,$(TOP_SDC_FILES) $(TOP_MACRO_LEFS) $(TOP_LIBS))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# The top's stages run on their own thread count; private keeps the slice
+# stages that they start on the slice's.
+TOP_TARGETS := top-abstract top-synth top-floorplan top-place-stage top-place-report \
+               top-place-shift top-picture top-place top-early $(SLICE_ABSTRACT) $(SLICE_VIEWS)
+$(TOP_TARGETS): private THREADS := $(TOP_THREADS)
+
+.PHONY: top-abstract top-synth top-floorplan top-place-stage top-place-report \
+        top-place-shift top-picture top-place top-early
+
+top-abstract: $(SLICE_ABSTRACT) $(SLICE_VIEWS)
+
+$(SLICE_ABSTRACT): slice-dplace
+	$(STAGE) $(call stage_args,narooma_rpl,0_abstract_lef) \
+	  --set THREADS=$(THREADS) \
+	  --set SLICE_DB=$(SLICE_PLACED) \
+	  --set LEF_OUT=$(SLICE_ABSTRACT) \
+	  --set 'PNR_VERSION=$(PNR_VERSION)' \
+	  --input flow/abstract/lef.tcl --input $(SLICE_PLACED) \
+	  --output $(SLICE_ABSTRACT) \
+	  -- $(PNR) flow/abstract/lef.tcl
+
+# One session for each corner, with that corner's kit and SRAM views alone
+$(VIEW_DIR)/rpl_slice_%.lib: slice-dplace
+	$(STAGE) $(call stage_args,narooma_rpl,0_abstract_$*) \
+	  --set THREADS=$(THREADS) \
+	  --set CORNER=$* \
+	  --set SLICE_DB=$(SLICE_PLACED) \
+	  --set VIEW_DIR=$(VIEW_DIR) \
+	  --set 'TECH_LEF=$(TECH_LEF)' \
+	  --set CELL_LEFS= \
+	  --set MACRO_LEFS= \
+	  --set 'LIBS=$(call kit_libs,$(SLICE_VTS),$*) $(call macro_libs,$(SLICE_MACROS))' \
+	  --set 'SDC=$(SLICE_SDC)' \
+	  --set 'RC_SETTINGS=$(RC_SETTINGS)' \
+	  --set 'DONT_USE=$(SLICE_PNR_DONT_USE)' \
+	  --set 'PNR_VERSION=$(PNR_VERSION)' \
+	  --set REPORTS=$(TOP_REPORTS) \
+	  --input flow/common/open.tcl --input flow/abstract/lib.tcl --input $(SLICE_PLACED) \
+	  $(addprefix --input ,$(SLICE_SDC_FILES)) \
+	  --output $(VIEW_DIR)/rpl_slice_$*.lib \
+	  -- $(PNR) flow/abstract/lib.tcl
+
+top-synth: top-abstract
+	$(STAGE) $(call stage_args,narooma_rpl,1_synth) \
+	  --set THREADS=$(THREADS) \
+	  --set TOP=narooma_rpl \
+  --set 'RESETS=core_rst_n ctrl_rst_n' \
+	  --set 'RTL_FILES=$(TOP_RTL)' \
+	  --set 'LIBS=$(TOP_LIBS)' \
+	  --set 'TECH_LEF=$(TECH_LEF)' \
+	  --set 'CELL_LEFS=$(TOP_CELL_LEFS)' \
+	  --set 'MACRO_LEFS=$(TOP_MACRO_LEFS)' \
+	  --set 'DONT_USE=$(TOP_SYNTH_DONT_USE)' \
+	  --set 'SDC=$(TOP_SDC)' \
+	  --set 'SYNTH_VERSION=$(SYNTH_VERSION)' \
+	  --set NETLIST=$(TOP_BUILD)/1_synth.v \
+	  --set REPORTS=$(TOP_REPORTS) \
+	  --input $(SYNTH_SCRIPT) $(addprefix --input ,$(TOP_RTL) $(TOP_SDC_FILES) $(TOP_MACRO_LEFS) $(TOP_LIBS)) \
+	  --output $(TOP_BUILD)/1_synth.v \
+	  -- $(SYNTH)
+
+top-floorplan: top-synth
+	$(STAGE) $(call stage_args,narooma_rpl,2_floorplan) $(top_views) \
+	  --set NETLIST=$(TOP_BUILD)/1_synth.v \
+	  --set DB_OUT=$(TOP_BUILD)/2_floorplan \
+	  $(top_common_inputs) \
+	  --input flow/narooma_rpl/floorplan.tcl --input flow/narooma_rpl/scan_swap.tcl \
+	  --input flow/narooma_rpl/power_grid.tcl --input $(TOP_BUILD)/1_synth.v \
+	  --output $(TOP_BUILD)/2_floorplan.odb --output $(TOP_BUILD)/2_floorplan.def \
+	  --output $(TOP_BUILD)/power_sources.toml \
+	  -- $(PNR) flow/narooma_rpl/floorplan.tcl
+
+top-place-stage: top-floorplan
+	$(STAGE) $(call stage_args,narooma_rpl,3_place) $(top_views) \
+	  --set DB_IN=$(TOP_BUILD)/2_floorplan.odb \
+	  --set DB_OUT=$(TOP_BUILD)/3_place \
+	  $(top_common_inputs) \
+	  --input flow/narooma_rpl/place.tcl --input flow/narooma_rpl/scan_stitch.tcl \
+	  --input $(TOP_BUILD)/2_floorplan.odb \
+	  --output $(TOP_BUILD)/3_place.odb --output $(TOP_BUILD)/3_place.def \
+	  --output $(TOP_REPORTS)/3_scan_chains.txt --output $(TOP_REPORTS)/3_place_clocks.rpt \
+	  -- $(PNR) flow/narooma_rpl/place.tcl
+
+top-place-report: top-place-stage
+	$(STAGE) $(call stage_args,narooma_rpl,3_report) $(top_views) \
+	  --set DB_IN=$(TOP_BUILD)/3_place.odb \
+	  --set STAGE_NAME=3_place \
+	  $(top_common_inputs) --input flow/common/report.tcl --input $(TOP_BUILD)/3_place.odb \
+	  --output $(TOP_REPORTS)/3_place_timing.rpt --output $(TOP_REPORTS)/3_place_metrics.json \
+	  -- $(PNR) flow/common/report.tcl
+
+top-place-shift: top-place-stage
+	$(STAGE) $(call stage_args,narooma_rpl,3_shift) $(top_views) \
+	  --set DB_IN=$(TOP_BUILD)/3_place.odb \
+	  --set SDC_SHIFT=$(TOP_SDC_SHIFT) \
+	  --set STAGE_NAME=3_place \
+	  $(top_common_inputs) --input flow/narooma_rpl/shift_report.tcl --input $(TOP_BUILD)/3_place.odb \
+	  --output $(TOP_REPORTS)/3_place_shift.rpt \
+	  -- $(PNR) flow/narooma_rpl/shift_report.tcl
+
+top-picture: top-place-stage
+	$(STAGE) $(call stage_args,narooma_rpl,3_picture) \
+	  --set 'TECH_LEF=$(TECH_LEF)' \
+	  --set 'CELL_LEFS=$(TOP_CELL_LEFS)' \
+	  --set 'MACRO_LEFS=$(TOP_MACRO_LEFS)' \
+	  --set DEF_IN=$(TOP_BUILD)/3_place.def \
+	  --set PICTURE=$(TOP_BUILD)/3_place.png \
+	  --set QT_QPA_PLATFORM=offscreen \
+	  --input flow/common/picture.tcl --input $(TOP_BUILD)/3_place.def \
+	  --output $(TOP_BUILD)/3_place.png \
+	  -- $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/common/picture.tcl
+
+top-place: top-place-report top-place-shift top-picture
+
+top-early: top-place-stage
+	$(SIGNOFF) run signoff/narooma_rpl.toml --early $(TOP_BUILD)/3_place.def
