@@ -6,7 +6,7 @@ Narooma-RPL Integration Notes
 =======
 
 Narooma-RPL (``narooma_rpl``) is handed to the chip as one hard block of about
-267 by 937 um in ASAP7, with eight ``rpl_slice`` partitions inside. It takes
+276 by 975 um in ASAP7, with eight ``rpl_slice`` partitions inside. It takes
 the eight ingress streams of the switch classifier on its west edge and drives
 eight egress streams towards host DMA on its east edge. The register port and
 both clocks enter at the west end of the central band. The LEF view gives the

@@ -201,18 +201,23 @@ Term                Rule
 ==================  ========================================================
 Pending copy        A (frame, target) copy in the window that has not been
                     picked
+Held copy           An admitted copy anywhere in the slice (window or
+                    descriptor queue) that has not been picked
 Allowed             The oldest pending copy of its target in the window, and,
                     for an extra copy, its frame's normal copy already picked
 Eligible            Allowed, ``wgt_rate_ok[t]`` = 1 and deficit[t] > 0
-Pick                At most one per cycle, among eligible copies, by round
-                    robin over targets
+Pick                At most one per cycle, among eligible copies, by deficit
+                    round robin over targets. The turn stays with the picked
+                    target while it stays eligible, then passes to the next
+                    eligible target in target order
 Charge              At the pick, the segments of the frame written so far (the
                     whole length for a closed frame). Each later segment of an
                     open frame is charged when it is read.
 Refill              When no copy is eligible but some allowed copy has
                     ``wgt_rate_ok`` = 1, every target with a pending copy gets
-                    deficit = min(deficit + q, q)
-Idle target         A target with nothing pending holds deficit = q
+                    deficit = min(deficit + q, q). A target whose held copies
+                    all wait behind the window keeps its deficit
+Idle target         A target with no held copy holds deficit = q
 ==================  ========================================================
 
 The normal copy of a frame is picked before its extra copies, so a tagged copy
@@ -241,13 +246,27 @@ segments charged to the target differ from the sum of the quanta it received by
 at most 960 + 863 = 1,823 segments, however long the interval. The shares of
 backlogged targets therefore follow their weights.
 
-One pick per cycle is sustained, with each pick's charge feeding the next
-pick. This loop is the hardest timing path of the slice. It is closed by
+A pick can be made in every cycle, with each pick's charge feeding the next
+cycle's pick. This loop is the hardest timing path of the slice. It is closed by
 forwarding. The per-target eligibility vector is kept in registers, and the
-current pick's own charge and its effect on the order rules are applied to it
-for the next cycle, instead of recomputing both from the window. This is the
-internal forwarding of the SHARP paper (section Preliminaries, Graph Model,
-case 2), where a unit's result is bypassed into its own next operation.
+current pick's own charge is applied to the target's deficit and to its
+positive bit for the next cycle, instead of recomputing them from the window.
+This is the internal forwarding of the SHARP paper (section Preliminaries,
+Graph Model, case 2), where a unit's result is bypassed into its own next
+operation. The effect of a pick on the order rules is not forwarded. The
+allowed vector is one cycle old, so the picked target is held off in the next
+cycle, and one target is picked at most every second cycle. Targets that
+differ are picked in consecutive cycles. Every copy has at least two segments
+at the supported frame lengths, so a pick every second cycle keeps the egress
+port busy. When the target that holds the turn still has a positive deficit
+and another pending copy, the held-off cycle picks nothing, so that the turn
+is not lost to a lighter target.
+
+Keeping the turn makes the shares follow the weights even when a lighter
+target's frames enter the window one at a time. With a turn that passed on at
+every pick, such a target was picked as soon as its frame appeared, ahead of
+the heavier target's waiting copies, and the heavier target took fewer
+segments while both waited (testbench run ``weights``).
 Retiming cannot shorten this loop, because retiming keeps the register count
 of every loop (SHARP paper, section Optimization Phase in SHARP, Property 2).
 
@@ -408,17 +427,26 @@ Stage  Register                       Placed in
 =====  =============================  ==========================================
 1      ``occ_`` output register       slice, band-facing edge
 2      Channel register               top, the slice's channel
-3      Occupancy accumulator          band
-4      Weight and status register     band
+3      Event count register           band
+4      Occupancy, token, weight and   band
+       status register
 5      Channel register               top, the slice's channel
 6      ``wgt_`` input register        slice, band-facing edge
 7      Pick register that uses them   slice
 =====  =============================  ==========================================
 
+The event count register holds, per target, the sum of the eight slices'
+write and read events of one cycle, built as adder trees. The occupancy
+counters, the token buckets and the weight and status outputs are all updated
+in stage 4 from that sum, so the status reflects the same events in the same
+cycle as an accumulator in stage 3 would, and the OCCUPANCY register reads one
+cycle later. The split keeps the adder trees alone on the long leg.
+
 The longest legs are those between the band and the channels of ``u_slice_3``
 and ``u_slice_7``, about 360 um apart (section 6.4). The leg from the channel
-register to the accumulator is estimated at 770 ps of the 874 ps available.
-If it needs more, the spare eighth stage is placed at the band input. Retiming
+register to the event count register was estimated at 770 ps of the 874 ps
+available. If it needs more, the spare eighth stage is placed at the band
+input. Retiming
 keeps a loop's register count (SHARP paper, section Optimization Phase in SHARP,
 Property 2), so these registers can be moved along the loop to where the wires
 need them, here into the channels, but the loop cannot be made shorter than its
@@ -625,6 +653,12 @@ Strip south of the macro row                18.1 um          102.1 - 84.0
 Cell density outside the macros             30%              4,200 / (26,062 - 11,958)
 ==========================================  ===============  =================================
 
+The first synthesis gave 33,438 cells and 5,015 um2 of standard cells, about a
+fifth more than the estimate. At 62% this sets the core to 261.63 x 104.76 um
+(2.50:1) and the slice to 263.79 x 106.92 um with its row margins, a strip of
+20.8 um below the macro row (run record rpl_slice placement 1). This outline is
+the one the floorplan scripts hold.
+
 6.2 Slice placement
 -------------------
 
@@ -684,6 +718,11 @@ Width   267.3 um      255.3 + 2 x 6 (edge margins)
 Height  936.8 um      8 x 102.1 (slices) + 6 x 12 (channels) + 48 (band)
 Area    0.250 mm2     about 267 x 937 um
 ======  ============  =====================================================
+
+With the slice as built (263.79 x 106.92 um) and channels and band snapped to
+whole rows (11.88 um and 48.06 um), the die is 275.886 x 974.700 um, 0.269 mm2
+(run record narooma_rpl placement 1). The row table below keeps the planned
+figures, and every row grows in proportion.
 
 The rows of the die, counted from its south edge, are listed below. Each
 channel belongs to the slice on its far side from the band.

@@ -24,6 +24,10 @@ module rpl_copy_scheduler
    input  logic [NUM_TARGETS*WEIGHT_BITS-1:0]  weight,
    input  logic [NUM_TARGETS-1:0]              rate_ok,
 
+   // Admission
+   input  logic                                admit_valid,
+   input  logic [NUM_TARGETS-1:0]              admit_copy_mask,
+
    // Reader
    input  logic                                queue_space,
    input  logic [NUM_TARGETS-1:0]              read_charge,
@@ -50,6 +54,7 @@ module rpl_copy_scheduler
    logic [NUM_TARGETS-1:0]                allowed_any_d;
    logic [NUM_TARGETS-1:0]                allowed_normal_d;
    logic [NUM_TARGETS-1:0]                pending_d;
+   logic [NUM_TARGETS-1:0]                pending_more_d;
    logic [NUM_TARGETS-1:0][SLOT_BITS-1:0] allowed_index_d;
    logic [NUM_TARGETS-1:0][8:0]           allowed_charge_d;
 
@@ -74,10 +79,12 @@ module rpl_copy_scheduler
          allowed_any_d[t]    = 1'b0;
          allowed_normal_d[t] = 1'b0;
          pending_d[t]        = 1'b0;
+         pending_more_d[t]   = 1'b0;
          allowed_index_d[t]  = '0;
          allowed_charge_d[t] = '0;
          for (int i = 0; i < SLOTS; i++) begin
-            pending_d[t] = pending_d[t] | slot_pending[i][t];
+            pending_more_d[t] = pending_more_d[t] | (pending_d[t] & slot_pending[i][t]);
+            pending_d[t]      = pending_d[t] | slot_pending[i][t];
             if (allowed_d[i][t]) begin
                allowed_any_d[t]    = 1'b1;
                allowed_normal_d[t] = allowed_normal_d[t] | slot_dest_onehot[i][t];
@@ -92,6 +99,7 @@ module rpl_copy_scheduler
    logic [NUM_TARGETS-1:0]                allowed_any_q;
    logic [NUM_TARGETS-1:0]                allowed_normal_q;
    logic [NUM_TARGETS-1:0]                pending_q;
+   logic [NUM_TARGETS-1:0]                pending_more_q;
    logic [NUM_TARGETS-1:0][SLOT_BITS-1:0] allowed_index_q;
    logic [NUM_TARGETS-1:0][8:0]           allowed_charge_q;
 
@@ -99,11 +107,13 @@ module rpl_copy_scheduler
       if (reset) begin
          allowed_q     <= '0;
          allowed_any_q <= '0;
-         pending_q     <= '0;
+         pending_q      <= '0;
+         pending_more_q <= '0;
       end else begin
          allowed_q     <= allowed_d;
          allowed_any_q <= allowed_any_d;
-         pending_q     <= pending_d;
+         pending_q      <= pending_d;
+         pending_more_q <= pending_more_d;
       end
    end
 
@@ -127,7 +137,11 @@ module rpl_copy_scheduler
    endfunction
 
    // The last pick's target is held off for one cycle, because the allowed
-   // vector of that cycle was formed before its copy was taken.
+   // vector of that cycle was formed before its copy was taken. The pointer
+   // stays on the picked target, so a target keeps the turn while its deficit
+   // lasts, as in deficit round robin. When the target that holds the turn
+   // still has a positive deficit and had another copy waiting, the held-off
+   // cycle picks nothing, so that a lighter target does not take its turn.
    logic [NUM_TARGETS-1:0] positive_q;
    logic [NUM_TARGETS-1:0] last_pick_q;
    logic [NUM_TARGETS-1:0] pointer_q;
@@ -138,6 +152,7 @@ module rpl_copy_scheduler
    logic                   any_masked;
    logic [NUM_TARGETS-1:0] pick_onehot;
    logic [NUM_TARGETS-1:0] pointer_d;
+   logic                   keep_turn;
 
    assign eligible        = allowed_any_q & rate_ok & positive_q & ~last_pick_q;
    assign eligible_masked = eligible & pointer_q;
@@ -145,16 +160,18 @@ module rpl_copy_scheduler
    assign prefix_masked   = prefix_or(eligible_masked);
    assign any_masked      = prefix_masked[NUM_TARGETS-1];
 
+   assign keep_turn = (last_pick_q & pending_more_q & positive_q) != '0;
+
    always_comb begin
-      if (!queue_space) begin
+      if (!queue_space || keep_turn) begin
          pick_onehot = '0;
          pointer_d   = pointer_q;
       end else if (any_masked) begin
          pick_onehot = eligible_masked & ~(prefix_masked << 1);
-         pointer_d   = prefix_masked << 1;
+         pointer_d   = prefix_masked;
       end else if (prefix_all[NUM_TARGETS-1]) begin
          pick_onehot = eligible & ~(prefix_all << 1);
-         pointer_d   = prefix_all << 1;
+         pointer_d   = prefix_all;
       end else begin
          pick_onehot = '0;
          pointer_d   = pointer_q;
@@ -187,6 +204,38 @@ module rpl_copy_scheduler
       end else begin
          last_pick_q <= pick_onehot;
          pointer_q   <= pointer_d;
+      end
+   end
+
+   // ---------------------------------------------------------------------------
+   // Copies held per target
+   // ---------------------------------------------------------------------------
+
+   // A target counts as idle only when no admitted copy to it waits anywhere
+   // in the slice. A target whose copies wait only behind the window keeps its
+   // deficit and takes no refill, as in deficit round robin, where only the
+   // queues in the round are refilled. Otherwise a target whose frames pass
+   // through the window one at a time would get a fresh quantum after each pick.
+   localparam int HELD_BITS = 8;
+
+   logic [HELD_BITS-1:0]   held_count [NUM_TARGETS];
+   logic [NUM_TARGETS-1:0] held;
+
+   always_ff @(posedge clk) begin
+      for (int t = 0; t < NUM_TARGETS; t++) begin
+         if (reset) begin
+            held_count[t] <= '0;
+         end else if (pick_onehot[t]) begin
+            held_count[t] <= held_count[t] + HELD_BITS'(admit_valid & admit_copy_mask[t]) - HELD_BITS'(1);
+         end else begin
+            held_count[t] <= held_count[t] + HELD_BITS'(admit_valid & admit_copy_mask[t]);
+         end
+      end
+   end
+
+   always_comb begin
+      for (int t = 0; t < NUM_TARGETS; t++) begin
+         held[t] = held_count[t] != '0;
       end
    end
 
@@ -226,10 +275,10 @@ module rpl_copy_scheduler
 
    always_ff @(posedge clk) begin
       for (int t = 0; t < NUM_TARGETS; t++) begin
-         if (reset || !pending_q[t]) begin
+         if (reset || !held[t]) begin
             deficit_q[t]  <= quantum[t];
             positive_q[t] <= 1'b1;
-         end else if (refill) begin
+         end else if (refill && pending_q[t]) begin
             deficit_q[t]  <= refilled[t];
             positive_q[t] <= refilled[t] > 0;
          end else if (pick_onehot[t]) begin

@@ -327,6 +327,10 @@ module rpl_slice
 
    logic                   queue_space;
    logic [NUM_TARGETS-1:0] read_charge;
+   logic [NUM_TARGETS-1:0] admit_copy_mask;
+
+   assign admit_copy_mask = admit_extra_mask | (NUM_TARGETS'(1) << admit_dest);
+
    logic                   pick_valid;
    logic [TARGET_BITS-1:0] pick_target;
    logic [SLOT_BITS-1:0]   pick_slot_index;
@@ -347,6 +351,8 @@ module rpl_slice
       .slot_segs          (slot_segs),
       .weight             (weight_q),
       .rate_ok            (rate_ok_q),
+      .admit_valid        (admit_valid),
+      .admit_copy_mask    (admit_copy_mask),
       .queue_space        (queue_space),
       .read_charge        (read_charge),
       .pick_valid         (pick_valid),
