@@ -32,13 +32,38 @@
   },
   "bench": {
     "top": "narooma_rpl_tb",
-    "files": [],
+    "files": [
+      "rtl/lib/rpl_sync.sv",
+      "rtl/lib/rpl_reset_sync.sv",
+      "rtl/top/rpl_channel_stage.sv",
+      "rtl/top/rpl_occupancy.sv",
+      "rtl/top/rpl_rate_limiter.sv",
+      "rtl/top/rpl_registers.sv",
+      "rtl/top/rpl_control_port.sv",
+      "rtl/top/narooma_rpl.sv",
+      "model/rpl_model_pkg.sv",
+      "tb/narooma_rpl_tb.sv"
+    ],
     "inc": [],
     "instance": "dut.u_slice_0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=extra_copies",
+      "+test=drops",
+      "+test=rate_limit",
+      "+test=backpressure",
+      "+test=jumbo",
+      "+test=weights",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=refill"
+    ],
+    "seconds": 40
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/spec.rst",
+  "model": "model/rpl_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_128x64"

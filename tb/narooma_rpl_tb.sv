@@ -1,0 +1,2130 @@
+// ----------------------------------------------------------------------------
+// narooma_rpl_tb.sv
+// Self-checking testbench of the replication arbiter
+// ----------------------------------------------------------------------------
+
+module narooma_rpl_tb;
+
+   import rpl_model_pkg::*;
+
+   // ==========================================================================
+   // Settings
+   // ==========================================================================
+
+   localparam int CTRL_PERIOD_PS   = 4000;
+   localparam int CORE_RESET_MIN   = 32;
+   localparam int CTRL_RESET_MIN   = 8;
+   localparam int CLEAR_CYCLES_MIN = LOOKUP_DEPTH;
+
+   // Edges after a reset is asserted before its ports must be quiet. The
+   // synchronizer asserts at once, but the core reset reaches the slices
+   // through register stages, and the transfers taken meanwhile are lost
+   // with the reset.
+   localparam int RESET_GRACE      = 4;
+
+   // Core cycles after core_rst_n falls in which a reg_ack may still rise
+   // for an access that the control port had already seen acknowledged.
+   localparam int CORE_ACK_GRACE   = 14;
+
+   localparam int HANG_CYCLES      = 8000;
+
+   string       test_name;
+   int          seed;
+   real         period_ns;
+   int          core_high_ps;
+   int          core_low_ps;
+   longint      cycle_limit;
+   rpl_random   rng;
+   rpl_top_model top;
+
+   // ==========================================================================
+   // Design under test
+   // ==========================================================================
+
+   logic          core_clk;
+   logic          ctrl_clk;
+   logic          core_rst_n;
+   logic          ctrl_rst_n;
+   logic          scan_en;
+   logic          test_mode;
+   logic [35:0]   scan_in;
+   logic [35:0]   scan_out;
+
+   logic [7:0]    ing_valid;
+   logic [7:0]    ing_ready;
+   logic [2047:0] ing_data;
+   logic [7:0]    ing_sop;
+   logic [7:0]    ing_eop;
+   logic [39:0]   ing_empty;
+   logic [39:0]   ing_src_func;
+   logic [15:0]   ing_vlan_class;
+   logic [39:0]   ing_dest_func;
+
+   logic [7:0]    egr_valid;
+   logic [7:0]    egr_ready;
+   logic [2047:0] egr_data;
+   logic [7:0]    egr_sop;
+   logic [7:0]    egr_eop;
+   logic [39:0]   egr_empty;
+   logic [39:0]   egr_func;
+   logic [7:0]    egr_mirror;
+
+   logic          reg_req;
+   logic          reg_ack;
+   logic          reg_write;
+   logic [15:0]   reg_addr;
+   logic [31:0]   reg_wdata;
+   logic [31:0]   reg_rdata;
+
+   narooma_rpl dut (
+      .core_clk       (core_clk),
+      .ctrl_clk       (ctrl_clk),
+      .core_rst_n     (core_rst_n),
+      .ctrl_rst_n     (ctrl_rst_n),
+      .scan_en        (scan_en),
+      .test_mode      (test_mode),
+      .scan_in        (scan_in),
+      .scan_out       (scan_out),
+      .ing_valid      (ing_valid),
+      .ing_ready      (ing_ready),
+      .ing_data       (ing_data),
+      .ing_sop        (ing_sop),
+      .ing_eop        (ing_eop),
+      .ing_empty      (ing_empty),
+      .ing_src_func   (ing_src_func),
+      .ing_vlan_class (ing_vlan_class),
+      .ing_dest_func  (ing_dest_func),
+      .egr_valid      (egr_valid),
+      .egr_ready      (egr_ready),
+      .egr_data       (egr_data),
+      .egr_sop        (egr_sop),
+      .egr_eop        (egr_eop),
+      .egr_empty      (egr_empty),
+      .egr_func       (egr_func),
+      .egr_mirror     (egr_mirror),
+      .reg_req        (reg_req),
+      .reg_ack        (reg_ack),
+      .reg_write      (reg_write),
+      .reg_addr       (reg_addr),
+      .reg_wdata      (reg_wdata),
+      .reg_rdata      (reg_rdata)
+   );
+
+   // ==========================================================================
+   // Clocks
+   // ==========================================================================
+
+   initial begin
+      core_clk = 0;
+      ctrl_clk = 0;
+      if (!$value$plusargs("period_ns=%f", period_ns)) begin
+         period_ns = 0.901;
+      end
+      core_high_ps = int'(period_ns * 500.0);
+      core_low_ps  = int'(period_ns * 1000.0) - core_high_ps;
+   end
+
+   always begin
+      #(core_low_ps * 1ps);
+      core_clk = 1;
+      #(core_high_ps * 1ps);
+      core_clk = 0;
+   end
+
+   // The control clock starts off the core edges, to sweep their phase
+   initial begin
+      #(1337ps);
+      forever begin
+         ctrl_clk = 1;
+         #((CTRL_PERIOD_PS / 2) * 1ps);
+         ctrl_clk = 0;
+         #((CTRL_PERIOD_PS / 2) * 1ps);
+      end
+   end
+
+   // ==========================================================================
+   // Bench state
+   // ==========================================================================
+
+   typedef struct {
+      seg_t     data;
+      bit       sop;
+      bit       eop;
+      bit [4:0] empty;
+      bit [4:0] src_func;
+      bit [1:0] vlan_class;
+      bit [4:0] dest_func;
+   } wire_seg_t;
+
+   longint    cycle;
+   longint    last_activity;
+
+   // Ingress senders
+   wire_seg_t send_queue[NUM_SLICES][$];
+   bit        drive_valid[NUM_SLICES];
+   int        valid_permille[NUM_SLICES];
+   longint    accepted_segs[NUM_SLICES];
+   longint    accepted_heads[NUM_SLICES];
+   bit [31:0] drop_exempt;
+   rpl_frame  heads[NUM_SLICES][$];
+   bit        keep_heads;
+   longint    head_cycle_log[NUM_SLICES][$];
+   longint    head_segs_log[NUM_SLICES][$];
+
+   // Egress sinks
+   int        ready_permille[NUM_SLICES];
+   bit        drive_ready[NUM_SLICES];
+   bit        collecting[NUM_SLICES];
+   int        collect_target[NUM_SLICES];
+   bit        collect_mirror[NUM_SLICES];
+   seg_t      collect_segs[NUM_SLICES][$];
+   longint    collect_cycles[NUM_SLICES][$];
+   bit        stall_seen[NUM_SLICES];
+   logic [255:0] stall_data[NUM_SLICES];
+   logic [12:0]  stall_fields[NUM_SLICES];
+   longint    egress_segs[NUM_SLICES];
+   longint    served_segs[NUM_TARGETS];
+   bit        measure_latency;
+   rpl_share_check share_check[NUM_SLICES];
+
+   // Resets as the bench drives them
+   bit        core_reset_active;
+   longint    core_reset_start;
+   longint    core_release_cycle;
+   bit        ctrl_reset_active;
+   int        ctrl_reset_edges;
+
+   // Register port
+   typedef enum {REG_IDLE, REG_WAIT_ACK, REG_WAIT_LOW} reg_state_t;
+   reg_state_t reg_state;
+   bit         cmd_valid;
+   bit         cmd_write;
+   bit [15:0]  cmd_addr;
+   bit [31:0]  cmd_wdata;
+   bit         cmd_done;
+   bit         cmd_aborted;
+   bit [31:0]  cmd_rdata;
+   longint     cmd_req_cycle;
+   longint     cmd_ack_cycle;
+   bit         ack_before;
+   int         ack_count;
+
+   // ==========================================================================
+   // Core domain: senders, sinks and port rules
+   // ==========================================================================
+
+   task automatic ingress_edge(input int s);
+      wire_seg_t seg;
+      rpl_frame  head;
+      rpl_frame  frame;
+      bit        quiet;
+
+      quiet = core_reset_active ? (cycle - core_reset_start > RESET_GRACE) :
+                                  (cycle - core_release_cycle < CLEAR_CYCLES_MIN);
+      if (ing_ready[s] && quiet) begin
+         fail($sformatf("slice %0d: ing_ready high %0s (%0d cycles after core_rst_n %0s)", s,
+                        core_reset_active ? "during core reset" : "before the lookup clear can have ended",
+                        cycle - (core_reset_active ? core_reset_start : core_release_cycle),
+                        core_reset_active ? "fell" : "rose"));
+      end
+
+      if (drive_valid[s] && ing_ready[s]) begin
+         seg           = send_queue[s][0];
+         last_activity = cycle;
+         if (!core_reset_active) begin
+            head = top.slices[s].ingress_segment(seg.data, seg.sop, seg.eop, int'(seg.empty), seg.src_func,
+                                                  seg.vlan_class, seg.dest_func, cycle,
+                                                  top.droppable_targets() & ~drop_exempt);
+            accepted_segs[s]++;
+            if (share_check[s] != null && top.slices[s].frames.size() > 0) begin
+               frame = top.slices[s].frames[$];
+               if (frame.closed && frame.eop_cycle == cycle && frame.seq < share_check[s].frame_eop.size()) begin
+                  share_check[s].frame_eop[frame.seq] = cycle;
+               end
+            end
+            if (head != null) begin
+               accepted_heads[s]++;
+               head_cycle_log[s].push_back(cycle);
+               head_segs_log[s].push_back(accepted_segs[s] - 1);
+               if (keep_heads) begin
+                  heads[s].push_back(head);
+               end
+            end
+         end
+         void'(send_queue[s].pop_front());
+         drive_valid[s] = 0;
+      end
+
+      if (!drive_valid[s] && send_queue[s].size() > 0 && rng.chance(valid_permille[s])) begin
+         drive_valid[s] = 1;
+      end
+
+      if (drive_valid[s]) begin
+         seg = send_queue[s][0];
+      end else begin
+         seg.data       = rng.segment();
+         seg.sop        = rng.chance(500);
+         seg.eop        = rng.chance(500);
+         seg.empty      = 5'(rng.range(0, 31));
+         seg.src_func   = 5'(rng.range(0, 31));
+         seg.vlan_class = 2'(rng.range(0, 3));
+         seg.dest_func  = 5'(rng.range(0, 31));
+      end
+      ing_valid[s]              <= drive_valid[s];
+      ing_data[256*s +: 256]    <= seg.data;
+      ing_sop[s]                <= seg.sop;
+      ing_eop[s]                <= seg.eop;
+      ing_empty[5*s +: 5]       <= seg.empty;
+      ing_src_func[5*s +: 5]    <= seg.src_func;
+      ing_vlan_class[2*s +: 2]  <= seg.vlan_class;
+      ing_dest_func[5*s +: 5]   <= seg.dest_func;
+   endtask
+
+   function automatic void copy_done(int s, rpl_frame frame, int target, bit mirror, longint sop_cycle);
+      served_segs[target] += frame.segments();
+      if (share_check[s] != null && !mirror) begin
+         share_check[s].pick(frame.seq, sop_cycle);
+      end
+   endfunction
+
+   task automatic egress_edge(input int s);
+      logic [12:0] fields;
+      rpl_frame    frame;
+      bit          quiet;
+
+      fields = {egr_sop[s], egr_eop[s], egr_empty[5*s +: 5], egr_func[5*s +: 5], egr_mirror[s]};
+      quiet  = core_reset_active && (cycle - core_reset_start > RESET_GRACE);
+
+      if (egr_valid[s] && quiet) begin
+         fail($sformatf("slice %0d: egr_valid high during core reset (%0d cycles after core_rst_n fell)", s,
+                        cycle - core_reset_start));
+      end
+      if (stall_seen[s] && !core_reset_active) begin
+         if (!egr_valid[s] || egr_data[256*s +: 256] != stall_data[s] || fields != stall_fields[s]) begin
+            fail($sformatf("slice %0d: egress outputs changed while egr_ready was low", s));
+         end
+      end
+
+      if (egr_valid[s] && drive_ready[s] && !core_reset_active) begin
+         last_activity = cycle;
+         egress_segs[s]++;
+         if (!collecting[s]) begin
+            if (!egr_sop[s]) begin
+               fail($sformatf("slice %0d: egress segment outside a copy (no sop)", s));
+            end
+            collecting[s]     = 1;
+            collect_target[s] = int'(egr_func[5*s +: 5]);
+            collect_mirror[s] = egr_mirror[s];
+            collect_segs[s].delete();
+            collect_cycles[s].delete();
+         end else begin
+            if (egr_sop[s]) begin
+               fail($sformatf("slice %0d: sop inside a copy to target %0d", s, collect_target[s]));
+            end
+            if (int'(egr_func[5*s +: 5]) != collect_target[s] || egr_mirror[s] != collect_mirror[s]) begin
+               fail($sformatf("slice %0d: egr_func or egr_mirror changed inside a copy", s));
+            end
+         end
+         collect_segs[s].push_back(egr_data[256*s +: 256]);
+         collect_cycles[s].push_back(cycle);
+         if (collect_segs[s].size() > MAX_FRAME_SEGS + 1) begin
+            fail($sformatf("slice %0d: copy to target %0d longer than %0d segments", s, collect_target[s],
+                           MAX_FRAME_SEGS + 1));
+            collecting[s] = 0;
+         end else if (egr_eop[s]) begin
+            frame = top.slices[s].egress_copy(collect_target[s], collect_mirror[s], collect_segs[s],
+                                              int'(egr_empty[5*s +: 5]), collect_cycles[s], measure_latency);
+            if (frame != null) begin
+               copy_done(s, frame, collect_target[s], collect_mirror[s], collect_cycles[s][0]);
+            end
+            top.slices[s].retire();
+            collecting[s] = 0;
+         end
+      end
+
+      stall_seen[s]   = egr_valid[s] && !drive_ready[s] && !core_reset_active;
+      stall_data[s]   = egr_data[256*s +: 256];
+      stall_fields[s] = fields;
+
+      drive_ready[s] = rng.chance(ready_permille[s]);
+      egr_ready[s]  <= drive_ready[s];
+   endtask
+
+   always @(posedge core_clk) begin
+      now_cycle = cycle;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         ingress_edge(s);
+         egress_edge(s);
+      end
+      if (cycle > cycle_limit) begin
+         fail($sformatf("watchdog: run %s passed its limit of %0d cycles", test_name, cycle_limit));
+         report_pending();
+         $display("BENCH FAIL");
+         $finish;
+      end
+      if (cycle - last_activity > HANG_CYCLES) begin
+         fail($sformatf("watchdog: no transfer at any port for %0d cycles", HANG_CYCLES));
+         report_pending();
+         $display("BENCH FAIL");
+         $finish;
+      end
+      cycle = cycle + 1;
+   end
+
+   // ==========================================================================
+   // Control domain: register port
+   // ==========================================================================
+
+   always @(posedge ctrl_clk) begin
+      if (ctrl_reset_active) begin
+         ctrl_reset_edges++;
+      end
+      if (reg_ack && ctrl_reset_active && ctrl_reset_edges > RESET_GRACE) begin
+         fail("reg_ack high during control reset");
+      end
+      if (reg_ack && !ack_before) begin
+         if (reg_state != REG_WAIT_ACK) begin
+            fail($sformatf("reg_ack rose with no request outstanding (last address %04h)", cmd_addr));
+         end
+         if (core_reset_active && cycle - core_reset_start > CORE_ACK_GRACE) begin
+            fail($sformatf("reg_ack rose during core reset (address %04h)", cmd_addr));
+         end
+      end
+      ack_before = reg_ack;
+
+      case (reg_state)
+         REG_IDLE: begin
+            if (cmd_valid && !ctrl_reset_active) begin
+               reg_req       <= 1;
+               reg_write     <= cmd_write;
+               reg_addr      <= cmd_addr;
+               reg_wdata     <= cmd_wdata;
+               cmd_req_cycle  = cycle;
+               ack_count      = 0;
+               reg_state      = REG_WAIT_ACK;
+            end else begin
+               reg_req       <= 0;
+               reg_write     <= rng.chance(500);
+               reg_addr      <= 16'(rng.range(0, 65535));
+               reg_wdata     <= 32'(rng.next());
+            end
+         end
+         REG_WAIT_ACK: begin
+            if (ctrl_reset_active) begin
+               reg_req    <= 0;
+               cmd_aborted = 1;
+               cmd_done    = 1;
+               cmd_valid   = 0;
+               reg_state   = REG_IDLE;
+            end else if (reg_ack) begin
+               cmd_rdata     = reg_rdata;
+               cmd_ack_cycle = cycle;
+               ack_count++;
+               last_activity = cycle;
+               reg_req      <= 0;
+               reg_state     = REG_WAIT_LOW;
+            end
+         end
+         REG_WAIT_LOW: begin
+            if (!reg_ack || ctrl_reset_active) begin
+               cmd_done  = 1;
+               cmd_valid = 0;
+               reg_state = REG_IDLE;
+            end
+         end
+      endcase
+   end
+
+   // ==========================================================================
+   // Register tasks
+   // ==========================================================================
+
+   task automatic reg_access(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                             output bit [31:0] rdata, output bit aborted);
+      cmd_write   = write;
+      cmd_addr    = addr;
+      cmd_wdata   = wdata;
+      cmd_done    = 0;
+      cmd_aborted = 0;
+      cmd_valid   = 1;
+      while (!cmd_done) begin
+         @(negedge ctrl_clk);
+      end
+      rdata   = cmd_rdata;
+      aborted = cmd_aborted;
+   endtask
+
+   task automatic reg_write_model(input bit [15:0] addr, input bit [31:0] data);
+      bit [31:0] rdata;
+      bit        aborted;
+      reg_access(1, addr, data, rdata, aborted);
+      if (aborted) begin
+         fail($sformatf("write of %04h abandoned", addr));
+      end
+      top.write(addr, data);
+   endtask
+
+   task automatic reg_read_raw(input bit [15:0] addr, output bit [31:0] data);
+      bit aborted;
+      reg_access(0, addr, '0, data, aborted);
+      if (aborted) begin
+         fail($sformatf("read of %04h abandoned", addr));
+      end
+      top.read_done(addr, data);
+   endtask
+
+   // Read and compare where the model fixes the value
+   task automatic reg_check(input bit [15:0] addr);
+      bit [31:0] data;
+      bit [31:0] expected;
+      bit        exact;
+      expected = top.read_value(addr, exact);
+      reg_read_raw(addr, data);
+      if (exact && data !== expected) begin
+         fail($sformatf("register %04h read %08h, expected %08h", addr, data, expected));
+      end
+   endtask
+
+   task automatic reg_expect(input bit [15:0] addr, input bit [31:0] expected, input string what);
+      bit [31:0] data;
+      reg_read_raw(addr, data);
+      if (data !== expected) begin
+         fail($sformatf("%s: register %04h read %08h, expected %08h", what, addr, data, expected));
+      end
+   endtask
+
+   task automatic program_lookup(input int slice_mask, input int entry, input bit [31:0] mask,
+                                 input bit [31:0] tag_word);
+      reg_write_model(ADDR_DATA_LO, mask);
+      reg_write_model(ADDR_DATA_HI, tag_word);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (slice_mask[s]) begin
+            reg_write_model(slice_address(s, entry), 32'h0);
+         end
+      end
+   endtask
+
+   task automatic wait_status_ready(input int limit_cycles);
+      bit [31:0] status;
+      longint    start;
+      start  = cycle;
+      status = 0;
+      while (status != 32'hFF) begin
+         reg_read_raw(ADDR_STATUS, status);
+         if (status != 32'hFF && cycle - start > limit_cycles) begin
+            fail($sformatf("STATUS %08h, not FF, %0d cycles after reset", status, cycle - start));
+            return;
+         end
+         if ((status & ~32'hFF) != 0) begin
+            fail($sformatf("STATUS %08h has bits above 7", status));
+         end
+      end
+   endtask
+
+   // Counters of every slice, with the slice idle
+   task automatic check_counters(input int slice_mask);
+      bit [31:0] data;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (slice_mask[s]) begin
+            reg_read_raw(slice_address(s, CNT_FRAMES), data);
+            if (data != top.slices[s].cnt_frames) begin
+               fail($sformatf("slice %0d CNT_FRAMES %0d, expected %0d", s, data, top.slices[s].cnt_frames));
+            end
+            reg_read_raw(slice_address(s, CNT_COPIES), data);
+            if (data != top.slices[s].cnt_copies) begin
+               fail($sformatf("slice %0d CNT_COPIES %0d, expected %0d", s, data, top.slices[s].cnt_copies));
+            end
+            reg_read_raw(slice_address(s, CNT_DROPS), data);
+            if (data != top.slices[s].cnt_drops) begin
+               fail($sformatf("slice %0d CNT_DROPS %0d, expected %0d", s, data, top.slices[s].cnt_drops));
+            end
+            reg_read_raw(slice_address(s, CNT_DISCARDS), data);
+            if (data != top.slices[s].cnt_discards) begin
+               fail($sformatf("slice %0d CNT_DISCARDS %0d, expected %0d", s, data, top.slices[s].cnt_discards));
+            end
+            reg_read_raw(slice_address(s, SLICE_STATUS), data);
+            if (data != 32'h1) begin
+               fail($sformatf("slice %0d SLICE_STATUS %08h with the slice idle, expected 00000001", s, data));
+            end
+         end
+      end
+   endtask
+
+   task automatic check_occupancy_zero(input bit [31:0] targets);
+      for (int t = 0; t < NUM_TARGETS; t++) begin
+         if (targets[t]) begin
+            reg_expect(ADDR_OCCUPANCY + 16'(t), 0, "occupancy with every slice idle");
+         end
+      end
+   endtask
+
+   // ==========================================================================
+   // Resets
+   // ==========================================================================
+
+   function automatic void flush_core();
+      top.reset();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         collecting[s] = 0;
+         stall_seen[s] = 0;
+         heads[s].delete();
+      end
+   endfunction
+
+   task automatic core_reset_assert();
+      core_rst_n        = 0;
+      core_reset_active = 1;
+      core_reset_start  = cycle;
+      flush_core();
+   endtask
+
+   task automatic core_reset_release();
+      core_rst_n         = 1;
+      core_reset_active  = 0;
+      core_release_cycle = cycle;
+   endtask
+
+   task automatic core_reset_pulse(input int length);
+      @(negedge core_clk);
+      core_reset_assert();
+      repeat (length) @(posedge core_clk);
+      @(negedge core_clk);
+      core_reset_release();
+   endtask
+
+   task automatic ctrl_reset_assert();
+      ctrl_rst_n        = 0;
+      ctrl_reset_active = 1;
+      ctrl_reset_edges  = 0;
+   endtask
+
+   task automatic ctrl_reset_release();
+      ctrl_rst_n        = 1;
+      ctrl_reset_active = 0;
+   endtask
+
+   task automatic ctrl_reset_pulse(input int length);
+      ctrl_reset_assert();
+      repeat (length) @(posedge ctrl_clk);
+      @(negedge ctrl_clk);
+      ctrl_reset_release();
+   endtask
+
+   task automatic bring_up(input int core_length, input int ctrl_length);
+      fork
+         begin
+            @(negedge core_clk);
+            core_reset_assert();
+            repeat (core_length) @(posedge core_clk);
+            @(negedge core_clk);
+            core_reset_release();
+         end
+         ctrl_reset_pulse(ctrl_length);
+      join
+      reg_expect(ADDR_ID, ID_VALUE, "ID");
+      wait_status_ready(4000);
+   endtask
+
+   // ==========================================================================
+   // Traffic
+   // ==========================================================================
+
+   function automatic void queue_frame(int s, int src_func, int vlan_class, int dest_func, int length);
+      wire_seg_t seg;
+      int        segs;
+      segs = (length + SEG_BYTES - 1) / SEG_BYTES;
+      for (int k = 0; k < segs; k++) begin
+         seg.data       = rng.segment();
+         seg.sop        = k == 0;
+         seg.eop        = k == segs - 1;
+         seg.empty      = seg.eop ? 5'(SEG_BYTES * segs - length) : 5'(rng.range(0, 31));
+         seg.src_func   = seg.sop ? 5'(src_func) : 5'(rng.range(0, 31));
+         seg.vlan_class = seg.sop ? 2'(vlan_class) : 2'(rng.range(0, 3));
+         seg.dest_func  = seg.sop ? 5'(dest_func) : 5'(rng.range(0, 31));
+         send_queue[s].push_back(seg);
+      end
+   endfunction
+
+   // Segments after the last full frame, with no sop, as a sender cut by a
+   // core reset resends them
+   function automatic void queue_tail(int s, int segs, bit with_eop);
+      wire_seg_t seg;
+      for (int k = 0; k < segs; k++) begin
+         seg.data       = rng.segment();
+         seg.sop        = 0;
+         seg.eop        = with_eop && k == segs - 1;
+         seg.empty      = 5'(rng.range(0, 31));
+         seg.src_func   = 5'(rng.range(0, 31));
+         seg.vlan_class = 2'(rng.range(0, 3));
+         seg.dest_func  = 5'(rng.range(0, 31));
+         send_queue[s].push_back(seg);
+      end
+   endfunction
+
+   function automatic int random_length(int short_permille, int jumbo_permille);
+      int pick;
+      pick = rng.range(0, 999);
+      if (pick < short_permille) begin
+         return rng.range(64, 128);
+      end else if (pick < short_permille + jumbo_permille) begin
+         return rng.range(1519, 9216);
+      end
+      return rng.range(64, 1518);
+   endfunction
+
+   function automatic int queued_segs(int s);
+      return send_queue[s].size();
+   endfunction
+
+   function automatic bit slices_idle();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (send_queue[s].size() > 0 || drive_valid[s] || collecting[s] ||
+             top.slices[s].pending_copies() > 0) begin
+            return 0;
+         end
+      end
+      return 1;
+   endfunction
+
+   task automatic wait_cycles(input int count);
+      repeat (count) @(posedge core_clk);
+   endtask
+
+   task automatic wait_until(input longint when);
+      while (cycle < when) begin
+         @(posedge core_clk);
+      end
+   endtask
+
+   // Every sender empty and every expected copy out, then a quiet spell
+   task automatic drain(input int limit_cycles);
+      longint start;
+      start = cycle;
+      while (!slices_idle()) begin
+         @(posedge core_clk);
+         if (cycle - start > limit_cycles) begin
+            fail($sformatf("traffic did not drain within %0d cycles", limit_cycles));
+            report_pending();
+            return;
+         end
+      end
+      wait_cycles(24);
+   endtask
+
+   function automatic void report_pending();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (send_queue[s].size() > 0 || top.slices[s].pending_copies() > 0) begin
+            $display("  slice %0d: %0d segments unsent, %0d copies outstanding, %0d frames accepted",
+                     s, send_queue[s].size(), top.slices[s].pending_copies(), accepted_heads[s]);
+            for (int t = 0; t < NUM_TARGETS; t++) begin
+               if (top.slices[s].awaited[t].size() > 0) begin
+                  $display("    target %0d first expected: %s", t, top.slices[s].awaited[t][0].name());
+               end
+            end
+         end
+      end
+   endfunction
+
+   function automatic void set_ready(int permille);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         ready_permille[s] = permille;
+      end
+   endfunction
+
+   function automatic void set_valid(int permille);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         valid_permille[s] = permille;
+      end
+   endfunction
+
+   function automatic int permille(longint part, longint whole);
+      if (whole <= 0) begin
+         return 0;
+      end
+      return int'((part * 1000 + whole / 2) / whole);
+   endfunction
+
+   task automatic finish_run();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         top.slices[s].finish();
+      end
+      if (fail_count == 0) begin
+         $display("BENCH PASS");
+      end else begin
+         $display("BENCH FAIL %0d mismatches in run %s", fail_count, test_name);
+         $display("BENCH FAIL");
+      end
+      $finish;
+   endtask
+
+   // ==========================================================================
+   // Run: workload
+   // ==========================================================================
+
+   // Line rate with normal copies of mixed lengths, then copy rate with one
+   // extra copy of every 1,514-byte frame. The copy rate is measured after the
+   // rings have filled, so the first burst into empty rings does not count.
+   task automatic run_workload();
+      localparam int LINE_CYCLES = 2500;
+      localparam int COPY_WARMUP = 2200;
+      localparam int COPY_CYCLES = 3000;
+      longint start;
+      longint taken[NUM_SLICES];
+      longint sent[NUM_SLICES];
+      int     line_rate;
+      int     copy_rate;
+      int     rate;
+
+      bring_up(64, 16);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         program_lookup(8'h01 << s, lookup_index(2, 1), 32'h1 << (8 + s), 32'hC0DE_0000 | s);
+      end
+
+      // Line rate
+      set_ready(1000);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         while (queued_segs(s) < LINE_CYCLES + 600) begin
+            queue_frame(s, 1, rng.range(0, 1) * 2, 16 + s, random_length(300, 60));
+         end
+      end
+      start = cycle;
+      wait_until(start + 300);
+      foreach (taken[s]) taken[s] = accepted_segs[s];
+      wait_until(start + 300 + LINE_CYCLES);
+      line_rate = 1000;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         rate = permille(accepted_segs[s] - taken[s], LINE_CYCLES);
+         $display("slice %0d line rate %0d permille", s, rate);
+         if (rate < line_rate) line_rate = rate;
+         if (send_queue[s].size() == 0) begin
+            fail($sformatf("slice %0d sender ran dry inside the line-rate window", s));
+         end
+      end
+      $display("FIGURE line_rate_permille %0d", line_rate);
+      if (line_rate < 1000) begin
+         fail($sformatf("line rate %0d permille, below one segment per cycle", line_rate));
+      end
+      drain(20000);
+
+      // Copy rate, between the heads of two frames once the rings are full,
+      // so that both ends see the same ring state
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         head_cycle_log[s].delete();
+         head_segs_log[s].delete();
+         while (queued_segs(s) < (COPY_WARMUP + COPY_CYCLES) / 2 + 1200) begin
+            queue_frame(s, 2, 1, s, 1514);
+         end
+      end
+      start = cycle;
+      wait_until(start + COPY_WARMUP);
+      foreach (sent[s]) sent[s] = egress_segs[s];
+      wait_until(start + COPY_WARMUP + COPY_CYCLES);
+      copy_rate = 1000;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         int first;
+         int last;
+         first = -1;
+         last  = -1;
+         foreach (head_cycle_log[s][i]) begin
+            if (head_cycle_log[s][i] >= start + COPY_WARMUP && first < 0) first = i;
+            if (head_cycle_log[s][i] <= start + COPY_WARMUP + COPY_CYCLES) last = i;
+         end
+         if (first < 0 || last <= first) begin
+            fail($sformatf("slice %0d took too few frames to measure the copy rate", s));
+            rate = 0;
+         end else begin
+            rate = permille(head_segs_log[s][last] - head_segs_log[s][first],
+                            head_cycle_log[s][last] - head_cycle_log[s][first]);
+         end
+         $display("slice %0d copy rate %0d permille over %0d frames, egress %0d permille", s, rate, last - first,
+                  permille(egress_segs[s] - sent[s], COPY_CYCLES));
+         if (rate < copy_rate) copy_rate = rate;
+         if (send_queue[s].size() == 0) begin
+            fail($sformatf("slice %0d sender ran dry inside the copy-rate window", s));
+         end
+      end
+      $display("FIGURE copy_rate_permille %0d", copy_rate);
+      if (copy_rate < 500) begin
+         fail($sformatf("copy rate %0d permille, below one segment every two cycles", copy_rate));
+      end
+      drain(20000);
+
+      check_counters(8'hFF);
+      check_occupancy_zero(32'h00FF_00FF);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Run: latency
+   // ==========================================================================
+
+   // One frame at a time on every slice, so no copy meets contention
+   task automatic latency_round(input int length, input int vlan_class, input int idle_cycles);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         queue_frame(s, 3, vlan_class, s, length);
+      end
+      drain(4000);
+      wait_cycles(idle_cycles);
+   endtask
+
+   task automatic run_latency();
+      int lengths[9] = '{64, 65, 32, 33, 1514, 96, 9216, 8000, 200};
+      int latency;
+
+      bring_up(64, 16);
+      set_ready(1000);
+      set_valid(1000);
+      measure_latency = 1;
+      program_lookup(8'hFF, lookup_index(3, 1), 32'h0300_0000, 32'hD00D_0001);
+      program_lookup(8'hFF, lookup_index(3, 2), 32'h5500_0000, 32'hD00D_0002);
+
+      // First frame after reset, with no copy before it
+      latency_round(64, 0, 20);
+      foreach (lengths[i]) begin
+         latency_round(lengths[i], 0, 8);
+         latency_round(lengths[i], 1, 8);
+         latency_round(lengths[i], 2, 8);
+      end
+
+      // After an idle spell
+      wait_cycles(600);
+      latency_round(1514, 1, 8);
+      wait_cycles(400);
+      latency_round(64, 0, 8);
+
+      // First frame after a core reset
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_status_ready(4000);
+      program_lookup(8'hFF, lookup_index(3, 1), 32'h0300_0000, 32'hD00D_0003);
+      latency_round(1514, 1, 8);
+      latency_round(64, 0, 8);
+
+      latency = 0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         $display("slice %0d largest normal-copy latency %0d cycles over %0d segments", s,
+                  top.slices[s].max_latency, top.slices[s].latency_samples);
+         if (top.slices[s].max_latency > latency) latency = top.slices[s].max_latency;
+         if (top.slices[s].latency_samples == 0) begin
+            fail($sformatf("slice %0d: no normal copy measured", s));
+         end
+      end
+      $display("FIGURE copy_latency_cycles %0d", latency);
+      if (latency > 12) begin
+         fail($sformatf("normal-copy latency %0d cycles, above 12", latency));
+      end
+      check_counters(8'hFF);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Run: extra_copies
+   // ==========================================================================
+
+   // Masks with several targets, some naming the normal destination, frames
+   // from one segment to beyond the longest, and both ports throttled
+   task automatic run_extra_copies();
+      bit [31:0] masks[8] = '{32'h0000_0000, 32'h0000_0002, 32'h8000_0001, 32'h0F00_0000,
+                              32'h1248_8421, 32'h8421_0841, 32'h0000_FF00, 32'h00F0_000F};
+      bit [31:0] used;
+      int        frames;
+      int        dest;
+
+      bring_up(64, 16);
+      for (int i = 0; i < 8; i++) begin
+         program_lookup(8'hFF, lookup_index(5'(i), 2'(i % 4)), masks[i], 32'h7A60_0000 + i * 32'h0101_0101);
+      end
+      used = '0;
+
+      // Short and single-segment frames, ports at full rate
+      set_ready(1000);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 12; f++) begin
+            dest = rng.range(0, 31);
+            queue_frame(s, f % 8, f % 4, dest, rng.range(1, 96));
+         end
+      end
+      drain(20000);
+
+      // Random masks and lengths, ports throttled
+      set_ready(650);
+      set_valid(800);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         frames = 0;
+         while (queued_segs(s) < 600) begin
+            int entry;
+            entry = rng.range(0, 7);
+            dest  = rng.range(0, 31);
+            queue_frame(s, entry, entry % 4, dest, random_length(250, 40));
+            frames++;
+         end
+      end
+
+      // A frame that runs past the longest, and a sop inside a frame
+      queue_frame(2, 1, 1, 4, 9216);
+      void'(send_queue[2].pop_back());
+      queue_tail(2, 13, 1);
+      send_queue[3][1].sop = 1;
+      queue_frame(2, 0, 0, 9, 256);
+      drain(60000);
+
+      check_counters(8'hFF);
+      check_occupancy_zero(32'hFFFF_FFFF);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Run: drops
+   // ==========================================================================
+
+   // Extra copies below a share are never dropped. Jumbo extra copies from
+   // every slice into one target then drive it over its share.
+   task automatic run_drops();
+      localparam int SHARE_LOW = 600;
+      longint    taken[NUM_SLICES];
+      bit [31:0] occupancy;
+      bit [31:0] data;
+      int        worst;
+      int        drops;
+
+      bring_up(64, 16);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         program_lookup(8'h01 << s, lookup_index(6, 0), 32'h1 << 25, 32'hD309_0000 | s);
+      end
+      program_lookup(8'hFF, lookup_index(7, 0), 32'h1 << 24, 32'hD308_0000);
+
+      // Below the share, one frame at a time
+      reg_write_model(ADDR_SHARE + 25, 2000);
+      drop_exempt = 32'h1 << 25;
+      set_ready(1000);
+      set_valid(1000);
+      for (int f = 0; f < 6; f++) begin
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            queue_frame(s, 6, 0, s, rng.range(64, 1514));
+         end
+         drain(4000);
+      end
+      drop_exempt = '0;
+
+      // Jumbo extra copies near the share of target 24, from every slice.
+      // The first frame of every slice finds the target empty, so none of
+      // those may be dropped.
+      reg_write_model(ADDR_SHARE + 24, SHARE_LOW);
+      set_ready(350);
+      drop_exempt = 32'h1 << 24;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         taken[s] = accepted_heads[s];
+         for (int f = 0; f < 8; f++) begin
+            queue_frame(s, 7, 0, s, f % 3 == 2 ? rng.range(64, 2000) : 9216);
+         end
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         while (accepted_heads[s] == taken[s]) @(posedge core_clk);
+      end
+      drop_exempt = '0;
+      worst = 0;
+      while (!slices_idle()) begin
+         reg_read_raw(ADDR_OCCUPANCY + 24, occupancy);
+         if (occupancy > worst) worst = occupancy;
+         if (occupancy > SHARE_LOW + SHARE_HEADROOM) begin
+            fail($sformatf("occupancy of target 24 is %0d, above share %0d plus headroom %0d",
+                           occupancy, SHARE_LOW, SHARE_HEADROOM));
+         end
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            if (send_queue[s].size() > 0 && rng.chance(250)) begin
+               reg_read_raw(ADDR_OCCUPANCY + 16'(s), data);
+               if (data > RING_SEGS) begin
+                  fail($sformatf("occupancy of target %0d is %0d with one slice feeding it", s, data));
+               end
+            end
+         end
+         if (cycle > cycle_limit - 1000) break;
+      end
+      $display("largest occupancy of target 24 read: %0d (share %0d, bound %0d)", worst, SHARE_LOW,
+               SHARE_LOW + SHARE_HEADROOM);
+      if (worst <= SHARE_LOW) begin
+         fail($sformatf("occupancy of target 24 never passed its share %0d, so no drop was exercised", SHARE_LOW));
+      end
+      drain(40000);
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         top.slices[s].finish();
+      end
+      drops = 0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         drops += top.slices[s].cnt_drops;
+      end
+      $display("extra copies dropped: %0d", drops);
+      if (drops == 0) begin
+         fail("no extra copy was dropped above the share");
+      end
+
+      // Back below the share, extra copies are admitted again
+      drop_exempt = 32'h1 << 24;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         queue_frame(s, 7, 0, s, rng.range(64, 600));
+      end
+      drain(4000);
+      drop_exempt = '0;
+      check_counters(8'hFF);
+      check_occupancy_zero(32'h0300_00FF);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Run: rate_limit
+   // ==========================================================================
+
+   // Slices 0 to 3 send normal copies with a few short extra copies to a
+   // slow target, which must not hold the normal copies up.
+   // Slices 4 to 7 give every frame an extra copy to a rate-limited target,
+   // whose copies must then run at the bucket's rate.
+   task automatic run_rate_limit();
+      localparam int WARMUP  = 1200;
+      localparam int WINDOW  = 2500;
+      localparam int SLOW_RATE  = 4;
+      localparam int SLOW_BURST = 1;
+      localparam int BACK_RATE  = 64;
+      localparam int BACK_BURST = 32;
+      // Tokens may end up to four 48-segment copies below zero, and copies
+      // are counted whole at their eop.
+      localparam int SLACK = 4 * 48 + 16 + 48;
+      longint start;
+      longint taken[NUM_SLICES];
+      longint served[NUM_TARGETS];
+      longint upper;
+      longint lower;
+      longint count;
+      int     rate;
+
+      bring_up(64, 16);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         program_lookup(8'h01 << s, lookup_index(8, 1), 32'h1 << (16 + s), 32'hB0CC_0000 | s);
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(ADDR_RATE + 16'(16 + s), s < 4 ? SLOW_RATE : BACK_RATE);
+         reg_write_model(ADDR_BURST + 16'(16 + s), s < 4 ? SLOW_BURST : BACK_BURST);
+      end
+      set_ready(1000);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         while (queued_segs(s) < (s < 4 ? WARMUP + WINDOW + 800 : (WARMUP + WINDOW) / 4 + 1500)) begin
+            if (s < 4) begin
+               for (int f = 0; f < 3; f++) begin
+                  queue_frame(s, 8, 0, s, 1514);
+               end
+               queue_frame(s, 8, 1, s, 64);
+            end else begin
+               queue_frame(s, 8, 1, s, 1514);
+            end
+         end
+      end
+      start = cycle;
+      wait_until(start + WARMUP);
+      foreach (taken[s]) taken[s] = accepted_segs[s];
+      foreach (served[t]) served[t] = served_segs[t];
+      wait_until(start + WARMUP + WINDOW);
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         rate  = permille(accepted_segs[s] - taken[s], WINDOW);
+         count = served_segs[16 + s] - served[16 + s];
+         upper = rate_upper_bound(WINDOW, s < 4 ? SLOW_RATE : BACK_RATE, s < 4 ? SLOW_BURST : BACK_BURST, SLACK);
+         lower = rate_lower_bound(WINDOW, BACK_RATE, BACK_BURST, SLACK);
+         $display("slice %0d ingress %0d permille, target %0d served %0d segments (bound %0d..%0d)", s, rate,
+                  16 + s, count, s < 4 ? 0 : lower, upper);
+         if (count > upper) begin
+            fail($sformatf("target %0d took %0d segments in %0d cycles, above its bucket's %0d", 16 + s, count,
+                           WINDOW, upper));
+         end
+         if (send_queue[s].size() == 0) begin
+            fail($sformatf("slice %0d sender ran dry inside the window", s));
+         end
+         // Three 48-segment normal copies and a 2-segment frame with a
+         // 3-segment tagged copy fill 149 egress cycles per 146 ingress
+         // segments, 980 permille. The extra copy needs 2 of the 149 * 4 / 256
+         // = 2.3 segments its bucket gives in that time.
+         if (s < 4 && rate < 950) begin
+            fail($sformatf("slice %0d ingress %0d permille behind a rate-limited target, expected at least 950", s, rate));
+         end
+         if (s >= 4 && count < lower) begin
+            fail($sformatf("target %0d served %0d segments in %0d cycles, below its bucket's %0d", 16 + s, count,
+                           WINDOW, lower));
+         end
+      end
+      drain(60000);
+      check_counters(8'hFF);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Run: backpressure
+   // ==========================================================================
+
+   task automatic wait_stalled(input int quiet_cycles, input int limit_cycles);
+      longint start;
+      longint last[NUM_SLICES];
+      longint since;
+      start = cycle;
+      since = cycle;
+      foreach (last[s]) last[s] = accepted_segs[s];
+      while (cycle - since < quiet_cycles) begin
+         @(posedge core_clk);
+         foreach (last[s]) begin
+            if (accepted_segs[s] != last[s]) begin
+               last[s] = accepted_segs[s];
+               since   = cycle;
+            end
+         end
+         if (cycle - start > limit_cycles) begin
+            fail("ingress never stalled with egress held");
+            return;
+         end
+      end
+   endtask
+
+   // With egress held, 64-byte frames fill the descriptors before the ring,
+   // and 1,514-byte frames fill the ring first
+   task automatic run_backpressure();
+      bit [31:0] data;
+      int        held;
+
+      bring_up(64, 16);
+      set_valid(1000);
+
+      // Descriptor limit
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < HELD_LIMIT + 14; f++) begin
+            queue_frame(s, 9, 0, s, 64);
+         end
+      end
+      wait_stalled(400, 8000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         $display("slice %0d held by descriptors after %0d frames", s, accepted_heads[s]);
+         if (accepted_heads[s] < HELD_LIMIT || accepted_heads[s] > HELD_LIMIT + 8) begin
+            fail($sformatf("slice %0d stopped after %0d 64-byte frames with egress held, expected %0d (and at most 8 more read out)",
+                           s, accepted_heads[s], HELD_LIMIT));
+         end
+         reg_read_raw(slice_address(s, SLICE_STATUS), data);
+         held = int'(data[15:8]);
+         if (held != HELD_LIMIT || data[0] != 1) begin
+            fail($sformatf("slice %0d SLICE_STATUS %08h, expected %0d frames held", s, data, HELD_LIMIT));
+         end
+         reg_read_raw(ADDR_OCCUPANCY + 16'(s), data);
+         if (data != 2 * held && data != 2 * held - 1) begin
+            fail($sformatf("occupancy of target %0d is %0d with %0d two-segment frames held", s, data, held));
+         end
+      end
+      set_ready(1000);
+      drain(20000);
+
+      // Ring limit: room for a longest frame is needed at every head
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         accepted_heads[s] = 0;
+         for (int f = 0; f < 20; f++) begin
+            queue_frame(s, 9, 0, s, 1514);
+         end
+      end
+      wait_stalled(400, 8000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         // 16 held frames use 768 segments and leave 256, less than 288.
+         // Frames whose copy the egress stage has read in whole are no
+         // longer held, so more than 16 may have been taken.
+         reg_read_raw(slice_address(s, SLICE_STATUS), data);
+         held = int'(data[15:8]);
+         if (held != 16 || accepted_heads[s] < 16) begin
+            fail($sformatf("slice %0d stopped with %0d 1,514-byte frames held (%0d taken) and egress held, expected 16 held",
+                           s, held, accepted_heads[s]));
+         end
+         reg_read_raw(ADDR_OCCUPANCY + 16'(s), data);
+         if (data > 16 * 48 || data <= 15 * 48) begin
+            fail($sformatf("occupancy of target %0d is %0d with 16 frames of 48 segments held", s, data));
+         end
+         $display("slice %0d ring limit: %0d frames taken, %0d held, occupancy %0d", s, accepted_heads[s], held, data);
+      end
+      set_ready(1000);
+      drain(20000);
+
+      // Slow and bursty egress with mixed frames
+      set_ready(120);
+      set_valid(900);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 40; f++) begin
+            queue_frame(s, 9, 0, rng.range(0, 31), random_length(700, 0));
+         end
+      end
+      wait_cycles(3000);
+      set_ready(0);
+      wait_cycles(500);
+      set_ready(1000);
+      drain(40000);
+      check_counters(8'hFF);
+      check_occupancy_zero(32'hFFFF_FFFF);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Run: jumbo
+   // ==========================================================================
+
+   // 9,216-byte frames with the ring near full: every other frame has an
+   // extra copy to a slow rate-limited target, and the normal copies between
+   // them are picked cut-through
+   task automatic run_jumbo();
+      bring_up(64, 16);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         program_lookup(8'h01 << s, lookup_index(10, 1), 32'h1 << (8 + s), 32'h1D1D_0000 | s);
+         reg_write_model(ADDR_RATE + 16'(8 + s), 128);
+         reg_write_model(ADDR_BURST + 16'(8 + s), 16);
+      end
+      set_ready(1000);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 8; f++) begin
+            queue_frame(s, 10, f % 2 == 0 ? 1 : 0, s, f == 5 ? 9000 : 9216);
+         end
+      end
+      drain(40000);
+
+      // A low-weight second target against a heavy normal target
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(ADDR_RATE + 16'(8 + s), 0);
+      end
+      reg_write_model(ADDR_WEIGHT + 16'(0), 15);
+      set_ready(700);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 4; f++) begin
+            queue_frame(s, 10, f % 3 == 0 ? 1 : 0, s == 0 ? 0 : s, 9216);
+         end
+      end
+      drain(40000);
+      check_counters(8'hFF);
+      check_occupancy_zero(32'h0000_FFFF);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Run: weights
+   // ==========================================================================
+
+   // Slice s shares its egress between targets s and 8 + s, with frames
+   // interleaved so that their segments arrive in the ratio of the weights
+   // and both targets stay in the window while the scheduler keeps to them
+   task automatic run_weights();
+      int     weight_a[NUM_SLICES] = '{1, 2, 3, 1, 1, 3, 2, 5};
+      int     weight_b[NUM_SLICES] = '{1, 1, 1, 2, 3, 2, 3, 3};
+      longint segs_a;
+      longint segs_b;
+
+      bring_up(64, 16);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(ADDR_WEIGHT + 16'(s), weight_a[s]);
+         reg_write_model(ADDR_WEIGHT + 16'(8 + s), weight_b[s]);
+         share_check[s] = new(s, 8 + s, weight_a[s], weight_b[s]);
+      end
+      set_valid(1000);
+      set_ready(500);
+
+      for (int phase = 0; phase < 2; phase++) begin
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            segs_a = 0;
+            segs_b = 0;
+            for (int f = 0; f < 40; f++) begin
+               int target;
+               int length;
+               length = rng.range(1480, 1514);
+               target = segs_a * weight_b[s] <= segs_b * weight_a[s] ? s : 8 + s;
+               if (target == s) segs_a += (length + SEG_BYTES - 1) / SEG_BYTES;
+               else             segs_b += (length + SEG_BYTES - 1) / SEG_BYTES;
+               queue_frame(s, 11, 0, target, length);
+               share_check[s].add_frame(target, (length + SEG_BYTES - 1) / SEG_BYTES, 64'h7FFF_FFFF_FFFF);
+            end
+         end
+         drain(40000);
+         wait_cycles(200);
+      end
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         share_check[s].close_period();
+         $display("slice %0d weights %0d:%0d, %0d periods, %0d of %0d segments checked (%0d:%0d), worst %0d, bound %0d", s,
+                  weight_a[s], weight_b[s], share_check[s].periods, share_check[s].checked_segs,
+                  share_check[s].total_segs, share_check[s].period_a, share_check[s].period_b,
+                  share_check[s].worst, share_check[s].bound);
+         if (share_check[s].periods < 2 || share_check[s].checked_segs < 200) begin
+            fail($sformatf("slice %0d: targets %0d and %0d hardly ever waited in the window together (%0d segments)",
+                           s, s, 8 + s, share_check[s].checked_segs));
+         end
+
+         // The window is only eight frames deep, so the periods in which both
+         // wait are short and the bound above is loose. Over all of them
+         // together the heavier target must still take more segments.
+         if (weight_a[s] > weight_b[s] && share_check[s].period_a <= share_check[s].period_b ||
+             weight_b[s] > weight_a[s] && share_check[s].period_b <= share_check[s].period_a) begin
+            fail($sformatf("slice %0d: targets %0d and %0d (weights %0d:%0d) took %0d:%0d segments while both waited",
+                           s, s, 8 + s, weight_a[s], weight_b[s], share_check[s].period_a, share_check[s].period_b));
+         end
+      end
+      check_counters(8'hFF);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Run: registers
+   // ==========================================================================
+
+   task automatic run_registers();
+      bit [15:0] unlisted[8] = '{16'h0004, 16'h00FF, 16'h01A0, 16'h1100, 16'h1FFF, 16'h4100, 16'h8001, 16'hFFFF};
+      int        targets[4]  = '{0, 8, 17, 31};
+      int        wide[3]     = '{0, 17, 31};
+      bit [31:0] data;
+      bit [31:0] earlier;
+
+      bring_up(CORE_RESET_MIN, CTRL_RESET_MIN);
+
+      // Reset values
+      reg_expect(ADDR_ID, ID_VALUE, "ID");
+      reg_expect(ADDR_STATUS, 32'hFF, "STATUS");
+      reg_check(ADDR_DATA_LO);
+      reg_check(ADDR_DATA_HI);
+      foreach (targets[i]) begin
+         reg_check(ADDR_RATE + 16'(targets[i]));
+         reg_check(ADDR_BURST + 16'(targets[i]));
+         reg_check(ADDR_SHARE + 16'(targets[i]));
+         reg_check(ADDR_WEIGHT + 16'(targets[i]));
+         reg_expect(ADDR_OCCUPANCY + 16'(targets[i]), 0, "OCCUPANCY after reset");
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_check(slice_address(s, rng.range(0, 127)));
+         reg_expect(slice_address(s, SLICE_STATUS), 32'h1, "SLICE_STATUS after reset");
+         reg_expect(slice_address(s, CNT_FRAMES), 0, "CNT_FRAMES after reset");
+      end
+
+      // Field widths
+      foreach (wide[i]) begin
+         reg_write_model(ADDR_RATE + 16'(wide[i]), 32'hFFFF_FFFF);
+         reg_write_model(ADDR_BURST + 16'(wide[i]), 32'hFFFF_FFFF);
+         reg_write_model(ADDR_SHARE + 16'(wide[i]), 32'hFFFF_FFFF);
+         reg_write_model(ADDR_WEIGHT + 16'(wide[i]), 32'hFFFF_FFFF);
+         reg_check(ADDR_RATE + 16'(wide[i]));
+         reg_check(ADDR_BURST + 16'(wide[i]));
+         reg_check(ADDR_SHARE + 16'(wide[i]));
+         reg_check(ADDR_WEIGHT + 16'(wide[i]));
+         reg_write_model(ADDR_RATE + 16'(wide[i]), 32'(rng.next()));
+         reg_write_model(ADDR_BURST + 16'(wide[i]), 32'(rng.next()));
+         reg_write_model(ADDR_WEIGHT + 16'(wide[i]), 32'(rng.next()));
+         reg_check(ADDR_RATE + 16'(wide[i]));
+         reg_check(ADDR_BURST + 16'(wide[i]));
+         reg_check(ADDR_WEIGHT + 16'(wide[i]));
+      end
+      reg_write_model(ADDR_DATA_LO, 32'hA5A5_5A5A);
+      reg_write_model(ADDR_DATA_HI, 32'h0123_4567);
+      reg_check(ADDR_DATA_LO);
+      reg_check(ADDR_DATA_HI);
+
+      // Read-only and unlisted addresses
+      reg_write_model(ADDR_ID, 32'h0);
+      reg_write_model(ADDR_STATUS, 32'h0);
+      reg_write_model(ADDR_OCCUPANCY + 3, 32'h55);
+      reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+      reg_expect(ADDR_STATUS, 32'hFF, "STATUS after a write");
+      reg_expect(ADDR_OCCUPANCY + 3, 0, "OCCUPANCY after a write");
+      foreach (unlisted[i]) begin
+         reg_write_model(unlisted[i], 32'hFFFF_FFFF);
+         reg_expect(unlisted[i], 0, "unlisted address");
+      end
+      reg_check(ADDR_RATE + 0);
+      reg_check(ADDR_BURST + 0);
+      reg_check(ADDR_DATA_LO);
+
+      // Slice addresses
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         int entry;
+         entry = rng.range(0, 127);
+         reg_write_model(ADDR_DATA_LO, 32'(rng.next()));
+         reg_write_model(ADDR_DATA_HI, 32'(rng.next()));
+         reg_write_model(slice_address(s, entry), 32'(rng.next()));
+         reg_write_model(ADDR_DATA_HI, 0);
+         reg_check(slice_address(s, entry));
+         reg_check(ADDR_DATA_HI);
+         if (s != 0 && s != NUM_SLICES - 1) begin
+            continue;
+         end
+         reg_write_model(ADDR_DATA_LO, 32'hFFFF_FFFF);
+         reg_write_model(ADDR_DATA_HI, 32'hFFFF_FFFF);
+         reg_write_model(slice_address(s, 'h080), 0);
+         reg_write_model(slice_address(s, 'h3FF), 0);
+         reg_write_model(slice_address(s, SLICE_STATUS), 0);
+         reg_expect(slice_address(s, 'h080), 0, "unused slice address");
+         reg_expect(slice_address(s, 'h0FF), 0, "unused slice address");
+         reg_expect(slice_address(s, 'h105), 0, "unused slice address");
+         reg_expect(slice_address(s, 'h3FF), 0, "unused slice address");
+         reg_expect(slice_address(s, SLICE_STATUS), 32'h1, "SLICE_STATUS after a write");
+         reg_check(ADDR_DATA_HI);
+         reg_check(slice_address(s, entry));
+      end
+      foreach (wide[i]) begin
+         reg_write_model(ADDR_RATE + 16'(wide[i]), 0);
+         reg_write_model(ADDR_BURST + 16'(wide[i]), BURST_RESET);
+         reg_write_model(ADDR_SHARE + 16'(wide[i]), SHARE_RESET);
+         reg_write_model(ADDR_WEIGHT + 16'(wide[i]), WEIGHT_RESET);
+      end
+
+      // Counters count, take a written value, and wrap
+      program_lookup(8'hFF, lookup_index(12, 0), 32'h0000_0C00, 32'h0C0C_0000);
+      set_ready(1000);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 5; f++) begin
+            queue_frame(s, 12, f % 2 == 0 ? 0 : 1, 20 + (s % 4), rng.range(64, 600));
+         end
+      end
+      drain(10000);
+      reg_write_model(ADDR_DATA_LO, 32'hFFFF_FFFE);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(slice_address(s, CNT_FRAMES), 0);
+         reg_write_model(slice_address(s, CNT_COPIES), 0);
+      end
+      reg_write_model(ADDR_DATA_LO, 32'h0000_1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(slice_address(s, CNT_DROPS), 0);
+         reg_write_model(slice_address(s, CNT_DISCARDS), 0);
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 4; f++) begin
+            queue_frame(s, 12, 0, 20, 64);
+         end
+      end
+      drain(10000);
+      check_counters(8'hFF);
+
+      // Accesses during traffic
+      set_ready(600);
+      set_valid(900);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 30; f++) begin
+            queue_frame(s, 12, rng.range(0, 1), rng.range(16, 23), random_length(500, 20));
+         end
+      end
+      for (int i = 0; i < 8 && !slices_idle(); i++) begin
+         int target;
+         target = rng.range(0, 31);
+         reg_write_model(ADDR_WEIGHT + 16'(target), rng.range(0, 15));
+         reg_check(ADDR_WEIGHT + 16'(target));
+         reg_write_model(ADDR_SHARE + 16'(target), rng.range(OCCUPANCY_MAX, 16383));
+         reg_check(ADDR_SHARE + 16'(target));
+         reg_read_raw(slice_address(i % 8, CNT_FRAMES), earlier);
+         reg_read_raw(slice_address(i % 8, CNT_FRAMES), data);
+         if (data < earlier || data > top.slices[i % 8].cnt_frames) begin
+            fail($sformatf("slice %0d CNT_FRAMES read %0d after %0d, with %0d frames accepted", i % 8, data,
+                           earlier, top.slices[i % 8].cnt_frames));
+         end
+         reg_read_raw(ADDR_OCCUPANCY + 16'(rng.range(16, 23)), data);
+         if (data > OCCUPANCY_MAX) begin
+            fail($sformatf("occupancy read %0d, above what the rings hold", data));
+         end
+         reg_check(ADDR_ID);
+      end
+      drain(40000);
+
+      run_lookup_in_traffic();
+      check_occupancy_zero(32'h0FFF_0000);
+      finish_run();
+   endtask
+
+   // A lookup write while frames of that entry are queued: frames looked up
+   // before the write keep the old mask, and those that enter the window
+   // after it carry the new tag word
+   task automatic run_lookup_in_traffic();
+      localparam int ENTRY = 13 * 4 + 2;
+      bit [63:0] old_entry;
+      bit [63:0] new_entry;
+      longint    begin_cycle;
+      longint    end_cycle;
+      int        must_new[NUM_SLICES][$];
+      int        mixed;
+      bit [31:0] rdata;
+      bit        aborted;
+
+      old_entry = {32'h01D0_01D0, 32'h0000_0001 << 26};
+      new_entry = {32'h0E30_0E30, 32'h0000_0001 << 27};
+      program_lookup(8'hFF, ENTRY, old_entry[31:0], old_entry[63:32]);
+      keep_heads = 1;
+      set_ready(300);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         heads[s].delete();
+         for (int f = 0; f < 110; f++) begin
+            queue_frame(s, 13, 2, s, rng.range(64, 200));
+         end
+      end
+      wait_cycles(800);
+
+      reg_write_model(ADDR_DATA_LO, new_entry[31:0]);
+      reg_write_model(ADDR_DATA_HI, new_entry[63:32]);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         int first;
+         begin_cycle = cycle;
+         top.slices[s].lookup_write_begin(ENTRY, new_entry);
+         first = heads[s].size();
+         reg_access(1, slice_address(s, ENTRY), 32'h0, rdata, aborted);
+         top.slices[s].lookup_write_end();
+         end_cycle = cycle;
+         // Frames with old masks that had more than a window and the
+         // command queue ahead of them had not entered the window yet
+         foreach (heads[s][i]) begin
+            if (heads[s][i].head_cycle < begin_cycle &&
+                top.slices[s].waiting_before(heads[s][i]) >= WINDOW_FRAMES + 3) begin
+               must_new[s].push_back(i);
+            end
+         end
+         $display("slice %0d lookup write between cycles %0d and %0d, %0d frames must take the new tag word",
+                  s, begin_cycle, end_cycle, must_new[s].size());
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 30; f++) begin
+            queue_frame(s, 13, 2, s, rng.range(64, 200));
+         end
+      end
+      set_ready(800);
+      drain(40000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         top.slices[s].finish();
+      end
+
+      // Outcome per frame, in frame order
+      mixed = 0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         bit seen_new_mask;
+         bit seen_new_tag;
+         seen_new_mask = 0;
+         seen_new_tag  = 0;
+         foreach (heads[s][i]) begin
+            rpl_frame frame;
+            bit       new_mask;
+            bit       old_mask;
+            bit       new_tag;
+            frame    = heads[s][i];
+            new_mask = frame.extras_seen[27];
+            old_mask = frame.extras_seen[26];
+            new_tag  = frame.tag_seen == new_entry[63:32];
+            if (new_mask == old_mask) begin
+               fail($sformatf("%s: extra copies %08h fit neither the old nor the new mask", frame.name(),
+                              frame.extras_seen));
+               continue;
+            end
+            if (new_mask && !new_tag) begin
+               fail($sformatf("%s: new mask with the old tag word", frame.name()));
+            end
+            if (seen_new_mask && !new_mask) begin
+               fail($sformatf("%s: old mask after a frame with the new mask", frame.name()));
+            end
+            if (seen_new_tag && !new_tag) begin
+               fail($sformatf("%s: old tag word after a frame with the new one", frame.name()));
+            end
+            if (old_mask && new_tag) begin
+               mixed++;
+            end
+            seen_new_mask |= new_mask;
+            seen_new_tag  |= new_tag;
+         end
+         foreach (must_new[s][i]) begin
+            if (heads[s][must_new[s][i]].tag_seen != new_entry[63:32]) begin
+               fail($sformatf("%s entered the window after the lookup write but kept the old tag word",
+                              heads[s][must_new[s][i]].name()));
+            end
+         end
+         if (!seen_new_mask) begin
+            fail($sformatf("slice %0d: no frame took the new mask", s));
+         end
+      end
+      $display("frames with the old mask and the new tag word: %0d", mixed);
+      if (mixed == 0) begin
+         fail("no frame showed the old mask with the new tag word");
+      end
+      keep_heads = 0;
+      check_counters(8'hFF);
+   endtask
+
+   // ==========================================================================
+   // Run: core_reset
+   // ==========================================================================
+
+   // Length of one access with nothing else going on, in core cycles
+   task automatic measure_access(output int length);
+      bit [31:0] data;
+      reg_read_raw(ADDR_ID, data);
+      length = int'(cmd_ack_cycle - cmd_req_cycle);
+      $display("register access acknowledged %0d core cycles after its request", length);
+   endtask
+
+   task automatic run_core_reset();
+      bit [31:0] data;
+      bit        aborted;
+      int        access_cycles;
+      int        discards;
+      bit        acked_first;
+      longint    release_at;
+
+      bring_up(CORE_RESET_MIN, CTRL_RESET_MIN);
+      measure_access(access_cycles);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         program_lookup(8'h01 << s, lookup_index(14, 0), 32'h1 << (24 + s % 4), 32'h0FF0_0000 | s);
+      end
+
+      // Mid-traffic, in the middle of frames and of a register write
+      set_ready(800);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 16; f++) begin
+            queue_frame(s, 14, 0, s, rng.range(64, 3000));
+         end
+      end
+      wait_cycles(700);
+      acked_first = 0;
+      fork
+         reg_access(1, ADDR_RATE + 5, 32'h1234, data, aborted);
+         begin
+            wait_cycles(access_cycles / 2);
+            @(negedge core_clk);
+            acked_first = reg_state != REG_WAIT_ACK;
+            core_reset_assert();
+            repeat (CORE_RESET_MIN) @(posedge core_clk);
+            @(negedge core_clk);
+            core_reset_release();
+         end
+      join
+      if (ack_count != 1 || aborted) begin
+         fail($sformatf("write across a core reset acknowledged %0d times", ack_count));
+      end
+
+      // Access in the first cycle after the reset: the lookup reads as cleared
+      release_at = core_release_cycle;
+      reg_read_raw(slice_address(3, lookup_index(14, 0)), data);
+      if (data != 0) begin
+         fail($sformatf("lookup entry read %08h right after a core reset, expected 0", data));
+      end
+      if (cmd_ack_cycle - release_at < CLEAR_CYCLES_MIN) begin
+         fail($sformatf("slice access acknowledged %0d cycles after the core reset, before the lookup clear",
+                        cmd_ack_cycle - release_at));
+      end
+
+      // A write pending at the control port lands after the reset, and one
+      // already acknowledged is not repeated
+      reg_read_raw(ADDR_RATE + 5, data);
+      if (data != 32'h1234 && (data != 0 || !acked_first)) begin
+         fail($sformatf("RATE[5] reads %08h after a core reset during its write", data));
+      end
+      top.rate[5] = data[15:0];
+
+      // Before the table is written again, frames go to their normal
+      // destination only, and the rest of every cut frame is discarded
+      drain(40000);
+      discards = 0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         discards += top.slices[s].cnt_discards;
+      end
+      $display("segments of cut frames discarded after the core reset: %0d", discards);
+      if (discards == 0) begin
+         fail("no frame was cut by the core reset");
+      end
+      check_counters(8'hFF);
+
+      // Reset start swept over one access, each access kind in turn
+      for (int offset = 0; offset <= access_cycles + 6; offset++) begin
+         sweep_core_reset(offset, offset % 4);
+      end
+
+      // An access raised in the first control cycle after the reset ends
+      for (int kind = 0; kind < 4; kind++) begin
+         access_after_core_reset(kind);
+      end
+
+      // Traffic after it all
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         program_lookup(8'h01 << s, lookup_index(14, 1), 32'h1 << (8 + s), 32'h0FF1_0000 | s);
+      end
+      set_ready(900);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 10; f++) begin
+            queue_frame(s, 14, f % 2, s, rng.range(64, 1514));
+         end
+      end
+      drain(40000);
+      finish_run();
+   endtask
+
+   // One access with a minimum core reset starting offset cycles after its
+   // request. kind: 0 top write, 1 top read, 2 slice write, 3 slice read.
+   task automatic sweep_core_reset(input int offset, input int kind);
+      bit [15:0] addr;
+      bit [31:0] value;
+      bit [31:0] data;
+      bit        aborted;
+      bit        acked_first;
+      int        target;
+
+      target = offset % NUM_TARGETS;
+      value  = 32'h100 + offset;
+      case (kind)
+         0: addr = ADDR_RATE + 16'(target);
+         1: addr = ADDR_ID;
+         2: addr = slice_address(offset % NUM_SLICES, 5);
+         default: addr = slice_address(offset % NUM_SLICES, SLICE_STATUS);
+      endcase
+      if (kind == 2) begin
+         reg_write_model(ADDR_DATA_LO, value);
+      end
+      acked_first = 0;
+      fork
+         reg_access(kind % 2 == 0, addr, value, data, aborted);
+         begin
+            while (reg_state != REG_WAIT_ACK) @(posedge core_clk);
+            wait_cycles(offset);
+            @(negedge core_clk);
+            acked_first = reg_state != REG_WAIT_ACK;
+            core_reset_assert();
+            repeat (CORE_RESET_MIN) @(posedge core_clk);
+            @(negedge core_clk);
+            core_reset_release();
+         end
+      join
+      if (ack_count != 1 || aborted) begin
+         fail($sformatf("access %04h with a core reset %0d cycles in: acknowledged %0d times", addr, offset,
+                        ack_count));
+      end
+      if (kind == 1 && data != ID_VALUE) begin
+         fail($sformatf("ID read with a core reset %0d cycles in returned %08h", offset, data));
+      end
+      if (kind == 3 && data != 1) begin
+         fail($sformatf("SLICE_STATUS read with a core reset %0d cycles in returned %08h", offset, data));
+      end
+      wait_status_ready(4000);
+
+      // An access acknowledged before the reset is never repeated after it
+      if (kind == 0) begin
+         reg_read_raw(addr, data);
+         if (acked_first && data != 0) begin
+            fail($sformatf("write acknowledged before a core reset %0d cycles in was repeated after it (%08h)",
+                           offset, data));
+         end
+         if (data != 0 && data != value) begin
+            fail($sformatf("RATE after a core reset %0d cycles into its write reads %08h", offset, data));
+         end
+         top.rate[target] = data[15:0];
+      end
+      // The reset clears SLICE_DATA_LO/HI too, so a slice write performed
+      // after it writes zero
+      if (kind == 2) begin
+         reg_expect(addr, 0, $sformatf("lookup entry after a core reset %0d cycles into its write", offset));
+      end
+      if (offset % 8 == 0) begin
+         reg_write_model(ADDR_WEIGHT + 16'(target), 7);
+         reg_check(ADDR_WEIGHT + 16'(target));
+      end
+   endtask
+
+   // The access waits for the lookup clear where it needs a slice
+   task automatic access_after_core_reset(input int kind);
+      bit [31:0] data;
+      core_reset_pulse(CORE_RESET_MIN);
+      case (kind)
+         0: begin
+            reg_write_model(ADDR_RATE + 11, 32'h0321);
+            reg_check(ADDR_RATE + 11);
+         end
+         1: reg_expect(ADDR_ID, ID_VALUE, "ID read right after a core reset");
+         2: begin
+            reg_write_model(slice_address(kind + 3, 9), 0);
+            reg_check(slice_address(kind + 3, 9));
+         end
+         default: reg_expect(slice_address(kind, SLICE_STATUS), 32'h1, "SLICE_STATUS read right after a core reset");
+      endcase
+      if (kind >= 2 && cmd_ack_cycle - core_release_cycle < CLEAR_CYCLES_MIN) begin
+         fail($sformatf("slice access acknowledged %0d cycles after a core reset, before the lookup clear",
+                        cmd_ack_cycle - core_release_cycle));
+      end
+      wait_status_ready(4000);
+   endtask
+
+   // ==========================================================================
+   // Run: ctrl_reset
+   // ==========================================================================
+
+   task automatic run_ctrl_reset();
+      bit [31:0] data;
+      bit        aborted;
+      int        access_cycles;
+
+      bring_up(CORE_RESET_MIN, CTRL_RESET_MIN);
+      measure_access(access_cycles);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         program_lookup(8'h01 << s, lookup_index(15, 0), 32'h1 << (16 + s), 32'h0C71_0000 | s);
+      end
+
+      // Mid-traffic and mid-access: traffic goes on untouched
+      set_ready(800);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 20; f++) begin
+            queue_frame(s, 15, 0, s, rng.range(64, 2000));
+         end
+      end
+      wait_cycles(600);
+      fork
+         reg_access(1, ADDR_RATE + 9, 32'h0777, data, aborted);
+         begin
+            wait_cycles(access_cycles / 2);
+            @(negedge core_clk);
+            ctrl_reset_assert();
+            repeat (CTRL_RESET_MIN) @(posedge ctrl_clk);
+            @(negedge ctrl_clk);
+            ctrl_reset_release();
+         end
+      join
+      if (!aborted) begin
+         $display("write finished before the control reset took hold");
+      end
+
+      // First cycle after the reset: a later write wins over the abandoned one
+      reg_write_model(ADDR_RATE + 9, 32'h0055);
+      reg_check(ADDR_RATE + 9);
+      reg_expect(ADDR_ID, ID_VALUE, "ID after a control reset");
+      drain(40000);
+      check_counters(8'hFF);
+
+      // Control reset swept over one access, two core cycles a step, so that
+      // every control cycle of the handshake is hit at least twice
+      for (int offset = 0; offset <= access_cycles + 6; offset += 2) begin
+         sweep_ctrl_reset(offset, (offset / 2) % 4, 0);
+      end
+
+      // Both resets together, at their minimum lengths
+      for (int offset = 0; offset <= access_cycles + 6; offset += 3) begin
+         sweep_ctrl_reset(offset, offset % 4, 1);
+      end
+
+      // Traffic afterwards
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         program_lookup(8'h01 << s, lookup_index(15, 1), 32'h1 << (24 + s % 8), 32'h0C72_0000 | s);
+      end
+      set_ready(900);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 10; f++) begin
+            queue_frame(s, 15, f % 2, s, rng.range(64, 1514));
+         end
+      end
+      drain(40000);
+      finish_run();
+   endtask
+
+   // One access with a minimum control reset (and with both, a minimum core
+   // reset beside it) starting offset core cycles after its request. The
+   // abandoned access is performed once or not at all, never acknowledged,
+   // and the next access, raised in the first cycle after the reset, wins.
+   task automatic sweep_ctrl_reset(input int offset, input int kind, input bit both);
+      bit [15:0] addr;
+      bit [31:0] value;
+      bit [31:0] data;
+      bit        aborted;
+      int        target;
+      int        slice;
+
+      target = (offset + 3) % NUM_TARGETS;
+      slice  = offset % NUM_SLICES;
+      value  = 32'h200 + offset;
+      case (kind)
+         0: addr = ADDR_RATE + 16'(target);
+         1: addr = ADDR_ID;
+         2: addr = slice_address(slice, 6);
+         default: addr = slice_address(slice, CNT_FRAMES);
+      endcase
+      if (kind == 2) begin
+         reg_write_model(ADDR_DATA_LO, value);
+      end
+      fork
+         reg_access(kind % 2 == 0, addr, value, data, aborted);
+         begin
+            while (reg_state != REG_WAIT_ACK) @(posedge core_clk);
+            wait_cycles(offset);
+            @(negedge core_clk);
+            ctrl_reset_assert();
+            if (both) begin
+               core_reset_assert();
+            end
+            fork
+               begin
+                  repeat (CTRL_RESET_MIN) @(posedge ctrl_clk);
+                  @(negedge ctrl_clk);
+                  ctrl_reset_release();
+               end
+               if (both) begin
+                  repeat (CORE_RESET_MIN) @(posedge core_clk);
+                  @(negedge core_clk);
+                  core_reset_release();
+               end
+            join
+         end
+      join
+      if (!aborted && kind == 1 && data != ID_VALUE) begin
+         fail($sformatf("ID read with a control reset %0d cycles in returned %08h", offset, data));
+      end
+      if (both) begin
+         wait_status_ready(4000);
+      end
+
+      // The abandoned write lands once or never, and the next write sticks
+      if (kind == 0 || kind == 2) begin
+         reg_read_raw(addr, data);
+         if (data != value && data != (kind == 0 ? 32'(top.rate[target]) : top.slices[slice].lookup[6][31:0])) begin
+            fail($sformatf("%04h reads %08h after a control reset %0d cycles into its write", addr, data, offset));
+         end
+         if (kind == 2) begin
+            reg_write_model(ADDR_DATA_LO, value ^ 32'hFFFF);
+            reg_write_model(addr, 0);
+         end else begin
+            reg_write_model(addr, value ^ 32'h00FF);
+         end
+         reg_check(addr);
+      end else begin
+         reg_expect(ADDR_ID, ID_VALUE, "ID read after a control reset");
+      end
+   endtask
+
+   // ==========================================================================
+   // Run: refill
+   // ==========================================================================
+
+   // A 288-segment frame to target 3, then a frame with its normal copy to 3
+   // and an extra copy to 5: the extra copy waits behind the normal one and
+   // must not hold off the refill of target 3
+   task automatic run_refill();
+      bring_up(64, 16);
+      program_lookup(8'hFF, lookup_index(16, 1), 32'h1 << 5, 32'h2E71_0001);
+      program_lookup(8'hFF, lookup_index(16, 2), 32'h0000_0068, 32'h2E71_0002);
+      set_ready(1000);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         queue_frame(s, 16, 0, 3, 9216);
+         queue_frame(s, 16, 1, 3, rng.range(64, 1514));
+      end
+      drain(20000);
+
+      // The same shape with the long frame stored first, and repeated
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 3; f++) begin
+            queue_frame(s, 16, 0, 3, 9216 - f * 1000);
+            queue_frame(s, 16, 1, 3, 64 + f * 700);
+            queue_frame(s, 16, 2, 3, 300);
+         end
+      end
+      wait_cycles(1500);
+      set_ready(1000);
+      drain(30000);
+
+      // Random traffic on the same entries with egress throttled
+      set_ready(700);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 16; f++) begin
+            queue_frame(s, 16, rng.range(0, 2), rng.range(2, 6), random_length(300, 150));
+         end
+      end
+      drain(40000);
+      check_counters(8'hFF);
+      check_occupancy_zero(32'h0000_007C);
+      finish_run();
+   endtask
+
+   // ==========================================================================
+   // Start
+   // ==========================================================================
+
+   initial begin
+      cycle              = 0;
+      last_activity      = 0;
+      core_reset_active  = 1;
+      core_reset_start   = 0;
+      core_release_cycle = 0;
+      ctrl_reset_active  = 1;
+      ctrl_reset_edges   = 0;
+      reg_state          = REG_IDLE;
+      cmd_valid          = 0;
+      cmd_done           = 0;
+      cmd_aborted        = 0;
+      cmd_rdata          = 0;
+      cmd_req_cycle      = 0;
+      cmd_ack_cycle      = 0;
+      ack_before         = 1;
+      ack_count          = 0;
+      measure_latency    = 0;
+      keep_heads         = 0;
+      drop_exempt        = 0;
+      core_rst_n         = 0;
+      ctrl_rst_n         = 0;
+      scan_en            = 0;
+      test_mode          = 0;
+      scan_in            = '0;
+      ing_valid          = '0;
+      ing_data           = '0;
+      ing_sop            = '0;
+      ing_eop            = '0;
+      ing_empty          = '0;
+      ing_src_func       = '0;
+      ing_vlan_class     = '0;
+      ing_dest_func      = '0;
+      egr_ready          = '0;
+      reg_req            = 0;
+      reg_write          = 0;
+      reg_addr           = '0;
+      reg_wdata          = '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         drive_valid[s]    = 0;
+         drive_ready[s]    = 0;
+         valid_permille[s] = 0;
+         ready_permille[s] = 0;
+         accepted_segs[s]  = 0;
+         accepted_heads[s] = 0;
+         collecting[s]     = 0;
+         stall_seen[s]     = 0;
+         egress_segs[s]    = 0;
+         share_check[s]    = null;
+      end
+      for (int t = 0; t < NUM_TARGETS; t++) begin
+         served_segs[t] = 0;
+      end
+
+      if (!$value$plusargs("test=%s", test_name)) begin
+         test_name = "workload";
+      end
+      if (!$value$plusargs("seed=%d", seed)) begin
+         seed = 1;
+      end
+      rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+      top = new();
+      cycle_limit = 50000;
+      $display("run %s seed %0d core period %0d ps", test_name, seed, core_high_ps + core_low_ps);
+
+      case (test_name)
+         "workload":     run_workload();
+         "latency":      run_latency();
+         "extra_copies": run_extra_copies();
+         "drops":        run_drops();
+         "rate_limit":   run_rate_limit();
+         "backpressure": run_backpressure();
+         "jumbo":        run_jumbo();
+         "weights":      run_weights();
+         "registers":    run_registers();
+         "core_reset":   run_core_reset();
+         "ctrl_reset":   run_ctrl_reset();
+         "refill":       run_refill();
+         default: begin
+            fail($sformatf("unknown run %s", test_name));
+            $display("BENCH FAIL");
+            $finish;
+         end
+      endcase
+   end
+
+endmodule
