@@ -1,0 +1,382 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# flat_timing.py
+# Flat timing of both levels and slice port budgets
+# ------------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+from cell_models import LIB_GROUPS, cell_lefs  # noqa: E402
+from layout_stage import (VTS, CheckError, is_clocked, is_routed, latest_stage, lefs,  # noqa: E402
+                          platform_dir, write_netlist)
+
+CORNERS = ["SS", "FF"]
+MODES = ["func", "shift"]
+SLICE_MACROS = ["fakeram_256x128", "fakeram7_128x64"]
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+def kit_libs(corner):
+    lib_dir = os.path.join(platform_dir(), "lib", "NLDM")
+    paths = []
+    for vt in VTS:
+        for group, date in LIB_GROUPS:
+            paths.append(os.path.join(lib_dir, f"asap7sc7p5t_{group}_{vt}VT_{corner}_nldm_{date}.lib.gz"))
+        paths.append(os.path.join(lib_dir, f"asap7sc7p5t_SEQ_{vt}VT_{corner}_nldm_220123.lib"))
+    # The SRAMs have a typical view only.
+    paths += [os.path.join(lib_dir, f"{macro}.lib") for macro in SLICE_MACROS]
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        raise CheckError(f"missing Liberty {', '.join(missing)}")
+    return paths
+
+
+def run_tool(command, script, env, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(command + [script], env=dict(os.environ, **env), stdout=handle,
+                                stderr=subprocess.STDOUT, timeout=1200)
+    if result.returncode != 0:
+        raise CheckError(f"{os.path.basename(script)} exited {result.returncode}, see {log}")
+
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+def parasitics(level, build, stage, def_path, out_dir, sta, given):
+    """SPEF of one level: given, the flow's extraction, or made here."""
+    if given:
+        if not os.path.isfile(given):
+            raise CheckError(f"{level}: no SPEF {given}")
+        return given, "given"
+    os.makedirs(out_dir, exist_ok=True)
+    if is_routed(level, stage):
+        flow_spef = os.path.join(build, level, stage + ".spef")
+        if os.path.isfile(flow_spef) and os.path.getmtime(flow_spef) >= os.path.getmtime(def_path):
+            return flow_spef, "extracted by the flow"
+        spef = os.path.join(out_dir, f"{level}_{stage}_extracted.spef")
+        kind = "extracted here"
+        script = os.path.join(SCRIPTS, "extract_parasitics.tcl")
+    else:
+        spef = os.path.join(out_dir, f"{level}_{stage}_estimated.spef")
+        kind = "estimated from placement"
+        script = os.path.join(SCRIPTS, "estimate_parasitics.tcl")
+    if os.path.isfile(spef) and os.path.getmtime(spef) >= os.path.getmtime(def_path):
+        return spef, kind
+    libs = kit_libs("SS")
+    if level == "narooma_rpl":
+        libs = libs + [os.path.join(build, "narooma_rpl", "views", "rpl_slice_SS.lib")]
+    env = {
+        "CHECK_LEFS": " ".join(lefs(level, build)),
+        "CHECK_LIBS": " ".join(libs),
+        "CHECK_DEF": def_path,
+        "CHECK_RC": os.path.join(platform_dir(), "setRC.tcl"),
+        "CHECK_RULES": os.path.join(platform_dir(), "rcx_patterns.rules"),
+        "CHECK_SPEF": spef + ".part",
+    }
+    run_tool(sta, script, env, os.path.join(out_dir, f"{level}_{stage}_parasitics.log"))
+    os.replace(spef + ".part", spef)
+    return spef, kind
+
+
+# ------------------------------------------------------------------------------
+# Slice ports and their budgets
+# ------------------------------------------------------------------------------
+
+def write_port_map(slice_netlist, path):
+    """Cell pins on each slice port's net: loads of inputs, driver of outputs."""
+    module = netlist.read(slice_netlist, "rpl_slice")
+    on_net = module.loads_and_drivers()
+    masters = {name: master for master, name, _ in module.instances}
+    directions = netlist.pin_directions(cell_lefs())
+    rows = []
+    for port, (direction, bits) in sorted(module.ports.items()):
+        if port == "core_clk":
+            continue
+        for bit in bits:
+            pins = on_net.get(bit, [])
+            if direction == "output":
+                pins = [(inst, pin) for inst, pin in pins if directions.get((masters[inst], pin)) == "OUTPUT"]
+            rows.append(" ".join([bit, direction] + [f"{inst}/{pin}" for inst, pin in pins]))
+    with open(path, "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+    return len(rows)
+
+
+def slice_budgets(config):
+    with open(config, "rb") as handle:
+        entries = tomllib.load(handle).get("timing", {}).get("port", [])
+    if not entries:
+        raise CheckError(f"{config}: no [[timing.port]] budgets")
+    return entries
+
+
+def budget_of(entries, port, mode):
+    for entry in entries:
+        if fnmatch.fnmatchcase(port, entry["name"]) and mode in entry.get("modes", MODES):
+            return entry
+    raise CheckError(f"no budget for slice port {port} in {mode} mode")
+
+
+def clock_limits(config, mode):
+    with open(config, "rb") as handle:
+        clocks = tomllib.load(handle).get("timing", {}).get("clock", [])
+    for entry in clocks:
+        if fnmatch.fnmatchcase("core_clk", entry["name"]) and mode in entry.get("modes", MODES):
+            return entry["period_ns"] * 1000, entry["uncertainty_ns"][0] * 1000, entry["uncertainty_ns"][1] * 1000
+    raise CheckError(f"{config}: no core_clk limits in {mode} mode")
+
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+def read_summary(path):
+    summary = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"(setup|hold) worst_ps (\S+) total_ps (\S+) failing (\d+)$", line.strip())
+            if not match:
+                raise CheckError(f"{path}: unparsed line '{line.strip()}'")
+            summary[match.group(1)] = {"worst": float(match.group(2)), "total": float(match.group(3)),
+                                       "failing": int(match.group(4))}
+    if set(summary) != {"setup", "hold"}:
+        raise CheckError(f"{path}: setup or hold missing")
+    return summary
+
+
+def read_tsv(path, columns):
+    rows = []
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:len(columns)] != columns:
+            raise CheckError(f"{path}: unexpected header {header}")
+        for line in handle:
+            values = line.rstrip("\n").split("\t")
+            if len(values) != len(header):
+                raise CheckError(f"{path}: unparsed line '{line.strip()}'")
+            rows.append(dict(zip(header, values)))
+    return rows
+
+
+def number(text):
+    return None if text == "-" else float(text)
+
+
+def reference_latency(clock_rows):
+    """Mean core_clk arrival at each slice instance's registers."""
+    sums = {}
+    for row in clock_rows:
+        if row["clock"] != "core_clk" or row["late_ps"] == "-":
+            continue
+        match = re.match(r"(u_slice_\d+)/", row["pin"])
+        owner = match.group(1) if match else "top"
+        total, count = sums.get(owner, (0.0, 0))
+        sums[owner] = (total + (float(row["late_ps"]) + float(row["early_ps"])) / 2, count + 1)
+    return {owner: total / count for owner, (total, count) in sums.items()}
+
+
+def port_table(port_rows, budgets, mode, references, limits):
+    """Worst of each port group per instance, with the margin to its budget."""
+    period, hold_uncertainty, setup_uncertainty = limits
+    table = {}
+    for row in port_rows:
+        instance, port, direction = row["instance"], row["port"], row["direction"]
+        if instance not in references:
+            raise CheckError(f"no clock arrival at the registers of {instance}")
+        reference = references[instance]
+        group = re.sub(r"\[\d+\]$", "", port)
+        entry = budget_of(budgets, group, mode)
+        setup, hold = number(row["setup_ps"]), number(row["hold_ps"])
+        if direction == "input":
+            late = entry["input_ns"][1] * 1000
+            early = entry["input_ns"][0] * 1000
+            setup_margin = None if setup is None else reference + late - float(row["arrival_ps"])
+            hold_margin = None if hold is None else float(row["early_arrival_ps"]) - reference - early
+        else:
+            late = entry["output_ns"][1] * 1000
+            early = entry["output_ns"][0] * 1000
+            setup_margin = None if setup is None else (
+                float(row["required_ps"]) - (period + reference - late - setup_uncertainty))
+            hold_margin = None if hold is None else (
+                reference - early + hold_uncertainty - float(row["early_required_ps"]))
+        key = (instance, group)
+        current = table.setdefault(key, {"instance": instance, "port": group, "direction": direction,
+                                         "bits": 0, "budget_ps": late, "setup_ps": None, "setup_margin_ps": None,
+                                         "hold_ps": None, "hold_margin_ps": None})
+        current["bits"] += 1
+        for name, value in (("setup_ps", setup), ("setup_margin_ps", setup_margin),
+                            ("hold_ps", hold), ("hold_margin_ps", hold_margin)):
+            if value is not None and (current[name] is None or value < current[name]):
+                current[name] = value
+    return list(table.values())
+
+
+def show(value):
+    return "untimed" if value is None else f"{value:.1f}"
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing of the top with its eight slices")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--sta", required=True, help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--openroad", default="openroad -threads 1 -no_init -no_splash -exit")
+    parser.add_argument("--slice-stage")
+    parser.add_argument("--top-stage")
+    parser.add_argument("--slice-spef")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE in place of the top's own")
+    parser.add_argument("--slice-config", default="signoff/rpl_slice.toml")
+    parser.add_argument("--slice-limits", default="signoff/rpl_slice.limits.toml")
+    args = parser.parse_args()
+
+    started = time.time()
+    os.makedirs(args.out, exist_ok=True)
+    if os.path.exists(os.path.join(args.out, "result.json")):
+        os.remove(os.path.join(args.out, "result.json"))
+    sta = shlex.split(args.sta)
+    openroad = shlex.split(args.openroad)
+    sdc = {mode: f"constraints/narooma_rpl_{mode}.sdc" for mode in MODES}
+    for item in args.sdc:
+        mode, _, path = item.partition("=")
+        if mode not in sdc:
+            print(f"FAIL flat timing: unknown mode in --sdc {item}")
+            return 1
+        sdc[mode] = path
+
+    results = {}
+    try:
+        budgets = slice_budgets(args.slice_config)
+        stages = {}
+        layouts = {}
+        netlists = {}
+        spefs = {}
+        for level, wanted, given in (("rpl_slice", args.slice_stage, args.slice_spef),
+                                     ("narooma_rpl", args.top_stage, args.top_spef)):
+            stage, def_path = latest_stage(level, args.build, wanted)
+            stages[level] = stage
+            layouts[level] = {"def": os.path.abspath(def_path), "mtime": os.path.getmtime(def_path)}
+            netlists[level] = write_netlist(level, args.build, stage, def_path,
+                                            os.path.join(args.build, "checks", "netlists"), openroad)
+            spefs[level] = parasitics(level, args.build, stage, def_path,
+                                      os.path.join(args.build, "checks", "parasitics"), sta, given)
+        propagated = all(is_clocked(level, stage) for level, stage in stages.items())
+        port_map = os.path.join(args.out, "slice_ports.txt")
+        port_count = write_port_map(netlists["rpl_slice"], port_map)
+        for path in sdc.values():
+            if not os.path.isfile(path):
+                raise CheckError(f"no SDC {path}")
+
+        for mode in MODES:
+            limits = clock_limits(args.slice_limits, mode)
+            for corner in CORNERS:
+                name = f"{mode}_{corner}"
+                prefix = os.path.abspath(os.path.join(args.out, name))
+                env = {
+                    "CHECK_LIBS": " ".join(kit_libs(corner)),
+                    "CHECK_SLICE_NETLIST": netlists["rpl_slice"],
+                    "CHECK_TOP_NETLIST": netlists["narooma_rpl"],
+                    "CHECK_SLICE_SPEF": spefs["rpl_slice"][0],
+                    "CHECK_TOP_SPEF": spefs["narooma_rpl"][0],
+                    "CHECK_SDC": sdc[mode],
+                    "CHECK_PROPAGATED": "1" if propagated else "0",
+                    "CHECK_PORTS": port_map,
+                    "CHECK_OUT": prefix,
+                }
+                for suffix in (".summary", ".ports.tsv", ".clocks.tsv"):
+                    if os.path.exists(prefix + suffix):
+                        os.remove(prefix + suffix)
+                run_tool(sta, os.path.join(SCRIPTS, "flat_timing.tcl"), env, prefix + ".log")
+                summary = read_summary(prefix + ".summary")
+                clock_rows = read_tsv(prefix + ".clocks.tsv", ["clock", "pin", "late_ps", "early_ps"])
+                port_rows = read_tsv(prefix + ".ports.tsv", ["instance", "port", "direction", "setup_ps"])
+                if len(port_rows) != 8 * port_count:
+                    raise CheckError(f"{name}: {len(port_rows)} port rows, not {8 * port_count}")
+                references = reference_latency(clock_rows)
+                table = port_table(port_rows, budgets, mode, references, limits)
+                results[name] = {"summary": summary, "ports": table, "references": references}
+    except (CheckError, OSError, KeyError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL flat timing: {error}")
+        return 1
+
+    # Tables
+    problems = []
+    lines = []
+    for name, result in results.items():
+        summary = result["summary"]
+        for check in ("setup", "hold"):
+            if summary[check]["worst"] < 0:
+                problems.append(f"{name} {check} {summary[check]['worst']:.1f} ps")
+        lines.append(f"== {name}: setup {summary['setup']['worst']:.1f} ps (TNS {summary['setup']['total']:.1f}, "
+                     f"{summary['setup']['failing']} endpoints), hold {summary['hold']['worst']:.1f} ps "
+                     f"({summary['hold']['failing']} endpoints)")
+        for instance in sorted({row["instance"] for row in result["ports"]}):
+            lines.append("")
+            lines.append(f"{instance} (clock reference {result['references'][instance]:.1f} ps)")
+            lines.append(f"  {'port':<16} {'dir':<6} {'bits':>4} {'budget':>7} {'setup':>8} {'margin':>8} "
+                         f"{'hold':>8} {'margin':>8}")
+            for row in sorted((row for row in result["ports"] if row["instance"] == instance),
+                              key=lambda row: row["port"]):
+                lines.append(f"  {row['port']:<16} {row['direction']:<6} {row['bits']:>4} {row['budget_ps']:>7.0f} "
+                             f"{show(row['setup_ps']):>8} {show(row['setup_margin_ps']):>8} "
+                             f"{show(row['hold_ps']):>8} {show(row['hold_margin_ps']):>8}")
+                for column in ("setup_margin_ps", "hold_margin_ps"):
+                    if row[column] is not None and row[column] < 0:
+                        problems.append(f"{name} {instance}/{row['port']} {column.split('_')[0]} over budget "
+                                        f"by {-row[column]:.1f} ps")
+        lines.append("")
+        timed = [row for row in result["ports"] if row["setup_ps"] is not None]
+        if not timed:
+            problems.append(f"{name}: no slice port timed")
+    with open(os.path.join(args.out, "ports.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    seconds = time.time() - started
+    print(f"slice {stages['rpl_slice']} ({spefs['rpl_slice'][1]}), top {stages['narooma_rpl']} "
+          f"({spefs['narooma_rpl'][1]}), {'propagated' if propagated else 'ideal'} clocks")
+    print(f"{'run':<11} {'setup':>9} {'TNS':>10} {'fails':>6} {'hold':>8} {'fails':>6} {'worst port margin':>18}")
+    for name, result in results.items():
+        summary = result["summary"]
+        margins = [row["setup_margin_ps"] for row in result["ports"] if row["setup_margin_ps"] is not None]
+        margins += [row["hold_margin_ps"] for row in result["ports"] if row["hold_margin_ps"] is not None]
+        print(f"{name:<11} {summary['setup']['worst']:>9.1f} {summary['setup']['total']:>10.1f} "
+              f"{summary['setup']['failing']:>6} {summary['hold']['worst']:>8.1f} {summary['hold']['failing']:>6} "
+              f"{min(margins):>18.1f}")
+    print(f"Port tables per instance: {os.path.join(args.out, 'ports.txt')}")
+    with open(os.path.join(args.out, "result.json"), "w") as handle:
+        json.dump({"stages": stages, "layouts": layouts, "parasitics": {level: kind for level, (_, kind) in spefs.items()},
+                   "propagated": propagated, "runs": results, "problems": problems,
+                   "seconds": round(seconds, 1)}, handle, indent=1)
+    if problems:
+        for problem in problems[:20]:
+            print(f"  {problem}")
+        if len(problems) > 20:
+            print(f"  and {len(problems) - 20} more")
+        print(f"FAIL flat timing: {len(problems)} misses ({seconds:.0f} s)")
+        return 1
+    print(f"PASS flat timing ({seconds:.0f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
