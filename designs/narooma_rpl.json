@@ -78,7 +78,8 @@
   "model": "model/rpl_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "rpl_slice"
   ],
   "platform": "asap7",
   "flow": {

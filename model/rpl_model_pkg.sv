@@ -267,6 +267,7 @@ package rpl_model_pkg;
       // Normal-copy latency, ingress transfer edge to egress transfer edge
       int        max_latency;
       longint    latency_samples;
+      int        head_latency[$];
 
       function new(int slice);
          index = slice;
@@ -558,6 +559,7 @@ package rpl_model_pkg;
             frame.normal_seen      = 1;
             frame.normal_sop_cycle = cycles[0];
             if (measure) begin
+               head_latency.push_back(int'(cycles[0] - frame.seg_cycle[0]));
                for (int k = 0; k < segs.size(); k++) begin
                   int latency;
                   latency = int'(cycles[k] - frame.seg_cycle[k]);

@@ -185,6 +185,8 @@ module narooma_rpl_tb;
    longint    egress_segs[NUM_SLICES];
    longint    served_segs[NUM_TARGETS];
    bit        measure_latency;
+   bit        record_order;
+   int        egress_order[NUM_SLICES][$];
    rpl_share_check share_check[NUM_SLICES];
 
    // Resets as the bench drives them
@@ -282,6 +284,9 @@ module narooma_rpl_tb;
 
    function automatic void copy_done(int s, rpl_frame frame, int target, bit mirror, longint sop_cycle);
       served_segs[target] += frame.segments();
+      if (record_order && !mirror) begin
+         egress_order[s].push_back(target);
+      end
       if (share_check[s] != null && !mirror) begin
          share_check[s].pick(frame.seq, sop_cycle);
       end
@@ -868,9 +873,37 @@ module narooma_rpl_tb;
       wait_cycles(idle_cycles);
    endtask
 
+   // Head latency of the first frame after reset, which every later frame
+   // after an idle spell must repeat
+   task automatic take_plan(output int plan[NUM_SLICES]);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         plan[s] = -1;
+         if (top.slices[s].head_latency.size() == 0) begin
+            fail($sformatf("slice %0d: no head latency measured for the first frame after reset", s));
+         end else begin
+            plan[s] = top.slices[s].head_latency[0];
+         end
+         top.slices[s].head_latency.delete();
+      end
+   endtask
+
+   function automatic void check_plan(int plan[NUM_SLICES], string what);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         foreach (top.slices[s].head_latency[i]) begin
+            if (top.slices[s].head_latency[i] != plan[s]) begin
+               fail($sformatf("slice %0d: head of a normal copy %0s after %0d cycles, the first frame after reset took %0d",
+                              s, what, top.slices[s].head_latency[i], plan[s]));
+            end
+         end
+         top.slices[s].head_latency.delete();
+      end
+   endfunction
+
    task automatic run_latency();
       int lengths[9] = '{64, 65, 32, 33, 1514, 96, 9216, 8000, 200};
+      int gapped[4]  = '{2000, 700, 300, 1514};
       int latency;
+      int plan[NUM_SLICES];
 
       bring_up(64, 16);
       set_ready(1000);
@@ -881,10 +914,12 @@ module narooma_rpl_tb;
 
       // First frame after reset, with no copy before it
       latency_round(64, 0, 20);
+      take_plan(plan);
       foreach (lengths[i]) begin
          latency_round(lengths[i], 0, 8);
          latency_round(lengths[i], 1, 8);
          latency_round(lengths[i], 2, 8);
+         check_plan(plan, $sformatf("after an idle spell behind a %0d-byte frame", lengths[i]));
       end
 
       // After an idle spell
@@ -892,6 +927,18 @@ module narooma_rpl_tb;
       latency_round(1514, 1, 8);
       wait_cycles(400);
       latency_round(64, 0, 8);
+      check_plan(plan, "after a long idle spell");
+
+      // Frames that arrive slower than egress, so every copy catches up
+      // with its writer, normal and tagged
+      measure_latency = 0;
+      set_valid(450);
+      foreach (gapped[i]) begin
+         latency_round(gapped[i], 0, 8);
+         latency_round(gapped[i], 1, 8);
+      end
+      set_valid(1000);
+      measure_latency = 1;
 
       // First frame after a core reset
       core_reset_pulse(CORE_RESET_MIN);
@@ -899,6 +946,7 @@ module narooma_rpl_tb;
       program_lookup(8'hFF, lookup_index(3, 1), 32'h0300_0000, 32'hD00D_0003);
       latency_round(1514, 1, 8);
       latency_round(64, 0, 8);
+      check_plan(plan, "after a core reset");
 
       latency = 0;
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -1153,8 +1201,62 @@ module narooma_rpl_tb;
          end
       end
       drain(60000);
+      rate_burst();
       check_counters(8'hFF);
       finish_run();
+   endtask
+
+   // Targets 24 to 31 get a small BURST, written after their RATE, and idle
+   // long enough to fill a deeper bucket. Slice s then floods target 24 + s
+   // with two-segment copies, and a window from the first transfer may hold
+   // no more than the bucket depth plus the rate.
+   task automatic rate_burst();
+      localparam int RATE_LOW  = 32;
+      localparam int BURST_LOW = 8;
+      localparam int IDLE      = 600;
+      localparam int FLOOD     = 300;
+      // Three copies picked ahead and one pick every other cycle while the
+      // status travels the loop, two segments each
+      localparam int SLACK     = (3 + LOOP_CYCLES / 2) * 2 + 2;
+      longint start;
+      longint served[NUM_TARGETS];
+      longint count;
+      longint upper;
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(ADDR_RATE + 16'(24 + s), RATE_LOW);
+         reg_write_model(ADDR_BURST + 16'(24 + s), BURST_LOW);
+      end
+      wait_cycles(IDLE);
+
+      set_ready(1000);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < FLOOD / 2; f++) begin
+            queue_frame(s, 8, 0, 24 + s, 64);
+         end
+      end
+      start = cycle;
+      foreach (served[t]) served[t] = served_segs[t];
+      wait_until(start + FLOOD);
+      upper = rate_upper_bound(FLOOD, RATE_LOW, BURST_LOW, SLACK);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         count = served_segs[24 + s] - served[24 + s];
+         $display("target %0d took %0d segments in %0d cycles from idle (RATE %0d, BURST %0d, bound %0d)", 24 + s,
+                  count, FLOOD, RATE_LOW, BURST_LOW, upper);
+         if (count > upper) begin
+            fail($sformatf("target %0d took %0d segments in %0d cycles from idle, above its bucket's %0d", 24 + s,
+                           count, FLOOD, upper));
+         end
+         if (count == 0) begin
+            fail($sformatf("target %0d took no segment in %0d cycles of flood", 24 + s, FLOOD));
+         end
+      end
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(ADDR_RATE + 16'(24 + s), 0);
+      end
+      drain(20000);
    endtask
 
    // ==========================================================================
@@ -1260,6 +1362,24 @@ module narooma_rpl_tb;
       wait_cycles(500);
       set_ready(1000);
       drain(40000);
+
+      // Egress in bursts while short frames arrive with gaps, so the
+      // descriptor queue fills behind a full window and drains to empty
+      // again and again as heads keep arriving. One target per slice keeps
+      // every frame in order at egress.
+      set_valid(700);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 150; f++) begin
+            queue_frame(s, 9, 0, s, rng.range(33, 128));
+         end
+      end
+      while (!slices_idle() && cycle < cycle_limit - 2000) begin
+         set_ready(0);
+         wait_cycles(rng.range(20, 60));
+         set_ready(1000);
+         wait_cycles(rng.range(60, 150));
+      end
+      drain(20000);
       check_counters(8'hFF);
       check_occupancy_zero(32'hFFFF_FFFF);
       finish_run();
@@ -1366,8 +1486,89 @@ module narooma_rpl_tb;
                            s, s, 8 + s, weight_a[s], weight_b[s], share_check[s].period_a, share_check[s].period_b));
          end
       end
+      turn_passes();
       check_counters(8'hFF);
       finish_run();
+   endtask
+
+   // A busy target keeps the turn only while its deficit lasts. Each slice
+   // stores a run of frames to its busy target with one frame to a waiting
+   // target fourth among them, then opens egress. The waiting target idled
+   // after a frame longer than its quantum, so it holds its quantum again,
+   // and its copy must leave after at most the copies the reader held, those
+   // the busy target's quantum pays for, and one more.
+   task automatic turn_passes();
+      localparam int BUSY_FRAMES = 21;
+      localparam int MIN_BYTES   = 577;
+      localparam int MAX_BYTES   = 640;
+      // One copy being read, two queued and one incoming pick
+      localparam int HELD_COPIES = 4;
+      int busy[NUM_SLICES]    = '{20, 13, 5, 17, 19, 24, 22, 31};
+      int waiting[NUM_SLICES] = '{25, 18, 28, 30, 8, 2, 12, 27};
+      int min_segs;
+      int ahead;
+      int bound;
+      bit found;
+
+      min_segs = (MIN_BYTES + SEG_BYTES - 1) / SEG_BYTES;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(ADDR_WEIGHT + 16'(busy[s]), 1);
+         reg_write_model(ADDR_WEIGHT + 16'(waiting[s]), 1);
+      end
+      set_valid(1000);
+      for (int round = 0; round < 2; round++) begin
+         set_ready(1000);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            queue_frame(s, 11, 0, waiting[s], 9216);
+         end
+         drain(4000);
+
+         set_ready(0);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            egress_order[s].delete();
+            for (int f = 0; f < BUSY_FRAMES; f++) begin
+               queue_frame(s, 11, 0, f == 3 ? waiting[s] : busy[s], rng.range(MIN_BYTES, MAX_BYTES));
+            end
+         end
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            while (send_queue[s].size() > 0) @(posedge core_clk);
+         end
+         wait_cycles(8);
+         record_order = 1;
+         set_ready(1000);
+         drain(8000);
+         record_order = 0;
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            bound = HELD_COPIES + (QUANTUM_SEGS * top.effective_weight(busy[s]) + min_segs - 1) / min_segs + 1;
+            ahead = 0;
+            found = 0;
+            foreach (egress_order[s][i]) begin
+               if (egress_order[s][i] == waiting[s]) begin
+                  found = 1;
+                  break;
+               end
+               ahead++;
+            end
+            if (!found) begin
+               fail($sformatf("slice %0d: no copy to waiting target %0d", s, waiting[s]));
+            end else if (ahead > bound) begin
+               fail($sformatf("slice %0d: copy to target %0d left behind %0d copies to busy target %0d, at most %0d allowed",
+                              s, waiting[s], ahead, busy[s], bound));
+            end
+            if (s == 0) begin
+               $display("copy to the waiting target left after %0d copies to the busy target (bound %0d)", ahead,
+                        bound);
+            end
+         end
+
+         foreach (busy[s]) begin
+            int target;
+            target     = busy[s];
+            busy[s]    = waiting[s];
+            waiting[s] = target;
+         end
+      end
    endtask
 
    // ==========================================================================
@@ -1752,7 +1953,101 @@ module narooma_rpl_tb;
          end
       end
       drain(40000);
+      reset_with_held_copies();
+      reset_release_in_test_mode();
       finish_run();
+   endtask
+
+   // With egress held, every slice holds copies to every target when the
+   // core reset comes. Afterwards each slice charges a quarter of the
+   // targets past their quantum with a 65-segment frame, and the next frame
+   // to each after an idle spell must follow the plan of the first frame
+   // after the reset.
+   task automatic reset_with_held_copies();
+      int plan[NUM_SLICES];
+
+      set_valid(1000);
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 40; f++) begin
+            queue_frame(s, 14, 0, f % NUM_TARGETS, 64);
+         end
+      end
+      wait_cycles(300);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (send_queue[s].size() > 0) begin
+            fail($sformatf("slice %0d: %0d segments of 40 short frames not taken with egress held", s,
+                           send_queue[s].size()));
+         end
+      end
+      core_reset_pulse(CORE_RESET_MIN);
+      wait_status_ready(4000);
+
+      set_ready(1000);
+      measure_latency = 1;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         top.slices[s].head_latency.delete();
+      end
+      for (int j = 0; j < NUM_TARGETS / 4; j++) begin
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            queue_frame(s, 14, 0, 4 * j + (s + 1) % 4, 2080);
+         end
+         drain(4000);
+         wait_cycles(8);
+         if (j == 0) begin
+            take_plan(plan);
+         end
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            queue_frame(s, 14, 0, 4 * j + (s + 1) % 4, 64);
+         end
+         drain(4000);
+         wait_cycles(8);
+         check_plan(plan, $sformatf("after a core reset with copies held, round %0d", j));
+      end
+      measure_latency = 0;
+   endtask
+
+   // Cycles from core_rst_n rising to ing_ready of each slice
+   task automatic release_to_ready(output longint ready_after[NUM_SLICES]);
+      bit waiting;
+      core_reset_pulse(CORE_RESET_MIN);
+      foreach (ready_after[s]) ready_after[s] = -1;
+      waiting = 1;
+      while (waiting && cycle - core_release_cycle < 4000) begin
+         @(posedge core_clk);
+         waiting = 0;
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            if (ready_after[s] < 0 && ing_ready[s]) begin
+               ready_after[s] = cycle - core_release_cycle;
+            end
+            waiting |= ready_after[s] < 0;
+         end
+      end
+      wait_status_ready(4000);
+   endtask
+
+   // In test mode the reset synchronizers pass the pins straight through,
+   // so every slice leaves reset earlier than through the synchronizer
+   task automatic reset_release_in_test_mode();
+      longint through_sync[NUM_SLICES];
+      longint through_pins[NUM_SLICES];
+
+      release_to_ready(through_sync);
+      @(negedge core_clk);
+      test_mode = 1;
+      release_to_ready(through_pins);
+      @(negedge core_clk);
+      test_mode = 0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         $display("slice %0d ing_ready %0d cycles after core_rst_n rose, %0d in test mode", s, through_sync[s],
+                  through_pins[s]);
+         if (through_sync[s] < 0 || through_pins[s] < 0) begin
+            fail($sformatf("slice %0d: ing_ready never rose after a core reset", s));
+         end else if (through_pins[s] >= through_sync[s]) begin
+            fail($sformatf("slice %0d: in test mode ing_ready rose %0d cycles after core_rst_n, not earlier than the %0d through the synchronizer",
+                           s, through_pins[s], through_sync[s]));
+         end
+      end
    endtask
 
    // One access with a minimum core reset starting offset cycles after its
@@ -2059,6 +2354,7 @@ module narooma_rpl_tb;
       ack_before         = 1;
       ack_count          = 0;
       measure_latency    = 0;
+      record_order       = 0;
       keep_heads         = 0;
       drop_exempt        = 0;
       core_rst_n         = 0;
