@@ -27,6 +27,9 @@ SYNTH        := $(SYNTH_EXE) $(SYNTH_SCRIPT)
 # Stage scripts run in batch, with the thread count of the level.
 PNR = $(PNR_EXE) -threads $(THREADS) -no_init -no_splash -exit
 
+# The tool's own commands that the routed stages use, behind plain procedures
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
 # ------------------------------------------------------------------------------

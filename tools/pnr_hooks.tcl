@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# pnr_hooks.tcl
+# Layout tool commands behind the flow's procedures
+# ------------------------------------------------------------------------------
+
+# Router markers left on the design, written to a report and counted
+proc router_markers {report} {
+    detailed_route -check_only -output_drc $report -verbose 0
+    if {![file exists $report]} {
+        return 0
+    }
+    set in [open $report]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
+}
+
+# Opens, dead ends and rings of the routed metal
+proc wiring_faults {} {
+    check_wiring
+}
+
+# Repair on extracted wires, then routing and extraction again, in rounds
+# that are kept only where they gain
+proc repair_routed {rounds setup_margin hold_margin extract_args route_args} {
+    repair_routed_timing \
+        -rounds $rounds \
+        -setup_margin $setup_margin \
+        -hold_margin $hold_margin \
+        -extract_args $extract_args \
+        -repair_args {-skip_pin_swap} \
+        -hold_args {-skip_pin_swap} \
+        -route_args $route_args
+}
+
+# Clock tree with a bound on skew, which the tool would otherwise spend on
+# data paths
+proc build_clock_tree {buffers root_buffer max_skew ndr} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -apply_ndr $ndr
+}
+
+# Extraction of the routed wires, handed straight to the timer
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
