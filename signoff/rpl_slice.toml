@@ -8,7 +8,8 @@ design  = "designs/rpl_slice.json"
 
 [files]
 synth = "build/rpl_slice/1_synth.v"
-def   = "build/rpl_slice/6_dplace.def"
+def   = "build/rpl_slice/11_final.def"
+gds   = "build/rpl_slice/11_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -66,13 +67,18 @@ load_ff   = 10
 # Macros
 # ------------------------------------------------------------------------------
 
+# The views are run-time copies of the kit's without internal power, whose
+# generic clock energy would stand beside the specification's estimate in the
+# limits' macro_mw. Timing is the kit's. The kit ships no layout of either.
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+lib   = "build/rpl_slice/views/fakeram_256x128.lib"
 
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib   = "build/rpl_slice/views/fakeram7_128x64.lib"
 
 # ------------------------------------------------------------------------------
 # Scan

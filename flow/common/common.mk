@@ -10,8 +10,12 @@
 THREADS  := 8
 PYTHON   ?= python3
 OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STAGE    := $(PYTHON) flow/common/stage.py
 BUILD    := build
+empty    :=
+space    := $(empty) $(empty)
+comma    := ,
 
 # ------------------------------------------------------------------------------
 # Kit

@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import fcntl
 import hashlib
 import os
 import subprocess
@@ -44,6 +45,13 @@ def main():
         arguments.command = arguments.command[1:]
     if not arguments.command:
         sys.exit(f"{arguments.name}: no command")
+
+    # Two make runs that reach one stage (a level's own target and the same
+    # stage as a prerequisite of the level above) take turns; the second then
+    # finds the stage up to date.
+    os.makedirs(os.path.dirname(arguments.stamp) or ".", exist_ok=True)
+    lock = open(arguments.stamp + ".lock", "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
 
     key = stage_key(arguments)
     outputs_present = all(os.path.isfile(path) for path in arguments.output)

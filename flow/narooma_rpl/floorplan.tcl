@@ -27,6 +27,18 @@ set slice_master [$db findMaster rpl_slice]
 set slice_width  [to_um [$slice_master getWidth]]
 set slice_height [to_um [$slice_master getHeight]]
 
+# The slice's edge pins sit on its own M4 tracks, which meet the top's only
+# where the pin lands on the kit's M4 grid. A slice is raised by the few nm
+# that this takes in its orientation, or the router finds no access to them.
+set edge_pin [[$slice_master findMTerm ing_valid] getBBox]
+set edge_pin_y [to_um [expr {([$edge_pin yMin] + [$edge_pin yMax]) / 2}]]
+proc on_pin_track {y orientation} {
+    set pin [expr {$orientation eq "MX" ? $y + $::slice_height - $::edge_pin_y : $y + $::edge_pin_y}]
+    set steps [expr {($pin - $::pin_track_offset) / $::pin_track_pitch}]
+    set raise [expr {(ceil($steps - 1e-6) - $steps) * $::pin_track_pitch}]
+    expr {round(($y + $raise) * 1000.0) / 1000.0}
+}
+
 # Lower stack from the south edge up to the band, then the upper stack; every
 # slice starts on a row, and each gap is rounded down to whole rows.
 set channel_height [expr {$channel_rows * $row_height}]
@@ -34,19 +46,22 @@ set band_height    [expr {$band_rows * $row_height}]
 set slice_x        $edge_margin
 set y 0.0
 foreach name [lreverse $lower_slices] {
+    set y [on_pin_track $y MX]
     set slice_y($name) $y
     set top [expr {$y + $slice_height}]
     set gap [expr {$name eq [lindex $lower_slices 0] ? $band_height : $channel_height}]
     set y [row_floor [expr {$top + $gap}]]
 }
 foreach name $upper_slices {
+    set y [on_pin_track $y R0]
     set slice_y($name) $y
     set top [expr {$y + $slice_height}]
     set y [row_floor [expr {$top + $channel_height}]]
 }
 
 set die_width  [expr {ceil(($slice_width + 2 * $edge_margin) / $site_width - 1e-6) * $site_width}]
-set die_height [expr {$slice_y([lindex $upper_slices end]) + $slice_height}]
+# Whole rows, above the raised top slice
+set die_height [expr {ceil(($slice_y([lindex $upper_slices end]) + $slice_height) / $row_height - 1e-6) * $row_height}]
 set band_y0    [expr {$slice_y([lindex $lower_slices 0]) + $slice_height}]
 set band_y1    $slice_y([lindex $upper_slices 0])
 
@@ -107,6 +122,24 @@ foreach slice {0 1 2 3 4 5 6 7} {
     if {$count == 0} { error "no cells of u_channel_$slice found for its region" }
     puts [format "channel_%d  y %8.3f .. %8.3f  cells %6d" $slice $y0 $y1 $count]
 }
+
+# ------------------------------------------------------------------------------
+# Port margins
+# ------------------------------------------------------------------------------
+
+# The margins beside the slices hold the ing_ and egr_ port buffers alone.
+# Left open, they drew repair buffers of the nets between the band and the
+# channels, whose vertical wires then crowded out the M4 ingress and egress
+# wires at the slice edges. Placement adds the port buffers to this group.
+set margin_region [odb::dbRegion_create $block port_margins]
+$margin_region setRegionType EXCLUSIVE
+foreach name [concat $upper_slices $lower_slices] {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBox_create $margin_region 0 [$box yMin] [to_dbu $edge_margin] [$box yMax]
+    odb::dbBox_create $margin_region [to_dbu [expr {$die_width - $edge_margin}]] [$box yMin] \
+        [to_dbu $die_width] [$box yMax]
+}
+odb::dbGroup_create $margin_region port_margins
 
 # ------------------------------------------------------------------------------
 # Pins beside the slices

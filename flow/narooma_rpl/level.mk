@@ -65,6 +65,7 @@ top_views = \
   --set 'LIBS=$(TOP_LIBS)' \
   --set 'SDC=$(TOP_SDC)' \
   --set 'RC_SETTINGS=$(RC_SETTINGS)' \
+  --set 'RCX_RULES=$(RCX_RULES)' \
   --set 'PLATFORM_DIR=$(PLATFORM_DIR)' \
   --set 'DONT_USE=$(TOP_PNR_DONT_USE)' \
   --set 'PNR_VERSION=$(PNR_VERSION)' \
@@ -80,7 +81,9 @@ top_common_inputs = --input flow/common/open.tcl --input $(TOP_SETTINGS) \
 # The top's stages run on their own thread count; private keeps the slice
 # stages that they start on the slice's.
 TOP_TARGETS := top-abstract top-synth top-floorplan top-place-stage top-place-report \
-               top-place-shift top-picture top-place top-early $(SLICE_ABSTRACT) $(SLICE_VIEWS)
+               top-place-shift top-picture top-place top-early $(SLICE_ABSTRACT) $(SLICE_VIEWS) \
+               top-cts top-grt top-droute top-final top-gds top-route-picture top-route \
+               top-eco top-eco-gds
 $(TOP_TARGETS): private THREADS := $(TOP_THREADS)
 
 .PHONY: top-abstract top-synth top-floorplan top-place-stage top-place-report \
@@ -111,6 +114,7 @@ $(VIEW_DIR)/rpl_slice_%.lib: slice-dplace
 	  --set 'LIBS=$(call kit_libs,$(SLICE_VTS),$*) $(call macro_libs,$(SLICE_MACROS))' \
 	  --set 'SDC=$(SLICE_SDC)' \
 	  --set 'RC_SETTINGS=$(RC_SETTINGS)' \
+	  --set 'RCX_RULES=$(RCX_RULES)' \
 	  --set 'DONT_USE=$(SLICE_PNR_DONT_USE)' \
 	  --set 'PNR_VERSION=$(PNR_VERSION)' \
 	  --set REPORTS=$(TOP_REPORTS) \
@@ -155,6 +159,7 @@ top-place-stage: top-floorplan
 	  --set DB_OUT=$(TOP_BUILD)/3_place \
 	  $(top_common_inputs) \
 	  --input flow/narooma_rpl/place.tcl --input flow/narooma_rpl/scan_stitch.tcl \
+	  --input flow/narooma_rpl/port_margins.tcl \
 	  --input $(TOP_BUILD)/2_floorplan.odb \
 	  --output $(TOP_BUILD)/3_place.odb --output $(TOP_BUILD)/3_place.def \
 	  --output $(TOP_REPORTS)/3_scan_chains.txt --output $(TOP_REPORTS)/3_place_clocks.rpt \
@@ -193,3 +198,129 @@ top-place: top-place-report top-place-shift top-picture
 
 top-early: top-place-stage
 	$(SIGNOFF) run signoff/narooma_rpl.toml --early $(TOP_BUILD)/3_place.def
+
+# ------------------------------------------------------------------------------
+# Route stages at the slow and fast corners
+# ------------------------------------------------------------------------------
+
+TOP_LIBS_FF    := $(call kit_libs,$(TOP_VTS),FF) $(VIEW_DIR)/rpl_slice_FF.lib
+TOP_CELL_GDS   := $(foreach vt,$(TOP_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+SLICE_GDS      := $(BUILD)/rpl_slice/11_final.gds
+
+top_corner_views = \
+  --set THREADS=$(THREADS) \
+  --set 'TECH_LEF=$(TECH_LEF)' \
+  --set 'CELL_LEFS=$(TOP_CELL_LEFS)' \
+  --set 'MACRO_LEFS=$(TOP_MACRO_LEFS)' \
+  --set 'LIBS_SS=$(TOP_LIBS)' \
+  --set 'LIBS_FF=$(TOP_LIBS_FF)' \
+  --set 'SDC=$(TOP_SDC)' \
+  --set 'RC_SETTINGS=$(RC_SETTINGS)' \
+  --set 'RCX_RULES=$(RCX_RULES)' \
+  --set 'PLATFORM_DIR=$(PLATFORM_DIR)' \
+  --set 'DONT_USE=$(TOP_PNR_DONT_USE)' \
+  --set 'PNR_VERSION=$(PNR_VERSION)' \
+  --set REPORTS=$(TOP_REPORTS)
+
+top_route_inputs = --input flow/narooma_rpl/corners.tcl --input $(TOP_SETTINGS) \
+  --input flow/narooma_rpl/timing_summary.tcl --input flow/narooma_rpl/port_margins.tcl \
+  --input flow/common/checkpoint.tcl \
+  $(addprefix --input ,$(TOP_SDC_FILES) $(TOP_MACRO_LEFS) $(TOP_LIBS) $(TOP_LIBS_FF))
+
+.PHONY: top-cts top-grt top-droute top-final top-gds top-route-picture top-route
+
+top-cts: top-place-stage
+	$(STAGE) $(call stage_args,narooma_rpl,4_cts) $(top_corner_views) \
+	  --set DB_IN=$(TOP_BUILD)/3_place.odb \
+	  --set DB_OUT=$(TOP_BUILD)/4_cts \
+	  $(top_route_inputs) --input flow/narooma_rpl/cts.tcl --input $(TOP_BUILD)/3_place.odb \
+	  --output $(TOP_BUILD)/4_cts.odb --output $(TOP_BUILD)/4_cts.def \
+	  --output $(TOP_REPORTS)/4_cts_summary.rpt \
+	  -- $(PNR) flow/narooma_rpl/cts.tcl
+
+top-grt: top-cts
+	$(STAGE) $(call stage_args,narooma_rpl,5_grt) $(top_corner_views) \
+	  --set DB_IN=$(TOP_BUILD)/4_cts.odb \
+	  --set DB_OUT=$(TOP_BUILD)/5_grt \
+	  $(top_route_inputs) --input flow/narooma_rpl/global_route.tcl --input $(TOP_BUILD)/4_cts.odb \
+	  --output $(TOP_BUILD)/5_grt.odb --output $(TOP_BUILD)/5_grt.def \
+	  --output $(TOP_REPORTS)/5_grt_summary.rpt \
+	  -- $(PNR) flow/narooma_rpl/global_route.tcl
+
+top-droute: top-grt
+	$(STAGE) $(call stage_args,narooma_rpl,6_route) $(top_corner_views) \
+	  --set DB_IN=$(TOP_BUILD)/5_grt.odb \
+	  --set DB_OUT=$(TOP_BUILD)/6_route \
+	  $(top_route_inputs) --input flow/narooma_rpl/detail_route.tcl --input $(TOP_BUILD)/5_grt.odb \
+	  --output $(TOP_BUILD)/6_route.odb --output $(TOP_BUILD)/6_route.def \
+	  -- $(PNR) flow/narooma_rpl/detail_route.tcl
+
+top-final: top-droute
+	$(STAGE) $(call stage_args,narooma_rpl,7_final) $(top_corner_views) \
+	  --set DB_IN=$(TOP_BUILD)/6_route.odb \
+	  --set DB_OUT=$(TOP_BUILD)/7_final \
+	  $(top_route_inputs) --input flow/narooma_rpl/final.tcl --input $(TOP_BUILD)/6_route.odb \
+	  --output $(TOP_BUILD)/7_final.odb --output $(TOP_BUILD)/7_final.def \
+	  --output $(TOP_BUILD)/7_final.v --output $(TOP_BUILD)/7_final.spef \
+	  --output $(TOP_REPORTS)/7_final_summary.rpt \
+	  -- $(PNR) flow/narooma_rpl/final.tcl
+
+# Until the slice flow has written its GDS, the slice stays an empty cell.
+top-gds: top-final
+	$(STAGE) $(call stage_args,narooma_rpl,7_gds) \
+	  --input flow/common/merge_gds.py --input $(TOP_BUILD)/7_final.def \
+	  $(addprefix --input ,$(TOP_MACRO_LEFS) $(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
+	  --output $(TOP_BUILD)/7_final.gds \
+	  -- $(KLAYOUT_PYTHON) flow/common/merge_gds.py \
+	  --def $(TOP_BUILD)/7_final.def \
+	  --technology $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)) \
+	  $(addprefix --gds ,$(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
+	  $(if $(wildcard $(SLICE_GDS)),,--allow-empty rpl_slice) \
+	  --out $(TOP_BUILD)/7_final.gds
+
+top-route-picture: top-final
+	$(STAGE) $(call stage_args,narooma_rpl,7_picture) \
+	  --set 'TECH_LEF=$(TECH_LEF)' \
+	  --set 'CELL_LEFS=$(TOP_CELL_LEFS)' \
+	  --set 'MACRO_LEFS=$(TOP_MACRO_LEFS)' \
+	  --set DEF_IN=$(TOP_BUILD)/7_final.def \
+	  --set PICTURE=$(TOP_BUILD)/7_final.png \
+	  --set QT_QPA_PLATFORM=offscreen \
+	  --input flow/narooma_rpl/route_picture.tcl --input $(TOP_BUILD)/7_final.def \
+	  --output $(TOP_BUILD)/7_final.png \
+	  -- $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/narooma_rpl/route_picture.tcl
+
+top-route: top-gds top-route-picture
+
+
+# ------------------------------------------------------------------------------
+# ECO on the routed top
+# ------------------------------------------------------------------------------
+
+.PHONY: top-eco top-eco-gds
+
+top-eco: top-final
+	$(STAGE) $(call stage_args,narooma_rpl,8_eco) $(top_corner_views) \
+	  --set DB_IN=$(TOP_BUILD)/7_final.odb \
+	  --set DB_OUT=$(TOP_BUILD)/8_eco \
+	  $(top_route_inputs) --input flow/narooma_rpl/eco.tcl --input $(TOP_BUILD)/7_final.odb \
+	  --output $(TOP_BUILD)/8_eco.odb --output $(TOP_BUILD)/8_eco.def \
+	  --output $(TOP_BUILD)/8_eco.v --output $(TOP_BUILD)/8_eco.spef \
+	  --output $(TOP_REPORTS)/8_eco_summary.rpt \
+	  -- $(PNR) flow/narooma_rpl/eco.tcl
+
+top-eco-gds: top-eco
+	$(STAGE) $(call stage_args,narooma_rpl,8_gds) \
+	  --input flow/common/merge_gds.py --input $(TOP_BUILD)/8_eco.def \
+	  $(addprefix --input ,$(TOP_MACRO_LEFS) $(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
+	  --output $(TOP_BUILD)/8_eco.gds \
+	  -- $(KLAYOUT_PYTHON) flow/common/merge_gds.py \
+	  --def $(TOP_BUILD)/8_eco.def \
+	  --technology $(KLAYOUT_TECH) \
+	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)) \
+	  $(addprefix --gds ,$(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
+	  $(if $(wildcard $(SLICE_GDS)),,--allow-empty rpl_slice) \
+	  --out $(TOP_BUILD)/8_eco.gds

@@ -11,9 +11,10 @@ read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set_opt_config -area_per_period $area_per_period
 
 source $::env(RC_SETTINGS)
-set_wire_rc -clock -layer M5
+set_extraction_rules_file $::env(RCX_RULES)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
@@ -25,6 +26,9 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 foreach port {scan_en test_mode} {
     insert_buffer -net [[$block findBTerm $port] getNet] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port
 }
+
+source flow/narooma_rpl/port_margins.tcl
+keep_port_buffers_in_margins
 
 # ------------------------------------------------------------------------------
 # Global placement and scan chains

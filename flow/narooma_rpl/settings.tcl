@@ -22,6 +22,10 @@ set edge_margin  [expr {112 * $site_width}]
 set channel_rows 44
 set band_rows    178
 
+# Horizontal pins of the slices' west and east edges meet the kit's M4 tracks
+set pin_track_offset 0.012
+set pin_track_pitch  0.048
+
 # Slices from the band outwards, upper stack in R0 and lower stack in MX
 set upper_slices {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
 set lower_slices {u_slice_4 u_slice_5 u_slice_6 u_slice_7}
@@ -74,7 +78,15 @@ set bump_pad       16.000
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density  0.60
+# The rows beside the slices are mostly empty; a low target density keeps
+# the channels' west ends, where the band's control logic reaches into every
+# channel, from crowding the channel's horizontal tracks.
+set place_density  0.45
+
+# The rows beside the slices are four fifths empty, so repair may spend area
+# freely for speed; at the default price it left the channel-to-band legs on
+# chains of BUFx2 cells.
+set area_per_period 20
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set scan_en_port   scan_en
@@ -82,3 +94,42 @@ set scan_en_port   scan_en
 # Chains of the top's own registers, by clock
 set core_chains    {32 33 34}
 set ctrl_chains    {35}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Skew bound of the tree builder, well inside the 120 ps core budget, so that
+# the slices' own trees and routing have room
+set tree_max_skew  40
+
+# Longest unbuffered wire: two slices and their channels
+set max_wire_length 240
+
+# Repair after the tree aims past zero for the routed wires to come.
+set cts_setup_margin 20
+set cts_hold_margin  10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Signals use M1 to M7 in detail; global routes and guides start on M2, since
+# M1 only reaches the cell pins.
+set route_bottom_layer M1
+set route_top_layer    M7
+set grt_setup_margin   10
+set grt_congestion_iterations 100
+set grt_hold_margin    5
+
+# Fill after detailed routing
+# Every Vt flavour, so that each gap meets its neighbours' implant
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
+                  FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+set eco_setup_margin 5
+set eco_hold_margin  5

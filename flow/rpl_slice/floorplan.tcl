@@ -98,17 +98,21 @@ set frame_master [[ord::get_db] findMaster fakeram_256x128]
 set small_master [[ord::get_db] findMaster fakeram7_128x64]
 set frame_height [expr {double([$frame_master getHeight]) / $unit}]
 set small_height [expr {double([$small_master getHeight]) / $unit}]
-set slot [snap_up [expr {double([$frame_master getWidth]) / $unit}] $site_width]
+# Neighbouring pairs stand back to back, and their M4 obstructions count as
+# wide metal, so each slot keeps the wide-metal spacing beside the macro.
+set macro_gap $::env(MACRO_GAP)
+set slot [snap_up [expr {double([$frame_master getWidth]) / $unit + $macro_gap}] $site_width]
 
 # Lookup and descriptor stand at the west edge, lookup at the top, mirrored
-# so that their pins face east into the logic.
+# so that their pins face east into the logic. The gap between them keeps
+# the pins at the lookup's lower edge clear of the descriptor's obstruction.
 set lookup_macro     [lsearch -inline $lookup_macros *lookup*]
 set descriptor_macro [lsearch -inline $lookup_macros *descriptor*]
 if {$lookup_macro eq "" || $descriptor_macro eq ""} {
     error "lookup or descriptor macro not found among $lookup_macros"
 }
 set lookup_y     [snap_down [expr {$core_top - $small_height}] $m4_pitch]
-set descriptor_y [snap_down [expr {$lookup_y - $small_height}] $m4_pitch]
+set descriptor_y [snap_down [expr {$lookup_y - $small_height - $::env(STACK_GAP)}] $m4_pitch]
 place_fixed_macro $lookup_macro     $core_left $lookup_y     MY
 place_fixed_macro $descriptor_macro $core_left $descriptor_y MY
 

@@ -39,6 +39,8 @@ SLICE_FLOORPLAN := \
   CORE_MARGIN=1.08 \
   WEST_CHANNEL=16.2 \
   PAIR_CHANNEL=16.2 \
+  MACRO_GAP=0.1 \
+  STACK_GAP=0.96 \
   MACRO_HALO_X=1.0 \
   MACRO_HALO_Y=1.08 \
   TAP_CELL=TAPCELL_ASAP7_75t_L \
@@ -81,6 +83,59 @@ SLICE_DPLACE := \
   REPAIR_TIMING=1 \
   SETUP_MARGIN=0
 
+# Clock tree: BUFx tree on M4 to M6, timed on M5; SRAM clocks hung on the
+# register tree; repair at SS and FF with a hold margin for extraction
+SLICE_CTS := \
+  SIGNAL_LAYERS=M2-M6 \
+  CLOCK_LAYERS=M4-M6 \
+  CLOCK_WIRE_LAYER=M5 \
+  CLOCK_BUFFERS=BUFx8_ASAP7_75t_L,BUFx12_ASAP7_75t_L,BUFx16f_ASAP7_75t_L,BUFx24_ASAP7_75t_L \
+  CLOCK_ROOT_BUFFER=BUFx24_ASAP7_75t_L \
+  CLOCK_MAX_SKEW=30 \
+  CLOCK_NDR=half \
+  SRAM_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+  SRAM_CLOCK_LEVELS=3 \
+  SETUP_MARGIN=10 \
+  HOLD_MARGIN=10
+
+# Global route and repair on its wires
+SLICE_GROUTE := \
+  SIGNAL_LAYERS=M2-M6 \
+  CLOCK_LAYERS=M4-M6 \
+  CLOCK_WIRE_LAYER=M5 \
+  LAYER_ADJUSTMENT=0.25 \
+  SETUP_MARGIN=10 \
+  HOLD_MARGIN=10
+
+# Detailed route
+SLICE_DROUTE := \
+  SIGNAL_LAYERS=M2-M6 \
+  CLOCK_LAYERS=M4-M6 \
+  ROUTE_BOTTOM_LAYER=M2 \
+  ROUTE_TOP_LAYER=M6 \
+  ROUTE_TIME_LIMIT=3600 \
+  ROUTE_PASSES=3
+
+# Fill, in every threshold flavour, since rows take the implant of their cells
+SLICE_FILL_CELLS := $(subst $(space),$(comma),$(foreach vt,$(SLICE_VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)))
+SLICE_FILL := \
+  FILL_CELLS=$(SLICE_FILL_CELLS)
+
+# Timing repair on the routed database
+SLICE_ECO := \
+  SIGNAL_LAYERS=M2-M6 \
+  CLOCK_LAYERS=M4-M6 \
+  ROUTE_BOTTOM_LAYER=M2 \
+  ROUTE_TOP_LAYER=M6 \
+  FILL_CELLS=$(SLICE_FILL_CELLS) \
+  SETUP_MARGIN=10 \
+  HOLD_MARGIN=10 \
+  ECO_ROUNDS=3
+
+# GDS: the kit's cell layouts; the SRAMs have none and stay empty cells
+SLICE_CELL_GDS := $(foreach vt,$(SLICE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_GDS_EMPTY := fakeram.*
+
 # ------------------------------------------------------------------------------
 # Stage environment
 # ------------------------------------------------------------------------------
@@ -97,6 +152,15 @@ slice_views = \
   --set 'DONT_USE=$(SLICE_PNR_DONT_USE)' \
   --set 'PNR_VERSION=$(PNR_VERSION)' \
   --set REPORTS=$(SLICE_REPORTS)
+
+# Slow and fast corners for repair, and the typical one for reports
+slice_corners = \
+  --set 'CORNERS=$(1)' \
+  --set 'LIBS_SS=$(call kit_libs,$(SLICE_VTS),SS)' \
+  --set 'LIBS_TT=$(call kit_libs,$(SLICE_VTS),TT)' \
+  --set 'LIBS_FF=$(call kit_libs,$(SLICE_VTS),FF)' \
+  --set 'MACRO_LIBS=$(call macro_libs,$(SLICE_MACROS))' \
+  --set 'RCX_RULES=$(RCX_RULES)'
 
 slice_common_inputs = --input flow/common/open.tcl --input flow/common/checkpoint.tcl $(addprefix --input ,$(SLICE_SDC_FILES))
 
@@ -206,5 +270,114 @@ slice-check: slice-dplace
 
 slice-place: slice-place-report slice-picture slice-check
 
-slice-early: slice-dplace
+slice-early: slice-dplace slice-power-views
 	@$(SIGNOFF) run signoff/rpl_slice.toml --early $(SLICE_BUILD)/6_dplace.def
+
+# ------------------------------------------------------------------------------
+# Stages from the clock tree to GDS
+# ------------------------------------------------------------------------------
+
+.PHONY: slice-cts slice-groute slice-droute slice-fill slice-final slice-gds \
+        slice-route-report slice-route-picture slice-power-views slice-route
+
+slice-cts: slice-dplace
+	@$(STAGE) $(call stage_args,rpl_slice,7_cts) $(slice_views) $(call slice_corners,SS FF) \
+	  $(call stage_sets,$(SLICE_CTS)) \
+	  --set DB_IN=$(SLICE_BUILD)/6_dplace.odb \
+	  --set DB_OUT=$(SLICE_BUILD)/7_cts \
+	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
+	  --input flow/rpl_slice/cts.tcl --input $(SLICE_BUILD)/6_dplace.odb \
+	  --output $(SLICE_BUILD)/7_cts.odb --output $(SLICE_BUILD)/7_cts.def \
+	  --output $(SLICE_REPORTS)/7_cts.rpt \
+	  -- $(PNR) flow/rpl_slice/cts.tcl
+
+slice-groute: slice-cts
+	@$(STAGE) $(call stage_args,rpl_slice,8_groute) $(slice_views) $(call slice_corners,SS FF) \
+	  $(call stage_sets,$(SLICE_GROUTE)) \
+	  --set DB_IN=$(SLICE_BUILD)/7_cts.odb \
+	  --set DB_OUT=$(SLICE_BUILD)/8_groute \
+	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
+	  --input flow/rpl_slice/groute.tcl --input $(SLICE_BUILD)/7_cts.odb \
+	  --output $(SLICE_BUILD)/8_groute.odb --output $(SLICE_BUILD)/8_groute.def \
+	  --output $(SLICE_REPORTS)/8_groute.rpt \
+	  -- $(PNR) flow/rpl_slice/groute.tcl
+
+slice-droute: slice-groute
+	@$(STAGE) $(call stage_args,rpl_slice,9_droute) $(slice_views) $(call slice_corners,SS FF) \
+	  $(call stage_sets,$(SLICE_DROUTE)) \
+	  --set DB_IN=$(SLICE_BUILD)/8_groute.odb \
+	  --set DB_OUT=$(SLICE_BUILD)/9_droute \
+	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
+	  --input flow/rpl_slice/droute.tcl --input $(SLICE_BUILD)/8_groute.odb \
+	  --output $(SLICE_BUILD)/9_droute.odb --output $(SLICE_BUILD)/9_droute.def \
+	  -- $(PNR) flow/rpl_slice/droute.tcl
+
+slice-fill: slice-droute
+	@$(STAGE) $(call stage_args,rpl_slice,10_fill) $(slice_views) \
+	  $(call stage_sets,$(SLICE_FILL)) \
+	  --set DB_IN=$(SLICE_BUILD)/9_droute.odb \
+	  --set DB_OUT=$(SLICE_BUILD)/10_fill \
+	  $(slice_common_inputs) --input flow/rpl_slice/fill.tcl --input $(SLICE_BUILD)/9_droute.odb \
+	  --output $(SLICE_BUILD)/10_fill.odb --output $(SLICE_BUILD)/10_fill.def \
+	  -- $(PNR) flow/rpl_slice/fill.tcl
+
+slice-final: slice-fill
+	@$(STAGE) $(call stage_args,rpl_slice,11_final) $(slice_views) $(call slice_corners,SS FF) \
+	  $(call stage_sets,$(SLICE_ECO)) \
+	  --set DB_IN=$(SLICE_BUILD)/10_fill.odb \
+	  --set DB_OUT=$(SLICE_BUILD)/11_final \
+	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
+	  --input flow/rpl_slice/eco.tcl --input $(SLICE_BUILD)/10_fill.odb \
+	  --output $(SLICE_BUILD)/11_final.odb --output $(SLICE_BUILD)/11_final.def \
+	  --output $(SLICE_BUILD)/11_final.v \
+	  -- $(PNR) flow/rpl_slice/eco.tcl
+
+slice-gds: slice-final
+	@$(STAGE) $(call stage_args,rpl_slice,11_gds) \
+	  --input flow/common/merge_gds.py --input $(SLICE_BUILD)/11_final.def \
+	  $(addprefix --input ,$(SLICE_CELL_GDS)) \
+	  --output $(SLICE_BUILD)/11_final.gds \
+	  -- $(KLAYOUT_PYTHON) flow/common/merge_gds.py \
+	  --def $(SLICE_BUILD)/11_final.def \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(SLICE_CELL_LEFS) $(SLICE_MACRO_LEFS)) \
+	  $(addprefix --gds ,$(SLICE_CELL_GDS)) \
+	  --allow-empty '$(SLICE_GDS_EMPTY)' \
+	  --out $(SLICE_BUILD)/11_final.gds
+
+# Timing, clock arrival and area of the routed slice at SS, TT and FF
+slice-route-report: slice-final
+	@$(STAGE) $(call stage_args,rpl_slice,11_report) $(slice_views) $(call slice_corners,SS TT FF) \
+	  --set DB_IN=$(SLICE_BUILD)/11_final.odb \
+	  --set SDC_SHIFT=$(SLICE_SDC_SHIFT) \
+	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
+	  --input flow/common/route_report.tcl --input $(SLICE_BUILD)/11_final.odb \
+	  --output $(SLICE_REPORTS)/11_final_timing.rpt --output $(SLICE_REPORTS)/11_final_metrics.json \
+	  -- $(PNR) flow/common/route_report.tcl
+
+slice-route-picture: slice-final
+	@$(STAGE) $(call stage_args,rpl_slice,11_picture) \
+	  --set 'TECH_LEF=$(TECH_LEF)' \
+	  --set 'CELL_LEFS=$(SLICE_CELL_LEFS)' \
+	  --set 'MACRO_LEFS=$(SLICE_MACRO_LEFS)' \
+	  --set DEF_IN=$(SLICE_BUILD)/11_final.def \
+	  --set PICTURE=$(SLICE_BUILD)/11_final.png \
+	  --set QT_QPA_PLATFORM=offscreen \
+	  --input flow/common/route_picture.tcl --input $(SLICE_BUILD)/11_final.def \
+	  --output $(SLICE_BUILD)/11_final.png \
+	  -- $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/common/route_picture.tcl
+
+# SRAM views for power and IR without the kit's generic clock energy; the
+# specification's estimate is added to each instance by the sign-off limits.
+slice-power-views:
+	@$(STAGE) $(call stage_args,rpl_slice,0_power_views) \
+	  --input flow/common/strip_internal_power.py $(addprefix --input ,$(call macro_libs,$(SLICE_MACROS))) \
+	  $(foreach macro,$(SLICE_MACROS),--output $(SLICE_BUILD)/views/$(macro).lib) \
+	  -- $(PYTHON) flow/common/strip_internal_power.py --out-dir $(SLICE_BUILD)/views \
+	  $(call macro_libs,$(SLICE_MACROS))
+
+slice-route: slice-gds slice-route-report slice-route-picture slice-power-views

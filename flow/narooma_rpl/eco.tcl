@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the routed and extracted top
+# ------------------------------------------------------------------------------
+
+source flow/narooma_rpl/corners.tcl
+source flow/narooma_rpl/settings.tcl
+source flow/narooma_rpl/timing_summary.tcl
+source flow/narooma_rpl/port_margins.tcl
+
+read_db $::env(DB_IN)
+read_sdc $::env(SDC)
+source $::env(RC_SETTINGS)
+set_extraction_rules_file $::env(RCX_RULES)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+remove_fillers
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+write_timing_summary 8_eco_before
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Each round repairs, routes the changed nets again and extracts; a round
+# that leaves timing worse is taken back.
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args -case_ports \
+    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+keep_port_buffers_in_margins
+
+# ------------------------------------------------------------------------------
+# Fill, supply pins and final views
+# ------------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+source flow/common/checkpoint.tcl
+write_verilog $::env(DB_OUT).v
+
+detailed_route -check_only -output_drc $reports_dir/8_eco_drc.rpt
+check_wiring
+
+# Extraction reaches the timer only through its SPEF.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(DB_OUT).spef
+read_spef $::env(DB_OUT).spef
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+report_checks -path_delay max -scenes ss -group_path_count 1 -fields {slew cap fanout} -digits 1 \
+    > $reports_dir/8_eco_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 1 -fields {slew cap fanout} -digits 1 \
+    >> $reports_dir/8_eco_paths.rpt
+report_checks -path_delay max -scenes ss -group_path_count 30 -format end -digits 1 >> $reports_dir/8_eco_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 30 -format end -digits 1 >> $reports_dir/8_eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_limits.rpt
+write_timing_summary 8_eco
+report_design_area

@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the routed slice and final views
+# ------------------------------------------------------------------------------
+
+source flow/common/open_corners.tcl
+source flow/common/corner_report.tcl
+source $::env(PNR_HOOKS)
+
+read_db $::env(DB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+set extract_args [list -ext_model_file $::env(RCX_RULES)]
+extract_for_timing $::env(RCX_RULES)
+report_corners $::env(REPORTS)/11_eco_before.rpt "routed and extracted, before the ECO"
+
+# ------------------------------------------------------------------------------
+# Repair where the extracted layout fails
+# ------------------------------------------------------------------------------
+
+# The margins stay for flat timing at the top, where hold inside a block
+# reads a few ps worse than alone.
+proc failing {} {
+    foreach corner $::env(CORNERS) {
+        if {[worst_slack -max -scene $corner] < $::env(SETUP_MARGIN) ||
+            [worst_slack -min -scene $corner] < $::env(HOLD_MARGIN)} {
+            return 1
+        }
+    }
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    return [regexp {VIOLATED} $text]
+}
+
+if {[failing]} {
+    remove_fillers
+    repair_routed $::env(ECO_ROUNDS) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $extract_args \
+        [list -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER)]
+    filler_placement [split $::env(FILL_CELLS) ,]
+    check_placement -verbose
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+    extract_for_timing $::env(RCX_RULES)
+} else {
+    puts "ECO: every corner meets setup, hold and the limits; nothing changed"
+}
+
+report_corners $::env(REPORTS)/11_final.rpt "final, extracted"
+
+# ------------------------------------------------------------------------------
+# Routing checks
+# ------------------------------------------------------------------------------
+
+set violations [router_markers $::env(REPORTS)/11_final_drc.rpt]
+set wiring [wiring_faults]
+puts "router violations $violations, wiring faults $wiring"
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+source flow/common/checkpoint.tcl
+write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $::env(DB_OUT).v
+
+if {$violations || $wiring} {
+    error "$violations router violations and $wiring wiring faults on the final slice"
+}
