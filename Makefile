@@ -28,8 +28,12 @@ help:
 	@echo "make slice-synth    synthesis of rpl_slice"
 	@echo "make slice-place    rpl_slice through detailed placement, timing and picture"
 	@echo "make slice-early    early sign-off of the placed rpl_slice"
+	@echo "make slice-route    rpl_slice clock tree, routing, fill, ECO, GDS, timing and picture"
+	@echo "make top-abstract   slice LEF and SS/TT/FF Liberty views"
+	@echo "make top-place      top through detailed placement, timing and picture"
 	@echo "make bench          top testbench through sign-off (lock, design, bench)"
-	@echo "make ci             every level as far as it goes, its checks, then the bench"
+	@echo "make checks        own checks: scan shift, reset, flat timing, skew, SLVT, loop"
+	@echo "make ci             function and layout checks of both levels, as CI runs them"
 
 bench:
 	$(SIGNOFF) run signoff/narooma_rpl.toml --only lock,design,bench
@@ -38,8 +42,6 @@ bench:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Levels add their flow and early sign-off targets to CI_TARGETS.
-CI_TARGETS += slice-place slice-early
-
-ci: $(CI_TARGETS)
-	$(MAKE) bench
+# The steps of continuous integration and the project's own checks
+include ci.mk
+include scripts/checks.mk
