@@ -31,7 +31,7 @@ finding.
      - serious
      - A head is accepted only when the ring has room for 288 segments, which
        it reserves, so an open frame always completes.
-     - ``ring_full``
+     - ``jumbo``
    * - DR-2
      - 64-byte frames with egress held not ready. 136 frames fill the window
        and the descriptor queue while the ring holds 272 segments. Frame 137
@@ -69,7 +69,7 @@ finding.
      - ``reg_`` inputs and outputs registered on ``ctrl_clk``, request
        register cleared by the control reset, acknowledge and read data held
        by the core until the request is seen low, minimum reset lengths.
-     - ``resets``, ``reset_sweep``, ``registers``
+     - ``core_reset``, ``ctrl_reset``, ``registers``
    * - DR-6
      - The cycle table counted the egress register edge as the transfer, so
        the plan had 11 cycles with one spare, and a target at zero deficit
@@ -106,7 +106,8 @@ finding.
      - minor
      - The lookup and descriptor macros stand upright in the west zone, pins
        facing east.
-     - First slice floorplan and placement, with the layout picture, runs/
+     - Run record rpl_slice placement 1, with the layout picture, and the
+       floorplan check in CI
    * - DR-11
      - The kit's SRAM Liberty gives about 3 mW for every size at 1.11 GHz,
        which the plan did not count, and a 1.0% / 2.0% split left the top too
@@ -115,7 +116,7 @@ finding.
      - Split 0.5% slice and 2.5% top. SRAM power from the specification's
        estimates on a run-time view without internal power. Top fed at bump
        points on M9.
-     - Sign-off power and IR runs at both levels
+     - Sign-off power and IR runs at both levels (not run yet)
    * - DR-12
      - The plan cited the SHARP paper's retiming for the one-cycle pick loop,
        but retiming keeps a loop's register count (Property 2) and cannot
@@ -134,7 +135,7 @@ finding.
      - Refill when no copy that the order rules allow now is eligible but some
        allowed copy has ``wgt_rate_ok`` set. A copy waiting behind another
        never holds off the refill.
-     - ``weights`` (this case), ``workload``
+     - ``refill`` (this case), ``workload``
    * - R2-2
      - After power-up the lookup SRAM holds random data, and frames are
        replicated to targets from random mask bits.
@@ -142,7 +143,7 @@ finding.
      - After every core reset each slice writes zero to all 128 entries, with
        ``ing_ready`` and ``cfg_ready`` low until done. The interface
        specification states that the table is cleared.
-     - ``resets``
+     - ``core_reset``
    * - R2-3
      - An 11 ns core reset is shorter than the register handshake. The core
        leaves reset while the old request is still high and performs the
@@ -151,14 +152,14 @@ finding.
      - The control port drops the crossed request itself when the
        acknowledge arrives, and starts again only after ``reg_req`` falls.
        Minimum lengths recounted to 32 core cycles and 8 control cycles.
-     - ``reset_sweep``, ``resets``
+     - ``core_reset`` (reset start swept over the handshake), ``ctrl_reset``
    * - R2-4
      - A core reset cuts a frame, the sender goes on with its rest, and the
        headless segments written to the ring misalign every later frame.
      - serious
      - After a core reset the slice accepts and discards segments until the
        first sop, without moving the write pointer or making a descriptor.
-     - ``resets``
+     - ``core_reset``
 
 2 Not examined
 ==============
@@ -176,11 +177,12 @@ as listed below.
      - Check
    * - Shift-mode timing
      - Sign-off timing in the ``shift`` mode at both corners, at both levels
+       (not run yet; placement timing in shift mode only)
    * - Scan chain plans
      - Scan shift simulation through every chain, and the floorplan and scan
        check run in CI
    * - ``cfg_`` handshake through the channel stage
-     - ``registers`` and ``reset_sweep``, with accesses to every slice
+     - ``registers``, ``core_reset`` and ``ctrl_reset``, with accesses to every slice
    * - Egress skid-buffer depth
      - ``backpressure``
 
