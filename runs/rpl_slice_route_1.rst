@@ -114,7 +114,7 @@ Run                           Overflow Setup  Hold FF  Markers Signoff
 Earlier RTL, first floorplan  9,057    n/a    n/a      4       not run
 Macro gaps                    12,801   +34.1  +6.7     0       slack PASS
 Scan enable slew repaired     12,801   +39.7  +10.1    0       not run
-Current RTL, three calls      20,484   +22.6  +9.9     48      see below
+Current RTL, three calls      20,484   +22.6  +9.9     48      FAIL
 ============================= ======== ====== ======== ======= ==========
 
 On the second row, ``signoff --only slack,electrical,clocks`` passed all 36
@@ -126,6 +126,17 @@ slack items and failed two others::
 The first is the scan enable tree, which design repair leaves alone under
 case analysis, so the stages now release it around ``repair_design``. The
 second is one register 38 um from its leaf buffer.
+
+On the final layout, ``signoff --only slack,electrical,clocks,routing``
+passed every slack item (setup +44.9 ps, hold +3.6 ps) and every clocks item,
+port skew and clock slew included. Routing and electrical failed::
+
+  fail rules/Short/M6: 55 in .../routing/violations.txt: _03361_ and _03948_ at 150.564 100.560 um, ...
+  fail shorts: 44 shorts: _10048_ to _10153_ on M4 at 117.052 21.708 um, ...
+  fail slew/func/SS: 3 pins over; worst u_ingress.held_data[150]$_DFF_P_/D 0.4413 ns (at most 0.32)
+
+Sign-off's hold slack (+3.6 ps) is 6 ps below the flow's (+9.9 ps at FF), so
+the 10 ps margin of the ECO leaves little for flat timing at the top.
 
 5 Not checked
 -------------
