@@ -29,6 +29,8 @@ LAYOUT_LANE = [
     ("four-state reset", "make check-reset-x"),
     ("SLVT share", "make check-slvt"),
     ("occupancy loop", "make check-occupancy-loop"),
+    ("slice routing", "make slice-route"),
+    ("top routing", "make top-route"),
 ]
 
 FUNCTION_LANE = [
