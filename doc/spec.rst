@@ -157,10 +157,10 @@ Quantity                                        Value             Derivation
 Longest frame                                   288 segments      9,216 bytes / 32 bytes
 Ring                                            1,024 segments    4 banks x 256 words
 Segments held when a head is still accepted     at most 736       1,024 - 288
-Frames held (open frame included)               at most 136       128 descriptor words + 8 window
+Frames held (open frame included)               at most 134       128 descriptor words + 6 window
                                                                   slots (130 to 140 over the
                                                                   range of ``WINDOW_FRAMES``)
-Ring used by 136 frames of 64 bytes             272 segments      136 x 2
+Ring used by 134 frames of 64 bytes             268 segments      134 x 2
 ==============================================  ================  ==================================
 
 The last row shows that for short frames the descriptor bound, not the ring,
@@ -881,9 +881,11 @@ segments.
 ==================
 
 The window depth ``WINDOW_FRAMES`` is the sizing parameter of ``rpl_slice``. It
-is planned at 8 and accepted from 2 to 12, and the top instantiates the slices
-without overriding it. It is set at the first synthesis to bring the slice
-nearest to 32,000 cells. A shallower window loses copy throughput behind
+was planned at 8 and is accepted from 2 to 12, and the top instantiates the
+slices without overriding it. It is set from synthesis to bring the slice
+nearest to 32,000 cells. Synthesis of the slice gave 31,167 cells at 5, 32,427
+at 6, 33,916 at 7 and 34,961 at 8 (run record rpl_slice sizing 1), so the window
+is 6 frames deep. A shallower window loses copy throughput behind
 rate-limited targets, because fewer frames are open to the scheduler while the
 oldest copies wait for tokens. The descriptor bound moves with it (128 +
 ``WINDOW_FRAMES`` frames held, 130 to 140).

@@ -16,7 +16,7 @@ package rpl_model_pkg;
    localparam int MAX_FRAME_SEGS = 288;
    localparam int RING_SEGS      = 1024;
    localparam int DESC_DEPTH     = 128;
-   localparam int WINDOW_FRAMES  = 8;
+   localparam int WINDOW_FRAMES  = 6;
    localparam int HELD_LIMIT     = DESC_DEPTH + WINDOW_FRAMES;
    localparam int LOOKUP_DEPTH   = 128;
    localparam int LOOP_CYCLES    = 8;

@@ -2,13 +2,22 @@ Runs
 ====
 
 The table lists each run of the flow with the last stage that it reached.
-Slacks are in ps (setup at SS, hold at FF where the run loads it), overflow in
-global-route tracks over the derated capacity, and area is the standard-cell
-area in um2.
+Slacks are in ps (setup at SS, hold at FF where the run loads it, SS with ideal
+clocks at placement), overflow in global-route tracks over the derated
+capacity, DRC in detailed-router markers, and area is the standard-cell area in
+um2. Figures rest on the SRAMs' typical-only timing views, so they are
+estimates until sign-off.
 
-================= ===== =============== ====== ===== ====== ======== ===== ====== ===========
-Run               Level Stage reached   WNS    TNS   Hold   Overflow DRC   Area   Commit
-================= ===== =============== ====== ===== ====== ======== ===== ====== ===========
-rpl_slice_place_1 slice detailed place  +20.5  0     +16.4  n/a      n/a   6,219  uncommitted
-rpl_slice_route_1 slice GDS             +22.6  0     +9.9   20,484   48    7,333  uncommitted
-================= ===== =============== ====== ===== ====== ======== ===== ====== ===========
+=================== ===== =============== ====== ======= ====== ======== ===== ====== =======
+Run                 Level Stage reached   WNS    TNS     Hold   Overflow DRC   Area   Commit
+=================== ===== =============== ====== ======= ====== ======== ===== ====== =======
+rpl_slice_place_1   slice detailed place  +20.5  0       +16.4  n/a      n/a   6,219  5d6ca9d
+narooma_rpl_place_1 top   detailed place  +36.6  0       +19.9  n/a      n/a   7,368  a635e1e
+rpl_slice_route_1   slice GDS             +22.6  0       +9.9   20,484   48    7,333  64edb36
+narooma_rpl_route_1 top   GDS             -153.1 -1656.8 +9.0   9        0     n/a    64edb36
+=================== ===== =============== ====== ======= ====== ======== ===== ====== =======
+
+The slice's routed figures are the flow's own; sign-off on the same layout
+gave setup +44.9 ps and hold +3.6 ps. The testbench runs that decided
+something are recorded beside these in ``bench_weights_1.rst``, and the choice
+of the window depth in ``rpl_slice_sizing_1.rst``.

@@ -1477,7 +1477,7 @@ module narooma_rpl_tb;
                            s, s, 8 + s, share_check[s].checked_segs));
          end
 
-         // The window is only eight frames deep, so the periods in which both
+         // The window is only six frames deep, so the periods in which both
          // wait are short and the bound above is loose. Over all of them
          // together the heavier target must still take more segments.
          if (weight_a[s] > weight_b[s] && share_check[s].period_a <= share_check[s].period_b ||

@@ -6,7 +6,7 @@
 module rpl_slice
    import rpl_pkg::*;
 #(
-   parameter int WINDOW_FRAMES = 8
+   parameter int WINDOW_FRAMES = 6
 ) (
    input  logic                                core_clk,
    input  logic                                core_rst_n,
