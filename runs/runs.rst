@@ -15,6 +15,9 @@ rpl_slice_place_1   slice detailed place  +20.5  0       +16.4  n/a      n/a   6
 narooma_rpl_place_1 top   detailed place  +36.6  0       +19.9  n/a      n/a   7,368  a635e1e
 rpl_slice_route_1   slice GDS             +22.6  0       +9.9   20,484   48    7,333  64edb36
 narooma_rpl_route_1 top   GDS             -153.1 -1656.8 +9.0   9        0     n/a    64edb36
+rpl_slice_sizing_1  slice synthesis       n/a    n/a     n/a    n/a      n/a   n/a    15d7eb3
+rpl_slice_route_2   slice GDS             +24.8  0       +11.9  7,482    0     n/a    15d7eb3
+narooma_rpl_route_2 top   global route    n/a    n/a     n/a    88 edges n/a   n/a    15d7eb3
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The slice's routed figures are the flow's own; sign-off on the same layout

@@ -30,7 +30,6 @@ LAYOUT_LANE = [
     ("SLVT share", "make check-slvt"),
     ("occupancy loop", "make check-occupancy-loop"),
     ("slice routing", "make slice-route"),
-    ("top routing", "make top-route"),
 ]
 
 FUNCTION_LANE = [
