@@ -33,6 +33,9 @@ help:
 	@echo "make top-place      top through detailed placement, timing and picture"
 	@echo "make bench          top testbench through sign-off (lock, design, bench)"
 	@echo "make checks        own checks: scan shift, reset, flat timing, skew, SLVT, loop"
+	@echo "make slice-equiv    routed rpl_slice netlist against its RTL"
+	@echo "make top-equiv      routed top netlist against its RTL, slices as black boxes"
+	@echo "make equiv-selftest the slice check on a netlist with one gate changed, which must fail"
 	@echo "make ci             function and layout checks of both levels, as CI runs them"
 
 bench:
@@ -45,3 +48,10 @@ bench:
 # The steps of continuous integration and the project's own checks
 include ci.mk
 include scripts/checks.mk
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The routed netlist of each level against the RTL
+include tools/equiv.mk
