@@ -9,7 +9,7 @@ EQUIV_WALL    := 1800
 
 # Last netlist of each level's flow; either can be pointed at another file.
 SLICE_EQUIV_NETLIST ?= $(BUILD)/rpl_slice/11_final.v
-TOP_EQUIV_NETLIST   ?= $(BUILD)/narooma_rpl/7_final.v
+TOP_EQUIV_NETLIST   ?= $(BUILD)/narooma_rpl/8_eco.v
 
 # The SRAMs and, at the top, the slices are compared at their pins as black
 # boxes. The SRAM pins come from their Liberty views and the slice pins from
