@@ -175,11 +175,25 @@ module rpl_channel_stage
    // Checks
    // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+   // The checks start at the first reset, because the registers power up in
+   // any state and a gate-level run starts them at random.
+   logic checks_armed;
+
+   initial checks_armed = 1'b0;
+
+   always @(posedge core_clk) begin
+      if (!rst_n) begin
+         checks_armed <= 1'b1;
+      end
+   end
+
    // A word waits in the skid register only behind a stalled output
    always_ff @(posedge core_clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
          assert (!(skid_valid && !slice_cfg_valid));
       end
    end
+`endif
 
 endmodule

@@ -214,16 +214,40 @@ module rpl_control_port (
    // Checks
    // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+   // The checks start at the first reset, because the registers power up in
+   // any state and a gate-level run starts them at random.
+   logic ctrl_checks_armed;
+
+   initial ctrl_checks_armed = 1'b0;
+
+   always @(posedge ctrl_clk) begin
+      if (!ctrl_rst_n) begin
+         ctrl_checks_armed <= 1'b1;
+      end
+   end
+
+   logic core_checks_armed;
+
+   initial core_checks_armed = 1'b0;
+
+   always @(posedge core_clk) begin
+      if (!core_rst_n) begin
+         core_checks_armed <= 1'b1;
+      end
+   end
+
    always_ff @(posedge ctrl_clk) begin
-      if (ctrl_rst_n) begin
+      if (ctrl_rst_n && ctrl_checks_armed) begin
          assert (!(cross_request && (port_state != PORT_REQUEST)));
       end
    end
 
    always_ff @(posedge core_clk) begin
-      if (core_rst_n) begin
+      if (core_rst_n && core_checks_armed) begin
          assert (!(cross_ack && (core_state != CORE_HOLD)));
       end
    end
+`endif
 
 endmodule

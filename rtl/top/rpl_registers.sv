@@ -316,10 +316,24 @@ module rpl_registers
    // Checks
    // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+   // The checks start at the first reset, because the registers power up in
+   // any state and a gate-level run starts them at random.
+   logic checks_armed;
+
+   initial checks_armed = 1'b0;
+
+   always @(posedge core_clk) begin
+      if (!rst_n) begin
+         checks_armed <= 1'b1;
+      end
+   end
+
    always_ff @(posedge core_clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_armed) begin
          assert (!(access_valid && (access_state != ACCESS_IDLE)));
       end
    end
+`endif
 
 endmodule
