@@ -269,10 +269,24 @@ module rpl_egress
       end
    end
 
+`ifndef SYNTHESIS
+   // The checks start at the first reset, because the registers power up in
+   // any state and a gate-level run starts them at random.
+   logic checks_armed;
+
+   initial checks_armed = 1'b0;
+
+   always @(posedge clk) begin
+      if (!check_enable) begin
+         checks_armed <= 1'b1;
+      end
+   end
+
    always_ff @(posedge clk) begin
-      if (check_enable) begin
+      if (check_enable && checks_armed) begin
          assert (!(stage2_valid && count == (PTR_BITS+1)'(EGRESS_DEPTH)));
       end
    end
+`endif
 
 endmodule

@@ -152,11 +152,25 @@ module rpl_frame_buffer
          .rdata (bank_rdata[b][255:128])
       );
 
+`ifndef SYNTHESIS
+      // The checks start at the first reset, because the registers power up in
+      // any state and a gate-level run starts them at random.
+      logic checks_armed;
+
+      initial checks_armed = 1'b0;
+
+      always @(posedge clk) begin
+         if (!check_enable) begin
+            checks_armed <= 1'b1;
+         end
+      end
+
       always_ff @(posedge clk) begin
-         if (check_enable) begin
+         if (check_enable && checks_armed) begin
             assert (!(push_bank && remaining == 2'd2));
          end
       end
+`endif
    end
 
    // Two entries a bank cover the segments that ing_ready lets in before it

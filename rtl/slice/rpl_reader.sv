@@ -263,11 +263,25 @@ module rpl_reader
       end
    end
 
+`ifndef SYNTHESIS
+   // The checks start at the first reset, because the registers power up in
+   // any state and a gate-level run starts them at random.
+   logic checks_armed;
+
+   initial checks_armed = 1'b0;
+
+   always @(posedge clk) begin
+      if (!check_enable) begin
+         checks_armed <= 1'b1;
+      end
+   end
+
    always_ff @(posedge clk) begin
-      if (check_enable) begin
+      if (check_enable && checks_armed) begin
          assert (!(pick_valid && !queue_space));
          assert (credit <= CREDIT_BITS'(EGRESS_DEPTH));
       end
    end
+`endif
 
 endmodule

@@ -74,25 +74,11 @@ module rpl_slice
 
    assign reset = ~reset_n_q;
 
-   // Assertions are off while either reset stage is low, and until the first
-   // reset, because the registers power up in any state.
+   // Assertions are off while either reset stage is low, because the local
+   // reset register itself powers up in any state.
    logic check_enable;
 
-`ifndef SYNTHESIS
-   logic checks_armed;
-
-   initial checks_armed = 1'b0;
-
-   always @(posedge core_clk) begin
-      if (!core_rst_n) begin
-         checks_armed <= 1'b1;
-      end
-   end
-
-   assign check_enable = reset_n_q & core_rst_n & checks_armed;
-`else
-   assign check_enable = 1'b0;
-`endif
+   assign check_enable = reset_n_q & core_rst_n;
 
    always_ff @(posedge core_clk) begin
       if (reset) begin

@@ -389,12 +389,26 @@ module rpl_window
    end
 
    // One frame at most is open, and no frame enters behind it before it closes.
+`ifndef SYNTHESIS
+   // The checks start at the first reset, because the registers power up in
+   // any state and a gate-level run starts them at random.
+   logic checks_armed;
+
+   initial checks_armed = 1'b0;
+
+   always @(posedge clk) begin
+      if (!check_enable) begin
+         checks_armed <= 1'b1;
+      end
+   end
+
    always_ff @(posedge clk) begin
-      if (check_enable) begin
+      if (check_enable && checks_armed) begin
          assert ($countones(live) <= 1);
          assert (!(live_closing && create));
          assert (!(create && free_slot == '0));
       end
    end
+`endif
 
 endmodule
