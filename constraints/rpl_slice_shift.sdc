@@ -33,6 +33,7 @@ set core_outside [at_mean_arrival core_clk]
 set shift_inputs  [concat $ingress_inputs $egress_inputs $band_inputs $control_inputs]
 set shift_outputs [concat $ingress_outputs $egress_outputs $band_outputs $control_outputs]
 set_input_delay  {*}$core_outside -max 4300 $shift_inputs
-set_input_delay  {*}$core_outside -min 0    $shift_inputs
+# Hold at the inputs allows for the top's clock skew, as in functional mode.
+set_input_delay  {*}$core_outside -min -30  $shift_inputs
 set_output_delay {*}$core_outside -max 4300 $shift_outputs
 set_output_delay {*}$core_outside -min 0    $shift_outputs

@@ -27,12 +27,14 @@ sdc  = ["constraints/rpl_slice_shift.sdc"]
 # Port budgets, one set for all eight instances
 # ------------------------------------------------------------------------------
 
-# Ingress: 360 ps at the top's west ports, port buffer and wire on top
+# Ingress: 360 ps at the top's west ports, port buffer and wire on top. Every
+# output is due 55 ps sooner and every input may change 30 ps early, because the
+# top's tree reaches the slice registers up to 54 ps after its own mean.
 [[timing.port]]
 name      = "ing_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.390]
-output_ns = [0.0, 0.390]
+input_ns  = [-0.030, 0.390]
+output_ns = [0.0, 0.445]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
@@ -40,8 +42,8 @@ load_ff   = 4
 [[timing.port]]
 name      = "egr_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.435]
-output_ns = [0.0, 0.435]
+input_ns  = [-0.030, 0.435]
+output_ns = [0.0, 0.490]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
@@ -49,8 +51,8 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns  = [-0.030, 0.400]
+output_ns = [0.0, 0.455]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
@@ -58,7 +60,7 @@ load_ff   = 10
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.3]
+input_ns  = [-0.030, 4.3]
 output_ns = [0.0, 4.3]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
@@ -79,6 +81,18 @@ lib   = "build/rpl_slice/views/fakeram_256x128.lib"
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 lib   = "build/rpl_slice/views/fakeram7_128x64.lib"
+
+# ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+# The slice's resets are synchronous and its clock gates take scan_en, so
+# test_mode has no load inside it. The port stays for the common test interface
+# of every level.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no asynchronous reset or test multiplexer inside the slice reads it"
 
 # ------------------------------------------------------------------------------
 # Scan
