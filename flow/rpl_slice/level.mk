@@ -52,17 +52,20 @@ SLICE_FLOORPLAN := \
 SLICE_HALO = $(patsubst MACRO_HALO_X=%,%,$(filter MACRO_HALO_X=%,$(SLICE_FLOORPLAN))) \
              $(patsubst MACRO_HALO_Y=%,%,$(filter MACRO_HALO_Y=%,$(SLICE_FLOORPLAN)))
 
-# Power grid: rails on M1 and M2, straps on M5 and M6, supply pins on M6
+# Power grid: rails on M1 and M2, straps on M5 and M6, supply pins on M6. The
+# rails and their via stacks carry most of the static drop, so M5 straps stand
+# at 2.7 um (1.03% at 5.4 um), and the M6 straps are centred on the outline so
+# that the rows at the north edge are not 7.6 um from the nearest one.
 SLICE_PDN := \
   RAIL_WIDTH=0.018 \
   M5_WIDTH=0.12 \
   M5_SPACING=0.072 \
-  M5_PITCH=5.4 \
+  M5_PITCH=2.7 \
   M5_OFFSET=0.3 \
   M6_WIDTH=0.288 \
   M6_SPACING=0.096 \
   M6_PITCH=10.8 \
-  M6_OFFSET=0.513
+  M6_OFFSET=4.5
 
 # Global placement
 SLICE_GPLACE := \
