@@ -12,7 +12,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
 # ------------------------------------------------------------------------------
-# Abstract from the placed slice
+# Abstract from the routed slice
 # ------------------------------------------------------------------------------
 
 set raw_lef $::env(LEF_OUT).raw
@@ -22,8 +22,8 @@ write_abstract_lef -bloat_occupied_layers $raw_lef
 # Obstructions
 # ------------------------------------------------------------------------------
 
-# A placed slice has no signal wires yet, so some of its routing layers stand
-# empty in the abstract. Every layer from M1 to M6 is closed over the whole
+# The tool leaves some of the routing layers of a slice open in places, and
+# the top must not route through it. Every layer from M1 to M6 is closed over the whole
 # outline, and M7 and above stay free for the top's nets over the slice.
 set blocked {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6}
 set outline [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] \

@@ -6,6 +6,7 @@
 # The stage is run once for each corner, each in a session of its own, because
 # with several corners loaded every view takes the slow clock-to-output.
 source flow/common/open.tcl
+source $::env(PNR_HOOKS)
 
 read_db $::env(SLICE_DB)
 source $::env(RC_SETTINGS)
@@ -22,7 +23,7 @@ foreach net [$block getNets] {
 }
 proc slice_parasitics {} {
     if {$::routed} {
-        extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+        extract_for_timing $::env(RCX_RULES)
     } else {
         estimate_parasitics -placement
     }

@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 
 # The slice views carry each slice's own tree as max_clock_tree_path on its
 # clock pin, and the builder reaches that pin earlier by as much.
-clock_tree_synthesis -max_skew $tree_max_skew
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -max_skew $tree_max_skew
 
 # A clock of few registers can be left without a tree; give it a root buffer.
 foreach port {core_clk ctrl_clk} {
@@ -54,12 +54,18 @@ set_propagated_clock [all_clocks]
 # Repair at both corners
 # ------------------------------------------------------------------------------
 
-# The test ports are under case analysis, which repair passes over unless
-# told, and a constant net shows no slew to repair. test_mode runs the whole
-# die height to the eight slices, so long wires are cut by length too.
+# The test ports are under case analysis, and a constant net shows no slew to
+# repair, while sign-off holds them to the slew limit. They are released for
+# the design repair alone. A bound on wire length here cut the data wires that
+# placement had buffered for timing, and left setup 1.15 ns short before
+# repair (run narooma_rpl route 4), so the repair goes by slew and load alone.
 estimate_parasitics -placement
-repair_design -case_ports -max_wire_length $max_wire_length
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+# A second pass starts from the ends that the first judged out of reach.
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 keep_port_buffers_in_margins

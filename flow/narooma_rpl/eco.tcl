@@ -7,6 +7,7 @@ source flow/narooma_rpl/corners.tcl
 source flow/narooma_rpl/settings.tcl
 source flow/narooma_rpl/timing_summary.tcl
 source flow/narooma_rpl/port_margins.tcl
+source $::env(PNR_HOOKS)
 
 read_db $::env(DB_IN)
 read_sdc $::env(SDC)
@@ -15,7 +16,7 @@ set_extraction_rules_file $::env(RCX_RULES)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 remove_fillers
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -26,10 +27,14 @@ write_timing_summary 8_eco_before
 # ------------------------------------------------------------------------------
 
 # Each round repairs, routes the changed nets again and extracts; a round
-# that leaves timing worse is taken back.
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] -design_args -case_ports \
-    -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+# that leaves timing worse is taken back. The scan enable and test mode are
+# released, as in the earlier stages, so that their trees meet the slew limit
+# on the extracted wires too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin \
+    [list -ext_model_file $::env(RCX_RULES)] \
+    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 keep_port_buffers_in_margins
 
 # ------------------------------------------------------------------------------

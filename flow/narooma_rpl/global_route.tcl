@@ -37,6 +37,7 @@ write_timing_summary 5_grt_before_repair
 # the slices for crosstalk that no limit asks for, and the route overflowed.
 global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $grt_hold_margin
 keep_port_buffers_in_margins
 detailed_placement

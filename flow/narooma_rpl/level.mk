@@ -24,8 +24,9 @@ TOP_RTL := \
 # Slice views
 # ------------------------------------------------------------------------------
 
-# The abstract is taken from the placed slice, with its own kit views.
-SLICE_PLACED   := $(BUILD)/rpl_slice/6_dplace.odb
+# The abstract and views are taken from the routed slice, with its own kit
+# views and its extracted wires.
+SLICE_FINAL    := $(BUILD)/rpl_slice/11_final.odb
 SLICE_ABSTRACT := $(VIEW_DIR)/rpl_slice.lef
 VIEW_CORNERS   := SS TT FF
 SLICE_VIEWS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rpl_slice_$(corner).lib)
@@ -91,22 +92,23 @@ $(TOP_TARGETS): private THREADS := $(TOP_THREADS)
 
 top-abstract: $(SLICE_ABSTRACT) $(SLICE_VIEWS)
 
-$(SLICE_ABSTRACT): slice-dplace
+$(SLICE_ABSTRACT): slice-final
 	$(STAGE) $(call stage_args,narooma_rpl,0_abstract_lef) \
 	  --set THREADS=$(THREADS) \
-	  --set SLICE_DB=$(SLICE_PLACED) \
+	  --set SLICE_DB=$(SLICE_FINAL) \
 	  --set LEF_OUT=$(SLICE_ABSTRACT) \
 	  --set 'PNR_VERSION=$(PNR_VERSION)' \
-	  --input flow/abstract/lef.tcl --input $(SLICE_PLACED) \
+	  --input flow/abstract/lef.tcl --input $(SLICE_FINAL) \
 	  --output $(SLICE_ABSTRACT) \
 	  -- $(PNR) flow/abstract/lef.tcl
 
 # One session for each corner, with that corner's kit and SRAM views alone
-$(VIEW_DIR)/rpl_slice_%.lib: slice-dplace
+$(VIEW_DIR)/rpl_slice_%.lib: slice-final
 	$(STAGE) $(call stage_args,narooma_rpl,0_abstract_$*) \
 	  --set THREADS=$(THREADS) \
 	  --set CORNER=$* \
-	  --set SLICE_DB=$(SLICE_PLACED) \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
+	  --set SLICE_DB=$(SLICE_FINAL) \
 	  --set VIEW_DIR=$(VIEW_DIR) \
 	  --set 'TECH_LEF=$(TECH_LEF)' \
 	  --set CELL_LEFS= \
@@ -118,7 +120,7 @@ $(VIEW_DIR)/rpl_slice_%.lib: slice-dplace
 	  --set 'DONT_USE=$(SLICE_PNR_DONT_USE)' \
 	  --set 'PNR_VERSION=$(PNR_VERSION)' \
 	  --set REPORTS=$(TOP_REPORTS) \
-	  --input flow/common/open.tcl --input flow/abstract/lib.tcl --input $(SLICE_PLACED) \
+	  --input flow/common/open.tcl --input flow/abstract/lib.tcl --input $(SLICE_FINAL) \
 	  $(addprefix --input ,$(SLICE_SDC_FILES)) \
 	  --output $(VIEW_DIR)/rpl_slice_$*.lib \
 	  -- $(PNR) flow/abstract/lib.tcl
@@ -267,7 +269,8 @@ top-final: top-droute
 	  --output $(TOP_REPORTS)/7_final_summary.rpt \
 	  -- $(PNR) flow/narooma_rpl/final.tcl
 
-# Until the slice flow has written its GDS, the slice stays an empty cell.
+# Until the slice flow has written its GDS, the slice stays an empty cell. The
+# SRAMs have no layout in the kit, at either level.
 top-gds: top-final
 	$(STAGE) $(call stage_args,narooma_rpl,7_gds) \
 	  --input flow/common/merge_gds.py --input $(TOP_BUILD)/7_final.def \
@@ -278,22 +281,23 @@ top-gds: top-final
 	  --technology $(KLAYOUT_TECH) \
 	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)) \
 	  $(addprefix --gds ,$(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
-	  $(if $(wildcard $(SLICE_GDS)),,--allow-empty rpl_slice) \
+	  --allow-empty '$(if $(wildcard $(SLICE_GDS)),$(SLICE_GDS_EMPTY),rpl_slice|$(SLICE_GDS_EMPTY))' \
 	  --out $(TOP_BUILD)/7_final.gds
 
-top-route-picture: top-final
-	$(STAGE) $(call stage_args,narooma_rpl,7_picture) \
+top-route-picture: top-eco
+	$(STAGE) $(call stage_args,narooma_rpl,8_picture) \
 	  --set 'TECH_LEF=$(TECH_LEF)' \
 	  --set 'CELL_LEFS=$(TOP_CELL_LEFS)' \
 	  --set 'MACRO_LEFS=$(TOP_MACRO_LEFS)' \
-	  --set DEF_IN=$(TOP_BUILD)/7_final.def \
-	  --set PICTURE=$(TOP_BUILD)/7_final.png \
+	  --set DEF_IN=$(TOP_BUILD)/8_eco.def \
+	  --set PICTURE=$(TOP_BUILD)/8_eco.png \
 	  --set QT_QPA_PLATFORM=offscreen \
-	  --input flow/narooma_rpl/route_picture.tcl --input $(TOP_BUILD)/7_final.def \
-	  --output $(TOP_BUILD)/7_final.png \
+	  --input flow/narooma_rpl/route_picture.tcl --input $(TOP_BUILD)/8_eco.def \
+	  --output $(TOP_BUILD)/8_eco.png \
 	  -- $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/narooma_rpl/route_picture.tcl
 
-top-route: top-gds top-route-picture
+# The ECO stage's database is the top's last; sign-off reads its DEF and GDS.
+top-route: top-eco-gds top-route-picture
 
 
 # ------------------------------------------------------------------------------
@@ -306,6 +310,7 @@ top-eco: top-final
 	$(STAGE) $(call stage_args,narooma_rpl,8_eco) $(top_corner_views) \
 	  --set DB_IN=$(TOP_BUILD)/7_final.odb \
 	  --set DB_OUT=$(TOP_BUILD)/8_eco \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  $(top_route_inputs) --input flow/narooma_rpl/eco.tcl --input $(TOP_BUILD)/7_final.odb \
 	  --output $(TOP_BUILD)/8_eco.odb --output $(TOP_BUILD)/8_eco.def \
 	  --output $(TOP_BUILD)/8_eco.v --output $(TOP_BUILD)/8_eco.spef \
@@ -322,5 +327,5 @@ top-eco-gds: top-eco
 	  --technology $(KLAYOUT_TECH) \
 	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)) \
 	  $(addprefix --gds ,$(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
-	  $(if $(wildcard $(SLICE_GDS)),,--allow-empty rpl_slice) \
+	  --allow-empty '$(if $(wildcard $(SLICE_GDS)),$(SLICE_GDS_EMPTY),rpl_slice|$(SLICE_GDS_EMPTY))' \
 	  --out $(TOP_BUILD)/8_eco.gds

@@ -103,8 +103,11 @@ set ctrl_chains    {35}
 # the slices' own trees and routing have room
 set tree_max_skew  40
 
-# Longest unbuffered wire: two slices and their channels
-set max_wire_length 240
+# SLVT buffers keep the trunk to the slices short, and the top's registers
+# wait for the slice trees behind it.
+set tree_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_root_buffer BUFx24_ASAP7_75t_SL
+
 
 # Repair after the tree aims past zero for the routed wires to come.
 set cts_setup_margin 20
@@ -133,3 +136,4 @@ set filler_cells {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75
 
 set eco_setup_margin 5
 set eco_hold_margin  5
+set eco_rounds       3
