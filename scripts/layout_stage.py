@@ -20,9 +20,9 @@ LEVELS = {
         "macro_lefs": ["fakeram_256x128.lef", "fakeram7_128x64.lef"],
     },
     "narooma_rpl": {
-        "stages": ["7_final", "6_route", "5_grt", "4_cts", "3_place"],
-        "routed": {"7_final", "6_route"},
-        "clocked": {"7_final", "6_route", "5_grt", "4_cts"},
+        "stages": ["8_eco", "7_final", "6_route", "5_grt", "4_cts", "3_place"],
+        "routed": {"8_eco", "7_final", "6_route"},
+        "clocked": {"8_eco", "7_final", "6_route", "5_grt", "4_cts"},
         "macro_lefs": [],
     },
 }

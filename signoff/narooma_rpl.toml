@@ -8,8 +8,8 @@ design  = "designs/narooma_rpl.json"
 
 [files]
 synth = "build/narooma_rpl/1_synth.v"
-def   = "build/narooma_rpl/7_final.def"
-gds   = "build/narooma_rpl/7_final.gds"
+def   = "build/narooma_rpl/8_eco.def"
+gds   = "build/narooma_rpl/8_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -39,6 +39,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "rpl_slice"
 lef  = "build/narooma_rpl/views/rpl_slice.lef"
+gds  = "build/rpl_slice/11_final.gds"
 lib  = { SS = "build/narooma_rpl/views/rpl_slice_SS.lib", TT = "build/narooma_rpl/views/rpl_slice_TT.lib", FF = "build/narooma_rpl/views/rpl_slice_FF.lib" }
 
 # ------------------------------------------------------------------------------
@@ -54,6 +55,42 @@ input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+# Each reset asserts its synchronizer at once, and the synchronizer times the
+# release in its own clock.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ctrl_rst_n"]
+modes  = ["func"]
+reason = "two-stage reset synchronizer in each clock, asynchronous assertion and synchronous release"
+
+# The test-mode multiplexer of the core reset synchronizer passes the reset pin
+# to the channel reset register only with test_mode at 1. Functional mode holds
+# test_mode at 0, which closes that path.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["core_reset_n"]
+reason = "test-mode bypass of the reset synchronizer, closed while test_mode is 0"
+
+# The register port's four-phase handshake: the request level crosses into
+# core_clk and the acknowledge level back into ctrl_clk, two stages each.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_port.cross_request", "u_control_port.cross_ack"]
+reason = "request and acknowledge levels of the register port handshake"
+
+# Address, write data and the write flag are held from the request until the
+# acknowledge, and the read data from the acknowledge until the next request.
+# Each is loaded under the synchronized level of the other side.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_port.hold_addr", "u_control_port.hold_wdata", "u_control_port.hold_write", "u_registers.access_rdata"]
+reason = "held data, loaded on the synchronized request or acknowledge of the handshake"
 
 # ------------------------------------------------------------------------------
 # Scan
