@@ -37,6 +37,7 @@ help:
 	@echo "make top-equiv      routed top netlist against its RTL, slices as black boxes"
 	@echo "make equiv-selftest the slice check on a netlist with one gate changed, which must fail"
 	@echo "make ci             function and layout checks of both levels, as CI runs them"
+	@echo "make signoff        both levels to GDS, whole sign-off of each, own checks, equivalence"
 
 bench:
 	$(SIGNOFF) run signoff/narooma_rpl.toml --only lock,design,bench

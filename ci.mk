@@ -34,6 +34,31 @@ top-ci-signoff:
 	$(SIGNOFF) run signoff/narooma_rpl.toml --only $(LAYOUT_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_top_layout
 
 # ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Both levels to GDS, then every sign-off check of each level with its figures
+# recorded, the own checks and the equivalence check. Every step runs even when
+# an earlier one fails, and any failure fails the target. The slice runs first,
+# because the top's check of its levels reads the slice's verdict.
+SIGNOFF_JOBS := 6
+SIGNOFF_STEPS := \
+  "$(SIGNOFF) run signoff/rpl_slice.toml -j $(SIGNOFF_JOBS) --record" \
+  "$(SIGNOFF) run signoff/narooma_rpl.toml -j $(SIGNOFF_JOBS) --record" \
+  "$(PYTHON) scripts/check_floorplan.py" \
+  "$(MAKE) --no-print-directory checks" \
+  "$(MAKE) --no-print-directory equiv"
+
+.PHONY: signoff
+signoff: slice-route top-route
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  eval "$$step" || { status=1; echo "FAILED: $$step"; }; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Entry point
 # ------------------------------------------------------------------------------
 
