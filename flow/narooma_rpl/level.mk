@@ -269,19 +269,19 @@ top-final: top-droute
 	  --output $(TOP_REPORTS)/7_final_summary.rpt \
 	  -- $(PNR) flow/narooma_rpl/final.tcl
 
-# Until the slice flow has written its GDS, the slice stays an empty cell. The
-# SRAMs have no layout in the kit, at either level.
-top-gds: top-final
+# The slice's own GDS goes in whole; the SRAMs have no layout in the kit, at
+# either level.
+top-gds: top-final slice-gds
 	$(STAGE) $(call stage_args,narooma_rpl,7_gds) \
 	  --input flow/common/merge_gds.py --input $(TOP_BUILD)/7_final.def \
-	  $(addprefix --input ,$(TOP_MACRO_LEFS) $(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
+	  $(addprefix --input ,$(TOP_MACRO_LEFS) $(TOP_CELL_GDS) $(SLICE_GDS)) \
 	  --output $(TOP_BUILD)/7_final.gds \
 	  -- $(KLAYOUT_PYTHON) flow/common/merge_gds.py \
 	  --def $(TOP_BUILD)/7_final.def \
 	  --technology $(KLAYOUT_TECH) \
 	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)) \
-	  $(addprefix --gds ,$(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
-	  --allow-empty '$(if $(wildcard $(SLICE_GDS)),$(SLICE_GDS_EMPTY),rpl_slice|$(SLICE_GDS_EMPTY))' \
+	  $(addprefix --gds ,$(TOP_CELL_GDS) $(SLICE_GDS)) \
+	  --allow-empty '$(SLICE_GDS_EMPTY)' \
 	  --out $(TOP_BUILD)/7_final.gds
 
 top-route-picture: top-eco
@@ -317,15 +317,15 @@ top-eco: top-final
 	  --output $(TOP_REPORTS)/8_eco_summary.rpt \
 	  -- $(PNR) flow/narooma_rpl/eco.tcl
 
-top-eco-gds: top-eco
+top-eco-gds: top-eco slice-gds
 	$(STAGE) $(call stage_args,narooma_rpl,8_gds) \
 	  --input flow/common/merge_gds.py --input $(TOP_BUILD)/8_eco.def \
-	  $(addprefix --input ,$(TOP_MACRO_LEFS) $(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
+	  $(addprefix --input ,$(TOP_MACRO_LEFS) $(TOP_CELL_GDS) $(SLICE_GDS)) \
 	  --output $(TOP_BUILD)/8_eco.gds \
 	  -- $(KLAYOUT_PYTHON) flow/common/merge_gds.py \
 	  --def $(TOP_BUILD)/8_eco.def \
 	  --technology $(KLAYOUT_TECH) \
 	  $(addprefix --lef ,$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS)) \
-	  $(addprefix --gds ,$(TOP_CELL_GDS) $(wildcard $(SLICE_GDS))) \
-	  --allow-empty '$(if $(wildcard $(SLICE_GDS)),$(SLICE_GDS_EMPTY),rpl_slice|$(SLICE_GDS_EMPTY))' \
+	  $(addprefix --gds ,$(TOP_CELL_GDS) $(SLICE_GDS)) \
+	  --allow-empty '$(SLICE_GDS_EMPTY)' \
 	  --out $(TOP_BUILD)/8_eco.gds
