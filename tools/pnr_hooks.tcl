@@ -22,7 +22,11 @@ proc wiring_faults {} {
 
 # Repair on extracted wires, then routing and extraction again, in rounds
 # that are kept only where they gain
-proc repair_routed {rounds setup_margin hold_margin extract_args route_args} {
+proc repair_routed {rounds setup_margin hold_margin extract_args route_args {case_ports 0}} {
+    set design_args {}
+    if {$case_ports} {
+        set design_args {-design_args -case_ports}
+    }
     repair_routed_timing \
         -rounds $rounds \
         -setup_margin $setup_margin \
@@ -30,7 +34,14 @@ proc repair_routed {rounds setup_margin hold_margin extract_args route_args} {
         -extract_args $extract_args \
         -repair_args {-skip_pin_swap} \
         -hold_args {-skip_pin_swap} \
-        -route_args $route_args
+        -route_args $route_args \
+        {*}$design_args
+}
+
+# Design repair that also takes the nets of ports under case analysis, which
+# the tool passes over even after unset_case_analysis
+proc repair_design_with_case_ports {args} {
+    repair_design -case_ports {*}$args
 }
 
 # Clock tree with a bound on skew, which the tool would otherwise spend on
