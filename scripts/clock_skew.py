@@ -46,6 +46,7 @@ def main():
             print(f"FAIL clock skew: no clock arrivals {path}")
             return 1
         arrivals = []
+        macros = []
         with open(path) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
                 if row["clock"] != "core_clk":
@@ -54,7 +55,13 @@ def main():
                     print(f"FAIL clock skew: {corner}: no clock arrival at {row['pin']}")
                     return 1
                 # Midway between early and late, so the derates do not count as skew
-                arrivals.append(((float(row["late_ps"]) + float(row["early_ps"])) / 2, row["pin"]))
+                arrival = ((float(row["late_ps"]) + float(row["early_ps"])) / 2, row["pin"])
+                # Core skew counts the registers. The SRAMs hang on the register
+                # tree at their own depth, and their clock pins are reported apart.
+                if row["pin"].endswith("/CLK"):
+                    arrivals.append(arrival)
+                else:
+                    macros.append(arrival)
         levels = {re.match(r"(u_slice_\d+)/", pin).group(1) if pin.startswith("u_slice_") else "top"
                   for _, pin in arrivals}
         if len(levels) != 9:
@@ -65,6 +72,9 @@ def main():
         failed |= skew > SKEW_LIMIT_PS
         print(f"{corner:<7} {len(arrivals):>9} {earliest[0]:>9.1f} {latest[0]:>9.1f} {skew:>7.1f}")
         ends.append(f"{corner}: earliest {earliest[1]}, latest {latest[1]}")
+        if macros:
+            ends.append(f"{corner}: {len(macros)} macro clock pins, not counted, from "
+                        f"{min(macros)[0]:.1f} to {max(macros)[0]:.1f} ps")
     print("\n".join(ends))
     if failed:
         print(f"FAIL clock skew: above {SKEW_LIMIT_PS:.0f} ps")
