@@ -7,6 +7,7 @@ source flow/narooma_rpl/corners.tcl
 source flow/narooma_rpl/settings.tcl
 source flow/narooma_rpl/timing_summary.tcl
 source flow/narooma_rpl/port_margins.tcl
+source $::env(PNR_HOOKS)
 
 read_db $::env(DB_IN)
 read_sdc $::env(SDC)
@@ -54,15 +55,13 @@ set_propagated_clock [all_clocks]
 # Repair at both corners
 # ------------------------------------------------------------------------------
 
-# The test ports are under case analysis, and a constant net shows no slew to
-# repair, while sign-off holds them to the slew limit. They are released for
-# the design repair alone. A bound on wire length here cut the data wires that
-# placement had buffered for timing, and left setup 1.15 ns short before
-# repair (run narooma_rpl route 4), so the repair goes by slew and load alone.
+# The test ports are under case analysis, which plain repair passes over,
+# while sign-off holds their nets to the slew limit. A bound on wire length
+# here cut the data wires that placement had buffered for timing, and left
+# setup 1.15 ns short before repair (run narooma_rpl route 4), so the repair
+# goes by slew and load alone.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_design_with_case_ports
 estimate_parasitics -placement
 # A second pass starts from the ends that the first judged out of reach.
 repair_timing -setup -setup_margin $cts_setup_margin

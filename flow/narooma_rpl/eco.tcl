@@ -27,14 +27,12 @@ write_timing_summary 8_eco_before
 # ------------------------------------------------------------------------------
 
 # Each round repairs, routes the changed nets again and extracts; a round
-# that leaves timing worse is taken back. The scan enable and test mode are
-# released, as in the earlier stages, so that their trees meet the slew limit
-# on the extracted wires too.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# that leaves timing worse is taken back. The design repair takes the nets of
+# the scan enable and test mode too, as in the earlier stages, so that their
+# trees meet the slew limit on the extracted wires.
 repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin \
     [list -ext_model_file $::env(RCX_RULES)] \
-    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer] 1
 keep_port_buffers_in_margins
 
 # ------------------------------------------------------------------------------

@@ -159,6 +159,7 @@ top-place-stage: top-floorplan
 	$(STAGE) $(call stage_args,narooma_rpl,3_place) $(top_views) \
 	  --set DB_IN=$(TOP_BUILD)/2_floorplan.odb \
 	  --set DB_OUT=$(TOP_BUILD)/3_place \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  $(top_common_inputs) \
 	  --input flow/narooma_rpl/place.tcl --input flow/narooma_rpl/scan_stitch.tcl \
 	  --input flow/narooma_rpl/port_margins.tcl \
@@ -237,6 +238,7 @@ top-cts: top-place-stage
 	$(STAGE) $(call stage_args,narooma_rpl,4_cts) $(top_corner_views) \
 	  --set DB_IN=$(TOP_BUILD)/3_place.odb \
 	  --set DB_OUT=$(TOP_BUILD)/4_cts \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  $(top_route_inputs) --input flow/narooma_rpl/cts.tcl --input $(TOP_BUILD)/3_place.odb \
 	  --output $(TOP_BUILD)/4_cts.odb --output $(TOP_BUILD)/4_cts.def \
 	  --output $(TOP_REPORTS)/4_cts_summary.rpt \

@@ -28,6 +28,7 @@ foreach port {scan_en test_mode} {
 }
 
 source flow/narooma_rpl/port_margins.tcl
+source $::env(PNR_HOOKS)
 keep_port_buffers_in_margins
 
 # ------------------------------------------------------------------------------
@@ -46,11 +47,9 @@ global_placement -incremental -timing_driven -density $place_density -pad_left 1
 estimate_parasitics -placement
 
 # The scan enable and test mode nets are constant under case analysis, and
-# repair leaves them as they are, while sign-off holds them to the slew limit.
-# They are released for the design repair alone.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# plain repair leaves them as they are, while sign-off holds them to the slew
+# limit.
+repair_design_with_case_ports
 detailed_placement
 # Repair aims 30 ps past the clock, because the accumulator paths moved by
 # some 80 ps from one placement draw to the next.
