@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -49,7 +50,14 @@ def main():
     config.layer_map = layer_map
     config.create_other_layers = False
     config.dbu = dbu
-    config.lef_files = arguments.lef
+    # The reader takes relative LEF paths from the DEF's folder, and a macro
+    # whose LEF it misses becomes a dummy of no size, which places mirrored
+    # instances wrongly. Every LEF goes in by its full path.
+    lefs = [os.path.abspath(path) for path in arguments.lef]
+    absent = [path for path in lefs if not os.path.isfile(path)]
+    if absent:
+        sys.exit("missing LEF " + " ".join(absent))
+    config.lef_files = lefs
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
     config.macro_layouts = libraries
