@@ -168,8 +168,6 @@ module narooma_rpl_tb;
    bit [31:0] drop_exempt;
    rpl_frame  heads[NUM_SLICES][$];
    bit        keep_heads;
-   longint    head_cycle_log[NUM_SLICES][$];
-   longint    head_segs_log[NUM_SLICES][$];
 
    // Egress sinks
    int        ready_permille[NUM_SLICES];
@@ -246,8 +244,6 @@ module narooma_rpl_tb;
             end
             if (head != null) begin
                accepted_heads[s]++;
-               head_cycle_log[s].push_back(cycle);
-               head_segs_log[s].push_back(accepted_segs[s] - 1);
                if (keep_heads) begin
                   heads[s].push_back(head);
                end
@@ -767,14 +763,32 @@ module narooma_rpl_tb;
    // ==========================================================================
 
    // Line rate with normal copies of mixed lengths, then copy rate with one
-   // extra copy of every 1,514-byte frame. The copy rate is measured after the
-   // rings have filled, so the first burst into empty rings does not count.
+   // extra copy of every 1,514-byte frame, each over a window in steady state.
+   //
+   // Line rate: normal copies are read cut-through, so the ring never fills
+   // and holds only the frames in flight, and no head waits for room. The
+   // window opens 300 cycles after the senders start, past the longest
+   // frame, and counts the segments taken at ingress over 2,500 cycles.
+   //
+   // Copy rate: the ring fills in about 1,500 cycles, because ingress takes
+   // one segment per cycle while the frames leave at one segment per two.
+   // From then on the slice takes frames as fast as they leave, but the heads
+   // that wait for room come in bursts as the oldest frames leave, so a count
+   // at ingress depends on where the window cuts the bursts (up to a frame in
+   // 3,000 cycles, about 16 per mille). The copies leave evenly, so the rate
+   // is counted at egress and scaled by the ingress segments per egress
+   // segment, 48 / (48 + 48) for a 1,514-byte frame and its 1,530-byte
+   // tagged copy. The window opens 2,200 cycles after the senders start and
+   // spans 3,000 cycles. Every sender must still hold frames at its end.
    task automatic run_workload();
+      localparam int LINE_WARMUP = 300;
       localparam int LINE_CYCLES = 2500;
       localparam int COPY_WARMUP = 2200;
       localparam int COPY_CYCLES = 3000;
+      localparam int COPY_BYTES  = 1514;
+      localparam int FRAME_SEGS  = (COPY_BYTES + SEG_BYTES - 1) / SEG_BYTES;
+      localparam int TAGGED_SEGS = (COPY_BYTES + TAG_BYTES + SEG_BYTES - 1) / SEG_BYTES;
       longint start;
-      longint taken[NUM_SLICES];
       longint sent[NUM_SLICES];
       int     line_rate;
       int     copy_rate;
@@ -789,17 +803,17 @@ module narooma_rpl_tb;
       set_ready(1000);
       set_valid(1000);
       for (int s = 0; s < NUM_SLICES; s++) begin
-         while (queued_segs(s) < LINE_CYCLES + 600) begin
+         while (queued_segs(s) < LINE_WARMUP + LINE_CYCLES + 600) begin
             queue_frame(s, 1, rng.range(0, 1) * 2, 16 + s, random_length(300, 60));
          end
       end
       start = cycle;
-      wait_until(start + 300);
-      foreach (taken[s]) taken[s] = accepted_segs[s];
-      wait_until(start + 300 + LINE_CYCLES);
+      wait_until(start + LINE_WARMUP);
+      foreach (sent[s]) sent[s] = accepted_segs[s];
+      wait_until(start + LINE_WARMUP + LINE_CYCLES);
       line_rate = 1000;
       for (int s = 0; s < NUM_SLICES; s++) begin
-         rate = permille(accepted_segs[s] - taken[s], LINE_CYCLES);
+         rate = permille(accepted_segs[s] - sent[s], LINE_CYCLES);
          $display("slice %0d line rate %0d permille", s, rate);
          if (rate < line_rate) line_rate = rate;
          if (send_queue[s].size() == 0) begin
@@ -812,13 +826,10 @@ module narooma_rpl_tb;
       end
       drain(20000);
 
-      // Copy rate, between the heads of two frames once the rings are full,
-      // so that both ends see the same ring state
+      // Copy rate
       for (int s = 0; s < NUM_SLICES; s++) begin
-         head_cycle_log[s].delete();
-         head_segs_log[s].delete();
          while (queued_segs(s) < (COPY_WARMUP + COPY_CYCLES) / 2 + 1200) begin
-            queue_frame(s, 2, 1, s, 1514);
+            queue_frame(s, 2, 1, s, COPY_BYTES);
          end
       end
       start = cycle;
@@ -827,22 +838,8 @@ module narooma_rpl_tb;
       wait_until(start + COPY_WARMUP + COPY_CYCLES);
       copy_rate = 1000;
       for (int s = 0; s < NUM_SLICES; s++) begin
-         int first;
-         int last;
-         first = -1;
-         last  = -1;
-         foreach (head_cycle_log[s][i]) begin
-            if (head_cycle_log[s][i] >= start + COPY_WARMUP && first < 0) first = i;
-            if (head_cycle_log[s][i] <= start + COPY_WARMUP + COPY_CYCLES) last = i;
-         end
-         if (first < 0 || last <= first) begin
-            fail($sformatf("slice %0d took too few frames to measure the copy rate", s));
-            rate = 0;
-         end else begin
-            rate = permille(head_segs_log[s][last] - head_segs_log[s][first],
-                            head_cycle_log[s][last] - head_cycle_log[s][first]);
-         end
-         $display("slice %0d copy rate %0d permille over %0d frames, egress %0d permille", s, rate, last - first,
+         rate = permille((egress_segs[s] - sent[s]) * FRAME_SEGS, longint'(COPY_CYCLES) * (FRAME_SEGS + TAGGED_SEGS));
+         $display("slice %0d copy rate %0d permille, egress %0d permille", s, rate,
                   permille(egress_segs[s] - sent[s], COPY_CYCLES));
          if (rate < copy_rate) copy_rate = rate;
          if (send_queue[s].size() == 0) begin
@@ -1016,6 +1013,24 @@ module narooma_rpl_tb;
       send_queue[3][1].sop = 1;
       queue_frame(2, 0, 0, 9, 256);
       drain(60000);
+
+      // Bursts of one-segment reads from one bank. A frame of at most 16
+      // bytes with eight tagged copies, each of one segment, is read in eight
+      // consecutive cycles from one ring address while the frames behind it
+      // stream in, so a push to that bank waits in both write-buffer entries.
+      // The frames between two bursts fill a multiple of four segments, so
+      // each burst lands one bank further on.
+      set_ready(1000);
+      set_valid(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int burst = 0; burst < 4; burst++) begin
+            queue_frame(s, 6, 2, s, rng.range(1, 16));
+            for (int f = 0; f < 4; f++) begin
+               queue_frame(s, 0, 0, s, SEG_BYTES * 4 * rng.range(2, 6) - rng.range(0, 31));
+            end
+         end
+      end
+      drain(20000);
 
       check_counters(8'hFF);
       check_occupancy_zero(32'hFFFF_FFFF);
@@ -1487,6 +1502,7 @@ module narooma_rpl_tb;
          end
       end
       turn_passes();
+      turn_kept();
       check_counters(8'hFF);
       finish_run();
    endtask
@@ -1567,6 +1583,60 @@ module narooma_rpl_tb;
             target     = busy[s];
             busy[s]    = waiting[s];
             waiting[s] = target;
+         end
+      end
+   endtask
+
+   // A target keeps the turn through its held-off cycles. Behind held
+   // egress, each slice picks a run of one-segment frames to its first target
+   // until the command queue is full, so that target holds the turn with most
+   // of its quantum left. Its last frames wait in the window, and behind them
+   // frames to a second target, whose copies are eligible as soon as egress
+   // opens. The runs differ in length from slice to slice, so the waiting
+   // frames sit in different window slots. One-segment copies drain the
+   // command queue faster than one pick every second cycle, so the held-off
+   // cycles find room in the queue. Every copy to the first target must
+   // still leave before the first copy to the second.
+   task automatic turn_kept();
+      int  first[NUM_SLICES];
+      int  second[NUM_SLICES];
+      int  last_first;
+      int  first_second;
+
+      set_valid(1000);
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         first[s]  = 2;
+         second[s] = 10;
+         egress_order[s].delete();
+         for (int f = 0; f < 12 + 3 * s; f++) begin
+            queue_frame(s, 11, 0, first[s], rng.range(1, 32));
+         end
+         for (int f = 0; f < 4; f++) begin
+            queue_frame(s, 11, 0, second[s], 64);
+         end
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         while (send_queue[s].size() > 0) @(posedge core_clk);
+      end
+      wait_cycles(8);
+      record_order = 1;
+      set_ready(1000);
+      drain(4000);
+      record_order = 0;
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         last_first   = -1;
+         first_second = -1;
+         foreach (egress_order[s][i]) begin
+            if (egress_order[s][i] == first[s]) last_first = i;
+            if (egress_order[s][i] == second[s] && first_second < 0) first_second = i;
+         end
+         if (last_first < 0 || first_second < 0) begin
+            fail($sformatf("slice %0d: copies to targets %0d and %0d missing", s, first[s], second[s]));
+         end else if (first_second < last_first) begin
+            fail($sformatf("slice %0d: target %0d took the turn from target %0d, which still had a positive deficit and a copy waiting",
+                           s, second[s], first[s]));
          end
       end
    endtask
@@ -1954,30 +2024,32 @@ module narooma_rpl_tb;
       end
       drain(40000);
       reset_with_held_copies();
+      ladder_after_reset();
       reset_release_in_test_mode();
       finish_run();
    endtask
 
-   // With egress held, every slice holds copies to every target when the
-   // core reset comes. Afterwards each slice charges a quarter of the
+   // With egress held, every slice holds at least two copies to every target
+   // when the core reset comes. Afterwards each slice charges a quarter of the
    // targets past their quantum with a 65-segment frame, and the next frame
    // to each after an idle spell must follow the plan of the first frame
    // after the reset.
    task automatic reset_with_held_copies();
+      localparam int HELD_FRAMES = 72;
       int plan[NUM_SLICES];
 
       set_valid(1000);
       set_ready(0);
       for (int s = 0; s < NUM_SLICES; s++) begin
-         for (int f = 0; f < 40; f++) begin
+         for (int f = 0; f < HELD_FRAMES; f++) begin
             queue_frame(s, 14, 0, f % NUM_TARGETS, 64);
          end
       end
       wait_cycles(300);
       for (int s = 0; s < NUM_SLICES; s++) begin
          if (send_queue[s].size() > 0) begin
-            fail($sformatf("slice %0d: %0d segments of 40 short frames not taken with egress held", s,
-                           send_queue[s].size()));
+            fail($sformatf("slice %0d: %0d segments of %0d short frames not taken with egress held", s,
+                           send_queue[s].size(), HELD_FRAMES));
          end
       end
       core_reset_pulse(CORE_RESET_MIN);
@@ -2005,6 +2077,19 @@ module narooma_rpl_tb;
          check_plan(plan, $sformatf("after a core reset with copies held, round %0d", j));
       end
       measure_latency = 0;
+   endtask
+
+   // The targets that the first round above charged past their quantum have
+   // been idle since, so they hold their quantum again, whatever the reset
+   // cut off, and a ladder on them follows the same rules as from power-up.
+   task automatic ladder_after_reset();
+      int deep[NUM_SLICES];
+      int light[NUM_SLICES];
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         deep[s]  = (s + 1) % 4;
+         light[s] = deep[s] + 16;
+      end
+      deficit_ladder(deep, light, 255, "ladder after a core reset");
    endtask
 
    // Cycles from core_rst_n rising to ing_ready of each slice
@@ -2291,11 +2376,158 @@ module narooma_rpl_tb;
    // Run: refill
    // ==========================================================================
 
+   // Light copies between the two deep ones, as the scheduler rules decide
+   // them. The long frame is picked when the light target has spent its
+   // deficit down to exactly zero, with its next frame at index first. Each
+   // refill then comes when the light target is spent again, and the light
+   // target keeps the turn after it, so the deep target's second frame leaves
+   // after the light copies of every refill until the deep deficit is above
+   // zero (none where one refill is enough, because the deep target then
+   // still holds the turn).
+   function automatic int ladder_copies(int segs[$], int first, int deep_quantum, int light_quantum, int long_segs,
+                                        output int used);
+      int deep_deficit;
+      int light_deficit;
+      int copies;
+
+      used          = first;
+      copies        = 0;
+      light_deficit = 0;
+      deep_deficit  = deep_quantum - long_segs;
+      if (deep_deficit > 0) begin
+         return 0;
+      end
+      deep_deficit  += deep_quantum;
+      light_deficit += light_quantum;
+      if (deep_deficit > 0) begin
+         return 0;
+      end
+      forever begin
+         while (light_deficit > 0 && used < segs.size()) begin
+            light_deficit -= segs[used++];
+            copies++;
+         end
+         if (deep_deficit > 0 || used >= segs.size()) begin
+            return copies;
+         end
+         deep_deficit  += deep_quantum;
+         light_deficit += light_quantum;
+      end
+   endfunction
+
+   // Deficit ladder. Behind held egress, slice s stores short frames to its
+   // light target, one long frame and one 64-byte frame to its deep target
+   // after the tenth, and then a stream of short frames to the light target.
+   // Once egress opens, every frame is closed when it is picked, so every
+   // pick charges exactly its frame. The light frames are of two segments as
+   // far as the long frame's pick can come, so the light deficit is then
+   // exactly zero, and of two to four segments after it.
+   task automatic deficit_ladder(input int deep[NUM_SLICES], input int light[NUM_SLICES], input int long_segs,
+                                 input string what);
+      localparam int LEAD_FRAMES = 10;
+      localparam int EVEN_FRAMES = 56;
+      localparam int PLANNED     = 400;
+      int     segs[NUM_SLICES][$];
+      int     deep_quantum[NUM_SLICES];
+      int     light_quantum[NUM_SLICES];
+      int     used;
+      int     expected;
+      int     first;
+      int     seen_long;
+      int     between;
+      bit     found;
+      longint taken[NUM_SLICES];
+
+      set_valid(1000);
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         deep_quantum[s]  = QUANTUM_SEGS * top.effective_weight(deep[s]);
+         light_quantum[s] = QUANTUM_SEGS * top.effective_weight(light[s]);
+         segs[s].delete();
+         for (int f = 0; f < PLANNED; f++) begin
+            segs[s].push_back(f < EVEN_FRAMES ? 2 : rng.range(2, 4));
+         end
+
+         // Enough light frames to outlast a ladder one refill longer
+         void'(ladder_copies(segs[s], EVEN_FRAMES, deep_quantum[s], light_quantum[s], long_segs, used));
+         while (segs[s].size() > used + light_quantum[s] / 2 + 24) begin
+            void'(segs[s].pop_back());
+         end
+         taken[s] = accepted_heads[s];
+         foreach (segs[s][f]) begin
+            queue_frame(s, 17, 0, light[s], SEG_BYTES * segs[s][f] - rng.range(0, 31));
+            if (f == LEAD_FRAMES - 1) begin
+               queue_frame(s, 17, 0, deep[s], SEG_BYTES * long_segs - rng.range(0, 31));
+               queue_frame(s, 17, 0, deep[s], 64);
+            end
+         end
+      end
+
+      // Egress opens once the stream has reached every descriptor queue
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         while (accepted_heads[s] < taken[s] + LEAD_FRAMES + 2 + 64) @(posedge core_clk);
+         egress_order[s].delete();
+      end
+      record_order = 1;
+      set_ready(1000);
+      drain(20000);
+      record_order = 0;
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         first     = 0;
+         seen_long = 0;
+         between   = 0;
+         found     = 0;
+         foreach (egress_order[s][i]) begin
+            if (egress_order[s][i] == deep[s]) begin
+               if (seen_long == 1) begin
+                  found = 1;
+                  break;
+               end
+               seen_long++;
+            end else if (seen_long == 1) begin
+               between++;
+            end else begin
+               first++;
+            end
+         end
+         expected = ladder_copies(segs[s], first, deep_quantum[s], light_quantum[s], long_segs, used);
+         if (s == 0 || between != expected) begin
+            $display("slice %0d %s: %0d copies to target %0d before the %0d-segment frame to target %0d, %0d between it and the next, expected %0d",
+                     s, what, first, light[s], long_segs, deep[s], between, expected);
+         end
+         if (!found) begin
+            fail($sformatf("slice %0d %s: the second copy to target %0d never left", s, what, deep[s]));
+         end else if (first >= EVEN_FRAMES) begin
+            fail($sformatf("slice %0d %s: %0d copies to target %0d left before the %0d-segment frame, more than its quantum pays for",
+                           s, what, first, light[s], long_segs));
+         end else if (between != expected) begin
+            fail($sformatf("slice %0d %s: %0d copies to target %0d left between the %0d-segment frame and the next to target %0d, the deficits allow exactly %0d",
+                           s, what, between, light[s], long_segs, deep[s], expected));
+         end
+      end
+   endtask
+
    // A 288-segment frame to target 3, then a frame with its normal copy to 3
    // and an extra copy to 5: the extra copy waits behind the normal one and
    // must not hold off the refill of target 3
    task automatic run_refill();
+      int deep[NUM_SLICES];
+      int light[NUM_SLICES];
+
       bring_up(64, 16);
+
+      // Four ladders, in which every target is once deep and once light. A
+      // 200-segment frame leaves the deep target at 56 after its refills, and
+      // a 255-segment frame at exactly 1.
+      for (int round = 0; round < 4; round++) begin
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            deep[s]  = 8 * round + s;
+            light[s] = (8 * round + 16 + s) % NUM_TARGETS;
+         end
+         deficit_ladder(deep, light, round < 2 ? 200 : 255, $sformatf("ladder %0d", round + 1));
+      end
+
       program_lookup(8'hFF, lookup_index(16, 1), 32'h1 << 5, 32'h2E71_0001);
       program_lookup(8'hFF, lookup_index(16, 2), 32'h0000_0068, 32'h2E71_0002);
       set_ready(1000);
