@@ -70,7 +70,7 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The README's small picture is made from the run record's picture.
-README_PICTURE_SOURCE := runs/rpl_slice_place_1.png
+README_PICTURE_SOURCE := runs/rpl_slice_route_3.png
 
 .PHONY: readme-picture
 readme-picture:

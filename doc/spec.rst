@@ -893,6 +893,25 @@ oldest copies wait for tokens. The descriptor bound moves with it (128 +
 10 Implementation status
 ========================
 
+The RTL is frozen at commit 318e146. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit that makes them. The
+outlines at the freeze are given below.
+
+===============  ======================  ============  ===================
+Level            Die (um)                Area (um2)    Instances
+===============  ======================  ============  ===================
+``rpl_slice``    263.790 x 106.920       28,204        eight, R0 and MX
+``narooma_rpl``  275.886 x 974.970       268,980       one
+===============  ======================  ============  ===================
+
+The last RTL changes before the freeze were made for the gate-level runs of
+sign-off, in which the checks of the top's register, channel and control-port
+modules failed at time 0 from a random start state. Every check now waits for
+the first reset, beside its own assertions, and synthesis reads none of them.
+No run called for a change of the logic itself. The top's setup misses after
+routing lie on paths inside the band (register decode, occupancy counts and
+weights), which placement meets, so they are taken as layout work.
+
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
 port slack per instance and the testbench figures) are recorded in runs/ and
 summarized in the README against the targets above. No figure in this document

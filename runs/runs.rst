@@ -18,9 +18,17 @@ narooma_rpl_route_1 top   GDS             -153.1 -1656.8 +9.0   9        0     n
 rpl_slice_sizing_1  slice synthesis       n/a    n/a     n/a    n/a      n/a   n/a    15d7eb3
 rpl_slice_route_2   slice GDS             +24.8  0       +11.9  7,482    0     n/a    15d7eb3
 narooma_rpl_route_2 top   global route    n/a    n/a     n/a    88 edges n/a   n/a    15d7eb3
+rpl_slice_route_3   slice GDS             +32.3  0       +10.1  11,817   0     6,593  34af8c1
+narooma_rpl_route_3 top   ECO             -16.3  -97.5   +5.3   0        0     n/a    793acd1
+narooma_rpl_route_4 top   global route    -195.6 -24279  +10.0  0        n/a   n/a    793acd1
+narooma_rpl_route_5 top   ECO, GDS        +7.9   0       +8.7   0        0     n/a    34af8c1
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
-The slice's routed figures are the flow's own; sign-off on the same layout
-gave setup +44.9 ps and hold +3.6 ps. The testbench runs that decided
+The routed figures are the flow's own. Sign-off gave setup +44.9 ps and hold
++3.6 ps on the layout of rpl_slice route 1, and +38.2 ps and +9.1 ps on that of
+route 3, whose whole sign-off passed (``rpl_slice_signoff_1.rst`` records the
+runs before it). Top routes 3 and 4 ran on working copies whose changes landed
+in the commit named. The whole sign-off figures of each level are in
+``signoff.csv``. The testbench runs that decided
 something are recorded beside these in ``bench_weights_1.rst``, and the choice
 of the window depth in ``rpl_slice_sizing_1.rst``.

@@ -68,15 +68,6 @@ from   = ["core_rst_n", "ctrl_rst_n"]
 modes  = ["func"]
 reason = "two-stage reset synchronizer in each clock, asynchronous assertion and synchronous release"
 
-# The test-mode multiplexer of the core reset synchronizer passes the reset pin
-# to the channel reset register only with test_mode at 1. Functional mode holds
-# test_mode at 0, which closes that path.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-to     = ["core_reset_n"]
-reason = "test-mode bypass of the reset synchronizer, closed while test_mode is 0"
-
 # The register port's four-phase handshake: the request level crosses into
 # core_clk and the acknowledge level back into ctrl_clk, two stages each.
 [[crossing]]
