@@ -822,6 +822,15 @@ the same margin for the worst instance. Both budget sets and the worst flat
 port slack per instance are recorded in runs/, and the set in use stands in
 the slice constraints with its derivation.
 
+The revision made so far covers the skew between the levels. The top's tree
+reaches the slice registers 10 to 54 ps after the mean of the top's registers
+at SS and up to 38 ps at FF, so the slice's outputs are due 55 ps sooner than
+the split above gives, and the slice meets hold for inputs that change 30 ps
+before its own mean. The hold delay then sits inside the slice rather than in
+the top's 6 um margin (run record narooma_rpl route 3). The split of the
+setup budgets by the rule above, from the flat run of both routed levels, is
+still to be made.
+
 7.3 Power, IR drop and cells
 ----------------------------
 
