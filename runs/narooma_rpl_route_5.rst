@@ -51,7 +51,27 @@ test_mode at 1, which the flow does not repair for hold. The port tables
 (``ports.txt``) hold 267 ports whose flat slack falls short of their slice
 budget, by up to 201.6 ps (``egr_data`` and ``ing_data``); the flat slack of
 each of those ports is positive, so the miss is in the split of the budgets,
-not in the paths. The core skew across both levels, over 79,518 registers, is
+not in the paths. The worst port of each instance in functional mode at SS is listed below
+(excerpt of ``ports.txt``, written by ``scripts/flat_timing.py``; slack is the
+flat slack of the port's paths, margin that slack against the slice's budget
+for the port, in ps). At FF every instance keeps over 19 ps of hold at its
+ports, and the hold margins against the budget lie between -6.3 and -40.4 ps,
+most on ``cfg_rdata``.
+
+=========  ================  ====================  ====================
+Instance   Worst setup       Worst setup margin    Worst hold (SS)
+=========  ================  ====================  ====================
+u_slice_0  +29.7 egr_data    -201.6 egr_data       +89.5 ing_data
+u_slice_1  +45.2 ing_data    -159.2 egr_data       +89.4 ing_data
+u_slice_2  +31.8 ing_data    -185.8 egr_data       +94.7 ing_data
+u_slice_3  +9.7 scan_out     -174.0 egr_data       +87.9 ing_data
+u_slice_4  +25.6 egr_data    -200.2 egr_data       +82.3 ing_data
+u_slice_5  +42.6 egr_data    -183.4 egr_data       +79.4 ing_data
+u_slice_6  +31.4 ing_data    -195.3 egr_data       +96.9 occ_write_mask
+u_slice_7  +45.3 ing_data    -171.5 egr_data       +89.0 ing_data
+=========  ================  ====================  ====================
+
+The core skew across both levels, over 79,518 registers, is
 82.5 ps at SS and 71.2 ps at FF (``make check-skew``). The 80 SRAM clock pins
 lie between 278.8 and 511.3 ps at SS and are not counted.
 
