@@ -21,7 +21,7 @@ narooma_rpl_route_2 top   global route    n/a    n/a     n/a    88 edges n/a   n
 rpl_slice_route_3   slice GDS             +32.3  0       +10.1  11,817   0     6,593  34af8c1
 narooma_rpl_route_3 top   ECO             -16.3  -97.5   +5.3   0        0     n/a    793acd1
 narooma_rpl_route_4 top   global route    -195.6 -24279  +10.0  0        n/a   n/a    793acd1
-narooma_rpl_route_5 top   ECO, GDS        +7.9   0       +8.7   0        0     n/a    34af8c1
+narooma_rpl_route_5 top   ECO, GDS        +7.9   0       +8.7   0        0     7,975  34af8c1
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own. Sign-off gave setup +44.9 ps and hold

@@ -1,4 +1,20 @@
 name,figure,value
+narooma_rpl,bench_copy_latency_cycles,10
+narooma_rpl,bench_copy_rate_permille,508
+narooma_rpl,bench_line_rate_permille,1000
+narooma_rpl,cell_area_um2,7974.94
+narooma_rpl,core_area_um2,268981
+narooma_rpl,die_area_um2,268981
+narooma_rpl,excepted_endpoints,352
+narooma_rpl,exceptions,15
+narooma_rpl,hold_slack_ns,0.000417
+narooma_rpl,max_delays_ns,0.901
+narooma_rpl,period_ns,0.901
+narooma_rpl,power_mw,397.335
+narooma_rpl,setup_slack_ns,-0.03468
+narooma_rpl,synth_cells,30623
+narooma_rpl,timed_endpoints,45653
+narooma_rpl,wire_length_um,936215
 rpl_slice,bench_copy_latency_cycles,10
 rpl_slice,bench_copy_rate_permille,508
 rpl_slice,bench_line_rate_permille,1000
