@@ -102,3 +102,13 @@ min    = 500
 [[goal]]
 figure = "bench_copy_latency_cycles"
 max    = 12
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Eight slice outlines in two stacks, six channels of 11.88 um, the 48 um band
+# and the 6 um port margins at the west and east edges
+[[goal]]
+figure = "die_area_um2"
+max    = 269000

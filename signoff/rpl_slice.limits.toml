@@ -37,3 +37,13 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram7_128x64 = 1.5
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 263.79 x 106.92 um: 62% starting utilization at 2.5:1 on the first
+# synthesis, with the row margins (specification, section 6.1)
+[[goal]]
+figure = "die_area_um2"
+max    = 28205
