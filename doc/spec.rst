@@ -246,21 +246,42 @@ segments charged to the target differ from the sum of the quanta it received by
 at most 960 + 863 = 1,823 segments, however long the interval. The shares of
 backlogged targets therefore follow their weights.
 
-A pick can be made in every cycle, with each pick's charge feeding the next
-cycle's pick. This loop is the hardest timing path of the slice. It is closed by
-forwarding. The per-target eligibility vector is kept in registers, and the
-current pick's own charge is applied to the target's deficit and to its
-positive bit for the next cycle, instead of recomputing them from the window.
-This is the internal forwarding of the SHARP paper (section Preliminaries,
-Graph Model, case 2), where a unit's result is bypassed into its own next
-operation. The effect of a pick on the order rules is not forwarded. The
-allowed vector is one cycle old, so the picked target is held off in the next
-cycle, and one target is picked at most every second cycle. Targets that
-differ are picked in consecutive cycles. Every copy has at least two segments
-at the supported frame lengths, so a pick every second cycle keeps the egress
-port busy. When the target that holds the turn still has a positive deficit
-and another pending copy, the held-off cycle picks nothing, so that the turn
-is not lost to a lighter target.
+A pick can be made in every cycle, with each pick's effect feeding the next
+cycle's pick. This loop is the hardest timing path of the slice, and it is
+closed by forwarding. The per-target allowed copy (its slot, charge and kind)
+and the per-target eligibility terms are kept in registers. The current pick's
+own charge is applied to the picked target's deficit and to its positive bit
+for the next cycle, instead of recomputing them from the window. This is the
+internal forwarding of the SHARP paper (section Preliminaries, Graph Model,
+case 2), where a unit's result is bypassed into its own next operation.
+
+The pick's effect on the order rules is forwarded in the same way. Beside its
+allowed copy, each target has a registered next copy: the copy that becomes
+allowed when the current allowed copy is picked. It is the second oldest
+pending copy of the target in the window, taken only when its slot is ready
+and, for an extra copy, its frame's normal copy has already been picked. In
+the cycle after a pick, the picked target uses its next copy as its allowed
+copy, and every other target uses its allowed copy. A target that holds the
+turn is therefore picked in consecutive cycles while it stays eligible, and
+the pick rate is one copy per cycle. The select between the two copies is
+driven by the registered last pick and sits beside the registers, so the loop
+keeps its depth: the registered terms, the round-robin select over 32 targets,
+and the choice of each target's next deficit and positive bit, both formed
+from registers while the pick is made.
+
+The effect of a pick on the other targets is not forwarded. When a frame's
+normal copy is picked, its extra copies become allowed one cycle later. Both
+registered copies of a target are formed from the window one cycle before they
+are used, and every change of the window in that cycle can only add allowed
+copies or remove a copy that has just been picked. A new frame enters behind
+the target's older copies, a slot only becomes ready, a slot retires only when
+all of its copies are picked, and another target's pick clears only that
+target's copy. A stale copy therefore only delays a pick, and never lets a
+copy through ahead of the order rules.
+
+A refill is made only after a cycle without a pick. The allowed copies of the
+other targets can be one cycle old after a pick, and a refill made then could
+miss an eligible copy that the old vector did not yet show.
 
 Keeping the turn makes the shares follow the weights even when a lighter
 target's frames enter the window one at a time. With a turn that passed on at
