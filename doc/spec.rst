@@ -183,7 +183,12 @@ descriptor SRAM at ``ing_eop`` and moves into the window in frame order. The
 window is therefore always refilled in frame order.
 
 The tag word of a frame with extra copies is read from its lookup entry when
-the frame enters the window. The lookup port serves head lookups first, and
+the frame enters the window. A slot is ready once it holds its tag word.
+A frame without extra copies needs none, and a frame bypassed into the window
+brings its tag word from its head lookup, so both are ready when they enter.
+A frame moved in from the descriptor SRAM with extra copies is ready when its
+window read returns. Every copy of a frame, the normal copy too, waits until
+its slot is ready. The lookup port serves head lookups first, and
 then window reads and register accesses. A register write to an entry between
 a frame's head lookup and its window read therefore gives that frame the old
 mask with the new tag word. The Interface Specification states this outcome.
@@ -193,8 +198,13 @@ mask with the new tag word. The Interface Specification states this outcome.
 
 The scheduler keeps one signed deficit per target, counted in segments. The
 quantum of target t is q[t] = 64 x w[t], where w[t] is the target's nibble of
-``wgt_weight`` and a weight of 0 counts as 1. The rules below decide each
-cycle's pick.
+``wgt_weight`` and a weight of 0 counts as 1.
+
+The window terms are judged on a registered view: the window as it stood in
+the previous cycle, with one change. If a copy was picked in the previous
+cycle, its target's allowed copy is replaced by that target's next copy. The
+rates and deficits are those of the current cycle. The rules below decide each
+cycle's pick on this view.
 
 ==================  ========================================================
 Term                Rule
@@ -203,18 +213,26 @@ Pending copy        A (frame, target) copy in the window that has not been
                     picked
 Held copy           An admitted copy anywhere in the slice (window or
                     descriptor queue) that has not been picked
-Allowed             The oldest pending copy of its target in the window, and,
-                    for an extra copy, its frame's normal copy already picked
+Allowed             The oldest pending copy of its target, in a ready slot
+                    (section 2.4), and, for an extra copy, its frame's normal
+                    copy already picked
+Next copy           The second oldest pending copy of its target, under the
+                    same conditions as an allowed copy
 Eligible            Allowed, ``wgt_rate_ok[t]`` = 1 and deficit[t] > 0
-Pick                At most one per cycle, among eligible copies, by deficit
-                    round robin over targets. The turn stays with the picked
+Pick                At most one per cycle, and none while the command queue
+                    has no room, among eligible copies, by deficit round
+                    robin over targets. The turn stays with the picked
                     target while it stays eligible, then passes to the next
                     eligible target in target order
+Held turn           When the target picked in the previous cycle has no next
+                    copy, but had a second pending copy and its deficit is
+                    still positive, no copy is picked in this cycle
 Charge              At the pick, the segments of the frame written so far (the
                     whole length for a closed frame). Each later segment of an
                     open frame is charged when it is read.
-Refill              When no copy is eligible but some allowed copy has
-                    ``wgt_rate_ok`` = 1, every target with a pending copy gets
+Refill              After a cycle without a pick, when no copy is eligible but
+                    some allowed copy has ``wgt_rate_ok`` = 1, every target
+                    with a pending copy in the view gets
                     deficit = min(deficit + q, q). A target whose held copies
                     all wait behind the window keeps its deficit
 Idle target         A target with no held copy holds deficit = q
@@ -239,49 +257,60 @@ at least 1, and until the next pick of that target it can be charged only for
 copies already picked. At most three copies are picked and not yet fully read
 (one in the reader and two in the command queue), each of at most 288
 segments, so a deficit never falls below 1 - 3 x 288 = -863. A signed counter
-of 11 bits or more holds the range. A target that has an allowed copy with
-``wgt_rate_ok`` set at a refill has a deficit of 0 or less, so that refill adds
-exactly its quantum. Over any interval in which this holds at every refill, the
-segments charged to the target differ from the sum of the quanta it received by
-at most 960 + 863 = 1,823 segments, however long the interval. The shares of
-backlogged targets therefore follow their weights.
+of 11 bits or more holds the range. A target that has an allowed copy in the
+view with ``wgt_rate_ok`` set at a refill has a deficit of 0 or less, so that
+refill adds exactly its quantum. Over any interval in which this holds at every
+refill, the segments charged to the target differ from the sum of the quanta it
+received by at most 960 + 863 = 1,823 segments, however long the interval. The
+shares of backlogged targets therefore follow their weights.
 
 A pick can be made in every cycle, with each pick's effect feeding the next
 cycle's pick. This loop is the hardest timing path of the slice, and it is
-closed by forwarding. The per-target allowed copy (its slot, charge and kind)
-and the per-target eligibility terms are kept in registers. The current pick's
-own charge is applied to the picked target's deficit and to its positive bit
-for the next cycle, instead of recomputing them from the window. This is the
-internal forwarding of the SHARP paper (section Preliminaries, Graph Model,
-case 2), where a unit's result is bypassed into its own next operation.
+closed by forwarding. The current pick's own charge is applied to the picked
+target's deficit and to its positive bit for the next cycle, instead of
+recomputing them from the window. This is the internal forwarding of the SHARP
+paper (section Preliminaries, Graph Model, case 2), where a unit's result is
+bypassed into its own next operation.
 
-The pick's effect on the order rules is forwarded in the same way. Beside its
-allowed copy, each target has a registered next copy: the copy that becomes
-allowed when the current allowed copy is picked. It is the second oldest
-pending copy of the target in the window, taken only when its slot is ready
-and, for an extra copy, its frame's normal copy has already been picked. In
-the cycle after a pick, the picked target uses its next copy as its allowed
-copy, and every other target uses its allowed copy. A target that holds the
-turn is therefore picked in consecutive cycles while it stays eligible, and
-the pick rate is one copy per cycle. The select between the two copies is
-driven by the registered last pick and sits beside the registers, so the loop
+The pick's effect on the order rules is forwarded in the same way. Each
+target's allowed copy and next copy (slot, charge and kind) are formed from
+the window and registered, and a register holds the pick made in the previous
+cycle. That register is clear after a cycle without a pick, and it is separate
+from the turn. It selects the next copy for the picked target and the allowed
+copy for every other target, so a target that holds the turn is picked in
+consecutive cycles while it stays eligible, and the pick rate is one copy per
+cycle. The select is driven by registers and sits beside them, so the loop
 keeps its depth: the registered terms, the round-robin select over 32 targets,
 and the choice of each target's next deficit and positive bit, both formed
 from registers while the pick is made.
 
-The effect of a pick on the other targets is not forwarded. When a frame's
-normal copy is picked, its extra copies become allowed one cycle later. Both
-registered copies of a target are formed from the window one cycle before they
-are used, and every change of the window in that cycle can only add allowed
-copies or remove a copy that has just been picked. A new frame enters behind
-the target's older copies, a slot only becomes ready, a slot retires only when
-all of its copies are picked, and another target's pick clears only that
-target's copy. A stale copy therefore only delays a pick, and never lets a
-copy through ahead of the order rules.
+The effect of a pick on the other targets is not forwarded, and every window
+change reaches the view one cycle late. Each such change can only add allowed
+copies or remove the copy just picked. A new frame enters behind the target's
+older copies, a slot only becomes ready, a slot retires only when all of its
+copies are picked, and another target's pick clears only that target's copy.
+The view therefore only delays a pick, and never lets a copy through ahead of
+the order rules. The delays are these:
 
-A refill is made only after a cycle without a pick. The allowed copies of the
-other targets can be one cycle old after a pick, and a refill made then could
-miss an eligible copy that the old vector did not yet show.
+* The extra copies of a frame can be picked from the second cycle after the
+  pick of its normal copy.
+* A slot that becomes ready, or a frame that enters the window, is seen one
+  cycle later.
+* A copy that becomes allowed at the edge before a refill is not yet in the
+  view. Its target is refilled as one whose pending copy is held back by the
+  order rules, and a frame that enters at that edge does not refill its target,
+  which keeps its deficit until the next refill.
+
+The held turn covers the second of these delays. A target that picks a copy in
+every cycle often reaches a slot that turns ready at the edge after its pick,
+for example a frame moved in from the descriptor SRAM and still waiting for its
+tag word. Without the held turn, the turn would pass to a lighter target
+although the picked target still has a positive deficit and a copy about to be
+allowed. With it, the held cycle picks nothing and the next cycle's view shows
+the copy.
+
+A refill is made only after a cycle without a pick, so that no target's
+allowed copy in the view is the one just picked.
 
 Keeping the turn makes the shares follow the weights even when a lighter
 target's frames enter the window one at a time. With a turn that passed on at
