@@ -15,9 +15,8 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Functional mode holds the scan enable and the test mode low.
+# Functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 source constraints/rpl_slice_common.sdc
 

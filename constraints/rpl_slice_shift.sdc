@@ -15,9 +15,8 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode holds the scan enable and the test mode high.
+# Shift mode holds the scan enable high.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 source constraints/rpl_slice_common.sdc
 

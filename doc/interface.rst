@@ -84,7 +84,6 @@ Port                    Dir  Width  Edge   Function
 ``core_clk``            in   1      south  Core clock
 ``core_rst_n``          in   1      south  Synchronous core reset from the top, active low
 ``scan_en``             in   1      south  Scan shift enable
-``test_mode``           in   1      south  Test mode
 ``scan_in``             in   4      south  Scan chain inputs
 ``scan_out``            out  4      south  Scan chain outputs, tied 0 in the RTL
 ``ing_valid``           in   1      west   Ingress segment valid

@@ -575,7 +575,9 @@ synchronizers use the asynchronous assertion.
 Scan is full. Every register is on a chain except the stages of the reset
 synchronizers. No chain mixes clocks and no chain ends on a synchronizer's
 first stage. In ``test_mode`` the reset synchronizers pass their reset pins
-through, so the resets are controlled from the pins. The chains are assigned to
+through, so the resets are controlled from the pins. These synchronizers sit
+in the band, so ``test_mode`` stays in the band and the slice has no such pin.
+The chains are assigned to
 the 36 top scan ports as listed below. In the RTL the slice ``scan_out`` pins
 and top ``scan_out[35:32]`` are tied to 0, and the chains are stitched in
 layout.
@@ -970,6 +972,17 @@ the first reset, beside its own assertions, and synthesis reads none of them.
 No run called for a change of the logic itself. The top's setup misses after
 routing lie on paths inside the band (register decode, occupancy counts and
 weights), which placement meets, so they are taken as layout work.
+
+The RTL changes made after the freeze are listed below with their reasons.
+
+=====================================  ================================================
+Change                                 Reason
+=====================================  ================================================
+``test_mode`` removed from the slice   The slice has no load on it, and the top's
+                                       sign-off found its slowest slew (2.17 ns at SS
+                                       on 201 pins) on the net that took it from the
+                                       band to the eight slices
+=====================================  ================================================
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
 port slack per instance and the testbench figures) are recorded in runs/ and

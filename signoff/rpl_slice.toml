@@ -83,18 +83,6 @@ model = ["tb/models/fakeram7_128x64.sv"]
 lib   = "build/rpl_slice/views/fakeram7_128x64.lib"
 
 # ------------------------------------------------------------------------------
-# Netlist structure
-# ------------------------------------------------------------------------------
-
-# The slice's resets are synchronous and its clock gates take scan_en, so
-# test_mode has no load inside it. The port stays for the common test interface
-# of every level.
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "no asynchronous reset or test multiplexer inside the slice reads it"
-
-# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

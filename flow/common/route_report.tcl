@@ -58,10 +58,11 @@ set violations [router_markers $reports/${stage}_check.rpt]
 
 # The scan enable and test mode are held by case analysis in both modes, and
 # their nets are counted against the slew limit without it.
-unset_case_analysis [get_ports {scan_en test_mode}]
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
 set limit_violations [regexp -all {VIOLATED} $limits]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
 set out [open $reports/${stage}_timing.rpt a]
 puts $out "\nslew and capacitance without case analysis: $limit_violations pins over\n$limits"
 close $out

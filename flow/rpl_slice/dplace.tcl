@@ -17,10 +17,10 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
-# buffer_ports passes over inputs under case analysis, so the test inputs get
-# their buffer here, ahead of the tree that repair builds for scan_en.
+# buffer_ports passes over inputs under case analysis, so the scan enable gets
+# its buffer here, ahead of the tree that repair builds for it.
 set block [ord::get_db_block]
-foreach port {scan_en test_mode} {
+foreach port {scan_en} {
     set net [[$block findBTerm $port] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]]} {
         insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] \

@@ -171,7 +171,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 set ingress_top [expr {$descriptor_y - 2.0}]
 set_io_pin_constraint -pin_names {ing_*} -region [format "left:%.3f-%.3f" $core_bottom $ingress_top]
 set_io_pin_constraint -pin_names {egr_*} -region right:*
-set_io_pin_constraint -pin_names {occ_* wgt_* cfg_* core_rst_n scan_en test_mode} -region bottom:*
+set_io_pin_constraint -pin_names {occ_* wgt_* cfg_* core_rst_n scan_en} -region bottom:*
 place_pins -hor_layers $horizontal -ver_layers $vertical -corner_avoidance 2.0
 
 # ------------------------------------------------------------------------------

@@ -27,12 +27,12 @@ report_corners $::env(REPORTS)/8_groute_first.rpt "global route, before repair"
 # Repair on the global routes
 # ------------------------------------------------------------------------------
 
-# Under case analysis the scan enable and test mode nets are constant, and
-# repair leaves them as they are, while sign-off still holds them to the slew
-# limit. They are released for the design repair alone.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Under case analysis the scan enable net is constant, and repair leaves it as
+# it is, while sign-off still holds it to the slew limit. It is released for
+# the design repair alone.
+unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 

@@ -11,7 +11,6 @@ module rpl_slice
    input  logic                                core_clk,
    input  logic                                core_rst_n,
    input  logic                                scan_en,
-   input  logic                                test_mode,
    input  logic [SCAN_CHAINS-1:0]              scan_in,
    output logic [SCAN_CHAINS-1:0]              scan_out,
 
