@@ -982,6 +982,12 @@ Change                                 Reason
                                        sign-off found its slowest slew (2.17 ns at SS
                                        on 201 pins) on the net that took it from the
                                        band to the eight slices
+Write decode of the register file      The top's sign-off missed setup by 34.7 ps at SS
+registered at the start of an access   from ``u_control_port.access_addr`` to
+                                       ``u_registers.data_low`` (7 endpoints). The
+                                       address is held from the cycle before the
+                                       access starts, so the decode takes a cycle of
+                                       its own with no change of the access timing
 =====================================  ================================================
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,

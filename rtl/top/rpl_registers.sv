@@ -109,6 +109,25 @@ module rpl_registers
 
    assign write_start    = (access_state == ACCESS_IDLE) && access_valid && access_write && !slice_hit;
    assign local_write    = access_state == ACCESS_WRITE;
+
+   // A local write takes effect in the cycle after the access starts, so its
+   // decode is registered at the start. The address has been held since the
+   // cycle before, and decode and write enables no longer share one cycle.
+   logic                   write_low_q;
+   logic                   write_high_q;
+   logic [NUM_TARGETS-1:0] write_target_q;
+   logic [4:0]             write_table_q;
+
+   always_ff @(posedge core_clk) begin
+      write_low_q  <= data_low_hit;
+      write_high_q <= data_high_hit;
+      for (int target = 0; target < NUM_TARGETS; target++) begin
+         write_target_q[target] <= table_page && (table_index == 5'(target));
+      end
+      for (int table_number = 0; table_number < 5; table_number++) begin
+         write_table_q[table_number] <= table_select == 3'(table_number);
+      end
+   end
    assign local_read     = (access_state == ACCESS_IDLE) && access_valid && !access_write && !slice_hit;
    assign slice_start    = (access_state == ACCESS_IDLE) && access_valid && slice_hit;
    assign slice_response = access_write ? cfg_wdone[slice_index] : cfg_rvalid[slice_index];
@@ -177,9 +196,9 @@ module rpl_registers
       end else if (slice_finish && !access_write) begin
          data_low  <= cfg_rdata[slice_index][31:0];
          data_high <= cfg_rdata[slice_index][63:32];
-      end else if (local_write && data_low_hit) begin
+      end else if (local_write && write_low_q) begin
          data_low  <= access_wdata;
-      end else if (local_write && data_high_hit) begin
+      end else if (local_write && write_high_q) begin
          data_high <= access_wdata;
       end
    end
@@ -192,7 +211,7 @@ module rpl_registers
    logic [RATE_BITS-1:0]   rate_word;
    logic [BURST_BITS-1:0]  burst_word;
 
-   assign table_write = local_write && table_page;
+   assign table_write = local_write;
 
    always_ff @(posedge core_clk) begin
       for (int target = 0; target < NUM_TARGETS; target++) begin
@@ -201,17 +220,17 @@ module rpl_registers
             burst[target]  <= BURST_RESET;
             share[target]  <= SHARE_RESET;
             weight[target] <= WEIGHT_RESET;
-         end else if (table_write && (table_index == 5'(target))) begin
-            if (table_select == TABLE_RATE) begin
+         end else if (table_write && write_target_q[target]) begin
+            if (write_table_q[TABLE_RATE]) begin
                rate[target] <= access_wdata[RATE_BITS-1:0];
             end
-            if (table_select == TABLE_BURST) begin
+            if (write_table_q[TABLE_BURST]) begin
                burst[target] <= access_wdata[BURST_BITS-1:0];
             end
-            if (table_select == TABLE_SHARE) begin
+            if (write_table_q[TABLE_SHARE]) begin
                share[target] <= access_wdata[OCC_BITS-1:0];
             end
-            if (table_select == TABLE_WEIGHT) begin
+            if (write_table_q[TABLE_WEIGHT]) begin
                weight[target] <= access_wdata[WEIGHT_BITS-1:0];
             end
          end
@@ -230,15 +249,15 @@ module rpl_registers
    logic [BURST_BITS-1:0] written_burst;
    logic                  limit_write;
 
-   assign written_rate  = (table_select == TABLE_RATE) ? access_wdata[RATE_BITS-1:0] : rate_word;
-   assign written_burst = (table_select == TABLE_BURST) ? access_wdata[BURST_BITS-1:0] : burst_word;
-   assign limit_write   = table_write && ((table_select == TABLE_RATE) || (table_select == TABLE_BURST));
+   assign written_rate  = write_table_q[TABLE_RATE] ? access_wdata[RATE_BITS-1:0] : rate_word;
+   assign written_burst = write_table_q[TABLE_BURST] ? access_wdata[BURST_BITS-1:0] : burst_word;
+   assign limit_write   = table_write && (write_table_q[TABLE_RATE] || write_table_q[TABLE_BURST]);
 
    always_ff @(posedge core_clk) begin
       for (int target = 0; target < NUM_TARGETS; target++) begin
          if (!rst_n) begin
             limit_offset[target] <= ~LIMIT_BITS'({BURST_RESET, 8'h00});
-         end else if (limit_write && (table_index == 5'(target))) begin
+         end else if (limit_write && write_target_q[target]) begin
             limit_offset[target] <= LIMIT_BITS'(written_rate) + ~LIMIT_BITS'({written_burst, 8'h00});
          end
       end
