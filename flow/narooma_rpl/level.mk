@@ -161,7 +161,7 @@ top-place-stage: top-floorplan
 	  --set DB_OUT=$(TOP_BUILD)/3_place \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  $(top_common_inputs) \
-	  --input flow/narooma_rpl/place.tcl --input flow/narooma_rpl/scan_stitch.tcl \
+	  --input flow/narooma_rpl/place.tcl --input flow/narooma_rpl/scan_stitch.tcl --input flow/narooma_rpl/test_nets.tcl \
 	  --input flow/narooma_rpl/port_margins.tcl \
 	  --input $(TOP_BUILD)/2_floorplan.odb \
 	  --output $(TOP_BUILD)/3_place.odb --output $(TOP_BUILD)/3_place.def \

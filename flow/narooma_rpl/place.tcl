@@ -39,6 +39,7 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 source flow/narooma_rpl/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/narooma_rpl/test_nets.tcl
 
 # ------------------------------------------------------------------------------
 # Repair and detailed placement
