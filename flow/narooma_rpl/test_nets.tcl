@@ -15,27 +15,13 @@ set test_clear   2.0
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc test_net_root {block port} {
-    set net [[$block findBTerm $port] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [[[$iterm getInst] findITerm Y] getNet]
-        }
-    }
-    return $net
-}
-
-set root [test_net_root $block $scan_en_port]
 set chain_buffers {}
 
 foreach stack [list $upper_slices $lower_slices] {
-    set feed $root
+    set feed ""
     foreach name $stack {
         set slice [$block findInst $name]
         set pin   [$slice findITerm $scan_en_port]
-        if {[$pin getNet] ne $root} {
-            error "$name/$scan_en_port is not on [$root getName]"
-        }
 
         # Place beside the pin, on the side of the slice that faces the band
         set box [$pin getBBox]
@@ -53,7 +39,7 @@ foreach stack [list $upper_slices $lower_slices] {
 
         # The chain: each buffer takes its input from the one nearer the band
         set input [[$block findInst [get_name $buffer]] findITerm A]
-        if {$feed ne $root} {
+        if {$feed ne ""} {
             $input disconnect
             $input connect $feed
         }
