@@ -22,3 +22,6 @@ foreach lib $::env(LIBS_FF) {
 
 file mkdir $::env(REPORTS)
 set_dont_use $::env(DONT_USE)
+
+# The functional mode is named before any constraints are read
+set_mode func

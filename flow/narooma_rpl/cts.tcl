@@ -50,6 +50,7 @@ foreach port {core_clk ctrl_clk} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source flow/narooma_rpl/shift_mode.tcl
 
 # ------------------------------------------------------------------------------
 # Repair at both corners

@@ -20,6 +20,7 @@ extract_for_timing $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source flow/narooma_rpl/shift_mode.tcl
 write_timing_summary 8_eco_before
 
 # ------------------------------------------------------------------------------

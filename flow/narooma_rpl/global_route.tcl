@@ -18,6 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source flow/narooma_rpl/shift_mode.tcl
 
 # ------------------------------------------------------------------------------
 # Global route

@@ -220,6 +220,7 @@ top_corner_views = \
   --set 'LIBS_SS=$(TOP_LIBS)' \
   --set 'LIBS_FF=$(TOP_LIBS_FF)' \
   --set 'SDC=$(TOP_SDC)' \
+  --set 'SDC_SHIFT=$(TOP_SDC_SHIFT)' \
   --set 'RC_SETTINGS=$(RC_SETTINGS)' \
   --set 'RCX_RULES=$(RCX_RULES)' \
   --set 'PLATFORM_DIR=$(PLATFORM_DIR)' \
@@ -228,6 +229,7 @@ top_corner_views = \
   --set REPORTS=$(TOP_REPORTS)
 
 top_route_inputs = --input flow/narooma_rpl/corners.tcl --input $(TOP_SETTINGS) \
+  --input flow/common/modes.tcl --input flow/narooma_rpl/shift_mode.tcl \
   --input flow/narooma_rpl/timing_summary.tcl --input flow/narooma_rpl/port_margins.tcl \
   --input flow/common/checkpoint.tcl \
   $(addprefix --input ,$(TOP_SDC_FILES) $(TOP_MACRO_LEFS) $(TOP_LIBS) $(TOP_LIBS_FF))

@@ -31,9 +31,13 @@ proc write_timing_summary {stage} {
     set view(ff) [lsearch -inline -glob $::env(LIBS_FF) *rpl_slice_*.lib]
     set out [open $::env(REPORTS)/${stage}_summary.rpt w]
 
-    # Slack by corner and capturing clock
-    puts $out [format "%-6s %-9s %-5s %10s %12s %8s" corner clock check wns_ps tns_ps failing]
-    foreach corner $corners {
+    # Slack by corner and capturing clock, shift mode scenes after the others
+    set scenes $corners
+    if {[info exists ::shift_scenes]} {
+        set scenes [concat $corners $::shift_scenes]
+    }
+    puts $out [format "%-8s %-9s %-5s %10s %12s %8s" corner clock check wns_ps tns_ps failing]
+    foreach corner $scenes {
         foreach check {max min} {
             foreach clock [all_clocks] {
                 set name [get_name $clock]
@@ -57,7 +61,7 @@ proc write_timing_summary {stage} {
                 set name [get_name $clock]
                 set label [expr {$check eq "max" ? "setup" : "hold"}]
                 if {$worst($name) eq ""} { set worst($name) nan }
-                puts $out [format "%-6s %-9s %-5s %10.1f %12.1f %8d" $corner $name $label $worst($name) $total($name) $failing($name)]
+                puts $out [format "%-8s %-9s %-5s %10.1f %12.1f %8d" $corner $name $label $worst($name) $total($name) $failing($name)]
             }
         }
     }
