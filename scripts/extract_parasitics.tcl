@@ -10,6 +10,7 @@ foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
 read_def $::env(CHECK_DEF)
+source flow/common/via_resistance.tcl
 
 extract_parasitics -ext_model_file $::env(CHECK_RULES)
 write_spef $::env(CHECK_SPEF)

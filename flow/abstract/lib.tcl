@@ -9,6 +9,7 @@ source flow/common/open.tcl
 source $::env(PNR_HOOKS)
 
 read_db $::env(SLICE_DB)
+source flow/common/via_resistance.tcl
 source $::env(RC_SETTINGS)
 set_extraction_rules_file $::env(RCX_RULES)
 

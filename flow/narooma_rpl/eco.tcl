@@ -10,6 +10,7 @@ source flow/narooma_rpl/port_margins.tcl
 source $::env(PNR_HOOKS)
 
 read_db $::env(DB_IN)
+source flow/common/via_resistance.tcl
 read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)
 set_extraction_rules_file $::env(RCX_RULES)

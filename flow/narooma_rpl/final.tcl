@@ -8,6 +8,7 @@ source flow/narooma_rpl/settings.tcl
 source flow/narooma_rpl/timing_summary.tcl
 
 read_db $::env(DB_IN)
+source flow/common/via_resistance.tcl
 read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)
 set_extraction_rules_file $::env(RCX_RULES)

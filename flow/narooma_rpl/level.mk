@@ -120,7 +120,7 @@ $(VIEW_DIR)/rpl_slice_%.lib: slice-final
 	  --set 'DONT_USE=$(SLICE_PNR_DONT_USE)' \
 	  --set 'PNR_VERSION=$(PNR_VERSION)' \
 	  --set REPORTS=$(TOP_REPORTS) \
-	  --input flow/common/open.tcl --input flow/abstract/lib.tcl --input $(SLICE_FINAL) \
+	  --input flow/common/open.tcl --input flow/abstract/lib.tcl --input flow/common/via_resistance.tcl --input $(SLICE_FINAL) \
 	  $(addprefix --input ,$(SLICE_SDC_FILES)) \
 	  --output $(VIEW_DIR)/rpl_slice_$*.lib \
 	  -- $(PNR) flow/abstract/lib.tcl
@@ -229,7 +229,7 @@ top_corner_views = \
   --set REPORTS=$(TOP_REPORTS)
 
 top_route_inputs = --input flow/narooma_rpl/corners.tcl --input $(TOP_SETTINGS) \
-  --input flow/common/modes.tcl --input flow/narooma_rpl/shift_mode.tcl \
+  --input flow/common/modes.tcl --input flow/narooma_rpl/shift_mode.tcl --input flow/common/via_resistance.tcl \
   --input flow/narooma_rpl/timing_summary.tcl --input flow/narooma_rpl/port_margins.tcl \
   --input flow/common/checkpoint.tcl \
   $(addprefix --input ,$(TOP_SDC_FILES) $(TOP_MACRO_LEFS) $(TOP_LIBS) $(TOP_LIBS_FF))

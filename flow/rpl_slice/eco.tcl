@@ -8,6 +8,7 @@ source flow/common/corner_report.tcl
 source $::env(PNR_HOOKS)
 
 read_db $::env(DB_IN)
+source flow/common/via_resistance.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)

@@ -333,7 +333,7 @@ slice-final: slice-fill
 	  --set DB_OUT=$(SLICE_BUILD)/11_final \
 	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
-	  --input flow/rpl_slice/eco.tcl --input $(SLICE_BUILD)/10_fill.odb \
+	  --input flow/rpl_slice/eco.tcl --input flow/common/via_resistance.tcl --input $(SLICE_BUILD)/10_fill.odb \
 	  --output $(SLICE_BUILD)/11_final.odb --output $(SLICE_BUILD)/11_final.def \
 	  --output $(SLICE_BUILD)/11_final.v \
 	  -- $(PNR) flow/rpl_slice/eco.tcl
@@ -358,7 +358,7 @@ slice-route-report: slice-final
 	  --set SDC_SHIFT=$(SLICE_SDC_SHIFT) \
 	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
-	  --input flow/common/route_report.tcl --input $(SLICE_BUILD)/11_final.odb \
+	  --input flow/common/route_report.tcl --input flow/common/via_resistance.tcl --input $(SLICE_BUILD)/11_final.odb \
 	  --output $(SLICE_REPORTS)/11_final_timing.rpt --output $(SLICE_REPORTS)/11_final_metrics.json \
 	  -- $(PNR) flow/common/route_report.tcl
 
