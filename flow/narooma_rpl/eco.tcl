@@ -38,6 +38,16 @@ repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin \
 keep_port_buffers_in_margins
 
 # ------------------------------------------------------------------------------
+# Repair on sign-off's extraction
+# ------------------------------------------------------------------------------
+
+set timing_scenes {ss ff}
+source flow/common/signoff_extraction.tcl
+repair_on_open_extraction $open_rounds $eco_setup_margin $eco_hold_margin \
+    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+keep_port_buffers_in_margins
+
+# ------------------------------------------------------------------------------
 # Fill, supply pins and final views
 # ------------------------------------------------------------------------------
 
@@ -51,9 +61,8 @@ write_verilog $::env(DB_OUT).v
 detailed_route -check_only -output_drc $reports_dir/8_eco_drc.rpt
 check_wiring
 
-# Extraction reaches the timer only through its SPEF.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(DB_OUT).spef
+# The final SPEF comes from OpenROAD's extractor, as sign-off's does.
+open_extract $::env(DB_OUT).def $::env(DB_OUT).spef $reports_dir/8_eco_extract.log
 read_spef $::env(DB_OUT).spef
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -137,3 +137,4 @@ set filler_cells {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75
 set eco_setup_margin 5
 set eco_hold_margin  5
 set eco_rounds       3
+set open_rounds      3

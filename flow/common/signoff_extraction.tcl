@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------------------
+# signoff_extraction.tcl
+# Timing on OpenROAD's extraction, and repair rounds on it
+# ------------------------------------------------------------------------------
+
+# The layout tool's own extraction read the top's worst path 98 ps better than
+# OpenROAD's extractor, which sign-off uses, mostly on long wires over the
+# slices. The last rounds therefore time and repair on a SPEF written by
+# OpenROAD from the current DEF.
+proc open_extract {def spef log} {
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+        $::env(OPENROAD_EXE) -threads $::env(THREADS) -no_init -no_splash -exit \
+        flow/common/open_extract.tcl > $log 2>@1
+}
+
+proc read_open_extraction {name} {
+    set def  $::env(REPORTS)/${name}.def
+    set spef $::env(REPORTS)/${name}.spef
+    write_def $def
+    open_extract $def $spef $::env(REPORTS)/${name}_extract.log
+    read_spef $spef
+    file delete $def $spef
+}
+
+# Worst slack over the scenes of both modes, setup or hold
+proc worst_slack {check} {
+    set worst ""
+    foreach scene [concat $::timing_scenes $::shift_scenes] {
+        foreach path [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    if {$worst eq ""} { error "no $check path found" }
+    return $worst
+}
+
+# Repair on the open extraction until setup and hold meet their margins, or
+# the rounds run out. The changed nets are routed again in each round.
+proc repair_on_open_extraction {rounds setup_margin hold_margin route_args} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        read_open_extraction open_extraction_$round
+        set setup [worst_slack max]
+        set hold  [worst_slack min]
+        puts [format "open extraction round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+        if {$setup >= $setup_margin && $hold >= $hold_margin} {
+            return
+        }
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
+    read_open_extraction open_extraction_final
+    puts [format "open extraction after %d rounds: setup %.1f ps, hold %.1f ps" $rounds [worst_slack max] [worst_slack min]]
+}
