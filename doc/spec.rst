@@ -523,7 +523,9 @@ access is started only after ``reg_req`` has been seen low and ``xack`` has
 been seen low.
 
 ``rpl_registers`` holds the top registers and reaches the slices over their
-``cfg_`` ports, one access at a time. A slice write sends the 64 bits held in
+``cfg_`` ports, one access at a time. The response of a slice (``cfg_wdone``
+or ``cfg_rvalid`` with ``cfg_rdata``) is registered in the band before it is
+used. A slice write sends the 64 bits held in
 SLICE_DATA_HI and SLICE_DATA_LO, and ``reg_ack`` rises only after the slice
 has taken the write or returned the read.
 
@@ -988,6 +990,12 @@ registered at the start of an access   from ``u_control_port.access_addr`` to
                                        address is held from the cycle before the
                                        access starts, so the decode takes a cycle of
                                        its own with no change of the access timing
+Slice response registered in the band  With the decode registered, the top's ECO on
+                                       sign-off's extraction missed setup by 41.7 ps
+                                       at SS from ``u_channel_3.cfg_rvalid`` to
+                                       ``u_registers.data_high`` (29 endpoints), a
+                                       path from the channel beside the farthest slice.
+                                       A slice access now takes one cycle more
 =====================================  ================================================
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,

@@ -130,8 +130,17 @@ module rpl_registers
    end
    assign local_read     = (access_state == ACCESS_IDLE) && access_valid && !access_write && !slice_hit;
    assign slice_start    = (access_state == ACCESS_IDLE) && access_valid && slice_hit;
-   assign slice_response = access_write ? cfg_wdone[slice_index] : cfg_rvalid[slice_index];
    assign slice_finish   = (access_state == ACCESS_WAIT) && slice_response;
+
+   // A slice's response comes from the channel stage beside it, up to four
+   // slice heights from the band, so it is registered before the access
+   // sequence and the data registers use it. The access waits one cycle more.
+   logic [63:0] response_data;
+
+   always_ff @(posedge core_clk) begin
+      slice_response <= access_write ? cfg_wdone[slice_index] : cfg_rvalid[slice_index];
+      response_data  <= cfg_rdata[slice_index];
+   end
 
    always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -194,8 +203,8 @@ module rpl_registers
          data_low  <= '0;
          data_high <= '0;
       end else if (slice_finish && !access_write) begin
-         data_low  <= cfg_rdata[slice_index][31:0];
-         data_high <= cfg_rdata[slice_index][63:32];
+         data_low  <= response_data[31:0];
+         data_high <= response_data[63:32];
       end else if (local_write && write_low_q) begin
          data_low  <= access_wdata;
       end else if (local_write && write_high_q) begin
@@ -325,7 +334,7 @@ module rpl_registers
       if (access_state == ACCESS_READ) begin
          access_rdata <= read_word;
       end else if (slice_finish) begin
-         access_rdata <= access_write ? '0 : cfg_rdata[slice_index][31:0];
+         access_rdata <= access_write ? '0 : response_data[31:0];
       end else if (local_write) begin
          access_rdata <= '0;
       end
