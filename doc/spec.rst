@@ -977,26 +977,32 @@ weights), which placement meets, so they are taken as layout work.
 
 The RTL changes made after the freeze are listed below with their reasons.
 
-=====================================  ================================================
-Change                                 Reason
-=====================================  ================================================
-``test_mode`` removed from the slice   The slice has no load on it, and the top's
-                                       sign-off found its slowest slew (2.17 ns at SS
-                                       on 201 pins) on the net that took it from the
-                                       band to the eight slices
-Write decode of the register file      The top's sign-off missed setup by 34.7 ps at SS
-registered at the start of an access   from ``u_control_port.access_addr`` to
-                                       ``u_registers.data_low`` (7 endpoints). The
-                                       address is held from the cycle before the
-                                       access starts, so the decode takes a cycle of
-                                       its own with no change of the access timing
-Slice response registered in the band  With the decode registered, the top's ECO on
-                                       sign-off's extraction missed setup by 41.7 ps
-                                       at SS from ``u_channel_3.cfg_rvalid`` to
-                                       ``u_registers.data_high`` (29 endpoints), a
-                                       path from the channel beside the farthest slice.
-                                       A slice access now takes one cycle more
-=====================================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``test_mode`` removed from the slice
+     - The slice has no load on it, and the top's sign-off found its slowest
+       slew (2.17 ns at SS on 201 pins) on the net that took it from the band
+       to the eight slices.
+   * - Write decode of the register file registered at the start of an access
+     - The top's sign-off missed setup by 34.7 ps at SS from
+       ``u_control_port.access_addr`` to ``u_registers.data_low`` (7
+       endpoints). The address is held from the cycle before the access
+       starts, so the decode takes a cycle of its own with no change of the
+       access timing.
+   * - Slice response registered in the band
+     - With the decode registered, the top's ECO on sign-off's extraction
+       missed setup by 41.7 ps at SS from ``u_channel_3.cfg_rvalid`` to
+       ``u_registers.data_high`` (29 endpoints), a path from the channel
+       beside the farthest slice. A slice access now takes one cycle more.
+   * - Next copy and held turn of the copy scheduler
+     - Section 2.5 allows one pick per cycle, but the scheduler held a target
+       off in the cycle after its pick, so a target was picked at most every
+       second cycle. The picked target now takes its registered next copy in
+       that cycle, and a held turn replaces the held-off cycle.
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
 port slack per instance and the testbench figures) are recorded in runs/ and

@@ -44,83 +44,146 @@ module rpl_copy_scheduler
    localparam int DEFICIT_BITS = 12;
 
    // ---------------------------------------------------------------------------
-   // Allowed copies
+   // Allowed and next copies
    // ---------------------------------------------------------------------------
 
-   // A copy is allowed when its slot is the oldest with a copy pending to that
-   // target, and an extra copy only after its frame's normal copy was picked.
-   logic [SLOTS-1:0][NUM_TARGETS-1:0]     oldest;
-   logic [SLOTS-1:0][NUM_TARGETS-1:0]     allowed_d;
-   logic [NUM_TARGETS-1:0]                allowed_any_d;
-   logic [NUM_TARGETS-1:0]                allowed_normal_d;
-   logic [NUM_TARGETS-1:0]                pending_d;
-   logic [NUM_TARGETS-1:0]                pending_more_d;
-   logic [NUM_TARGETS-1:0][SLOT_BITS-1:0] allowed_index_d;
-   logic [NUM_TARGETS-1:0][8:0]           allowed_charge_d;
+   // The allowed copy of a target is its oldest pending copy and the next copy
+   // its second oldest, each in a ready slot, and an extra copy only after its
+   // frame's normal copy was picked. A copy is second oldest when a copy to
+   // its target is pending in an older slot, and none of those is itself
+   // behind another.
+   logic [SLOTS-1:0][NUM_TARGETS-1:0] behind_oldest;
+   logic [SLOTS-1:0][NUM_TARGETS-1:0] allowed_d;
+   logic [SLOTS-1:0][NUM_TARGETS-1:0] next_d;
 
    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
-      logic [NUM_TARGETS-1:0] older_free;
+      logic [NUM_TARGETS-1:0] older_copy;
+      logic [NUM_TARGETS-1:0] older_behind;
+      logic [NUM_TARGETS-1:0] pickable;
 
       always_comb begin
-         older_free = '1;
+         older_copy   = '0;
+         older_behind = '0;
          for (int j = 0; j < SLOTS; j++) begin
             if (j != i) begin
-               older_free = older_free & (~slot_pending[j] | {NUM_TARGETS{slot_older[i][j]}});
+               older_copy   = older_copy | (slot_pending[j] & {NUM_TARGETS{~slot_older[i][j]}});
+               older_behind = older_behind | (behind_oldest[j] & {NUM_TARGETS{~slot_older[i][j]}});
             end
          end
       end
 
-      assign oldest[i]    = slot_pending[i] & older_free;
-      assign allowed_d[i] = oldest[i] & {NUM_TARGETS{slot_ready[i]}} & ({NUM_TARGETS{~slot_normal_pending[i]}} | slot_dest_onehot[i]);
+      assign behind_oldest[i] = slot_pending[i] & older_copy;
+      assign pickable         = {NUM_TARGETS{slot_ready[i]}} & ({NUM_TARGETS{~slot_normal_pending[i]}} | slot_dest_onehot[i]);
+      assign allowed_d[i]     = slot_pending[i] & ~older_copy & pickable;
+      assign next_d[i]        = behind_oldest[i] & ~older_behind & pickable;
    end
+
+   // Slot index and charge are held as bit planes over the targets, bit b of
+   // every target in plane b, so that the slot decode and the pick mux are
+   // word operations.
+   typedef struct packed {
+      logic [NUM_TARGETS-1:0]                any;
+      logic [NUM_TARGETS-1:0]                normal;
+      logic [SLOT_BITS-1:0][NUM_TARGETS-1:0] index;
+      logic [8:0][NUM_TARGETS-1:0]           charge;
+   } copy_planes_t;
+
+   copy_planes_t           allowed_planes;
+   logic [NUM_TARGETS-1:0] next_normal;
+   logic [NUM_TARGETS-1:0] pending_d;
+   logic [NUM_TARGETS-1:0] pending_more_d;
 
    always_comb begin
-      for (int t = 0; t < NUM_TARGETS; t++) begin
-         allowed_any_d[t]    = 1'b0;
-         allowed_normal_d[t] = 1'b0;
-         pending_d[t]        = 1'b0;
-         pending_more_d[t]   = 1'b0;
-         allowed_index_d[t]  = '0;
-         allowed_charge_d[t] = '0;
-         for (int i = 0; i < SLOTS; i++) begin
-            pending_more_d[t] = pending_more_d[t] | (pending_d[t] & slot_pending[i][t]);
-            pending_d[t]      = pending_d[t] | slot_pending[i][t];
-            if (allowed_d[i][t]) begin
-               allowed_any_d[t]    = 1'b1;
-               allowed_normal_d[t] = allowed_normal_d[t] | slot_dest_onehot[i][t];
-               allowed_index_d[t]  = allowed_index_d[t] | SLOT_BITS'(i);
-               allowed_charge_d[t] = allowed_charge_d[t] | slot_segs[i];
-            end
+      allowed_planes = '0;
+      next_normal    = '0;
+      pending_d      = '0;
+      pending_more_d = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+         allowed_planes.any    = allowed_planes.any | allowed_d[i];
+         allowed_planes.normal = allowed_planes.normal | (allowed_d[i] & slot_dest_onehot[i]);
+         for (int b = 0; b < SLOT_BITS; b++) begin
+            allowed_planes.index[b] = allowed_planes.index[b] | (allowed_d[i] & {NUM_TARGETS{i[b]}});
          end
+         for (int k = 0; k < 9; k++) begin
+            allowed_planes.charge[k] = allowed_planes.charge[k] | (allowed_d[i] & {NUM_TARGETS{slot_segs[i][k]}});
+         end
+         next_normal    = next_normal | (next_d[i] & slot_dest_onehot[i]);
+         pending_more_d = pending_more_d | (pending_d & slot_pending[i]);
+         pending_d      = pending_d | slot_pending[i];
       end
    end
 
-   logic [SLOTS-1:0][NUM_TARGETS-1:0]     allowed_q;
-   logic [NUM_TARGETS-1:0]                allowed_any_q;
-   logic [NUM_TARGETS-1:0]                allowed_normal_q;
-   logic [NUM_TARGETS-1:0]                pending_q;
-   logic [NUM_TARGETS-1:0]                pending_more_q;
-   logic [NUM_TARGETS-1:0][SLOT_BITS-1:0] allowed_index_q;
-   logic [NUM_TARGETS-1:0][8:0]           allowed_charge_q;
+   copy_planes_t           allowed_q;
+   logic [NUM_TARGETS-1:0] pending_q;
+   logic [NUM_TARGETS-1:0] pending_more_q;
 
    always_ff @(posedge clk) begin
       if (reset) begin
-         allowed_q     <= '0;
-         allowed_any_q <= '0;
          pending_q      <= '0;
          pending_more_q <= '0;
       end else begin
-         allowed_q     <= allowed_d;
-         allowed_any_q <= allowed_any_d;
          pending_q      <= pending_d;
          pending_more_q <= pending_more_d;
       end
    end
 
+   // Only the presence plane is reset, because the others are used only where
+   // it is set.
    always_ff @(posedge clk) begin
-      allowed_normal_q <= allowed_normal_d;
-      allowed_index_q  <= allowed_index_d;
-      allowed_charge_q <= allowed_charge_d;
+      allowed_q <= allowed_planes;
+      if (reset) begin
+         allowed_q.any <= '0;
+      end
+   end
+
+   // Next copy of the picked target. Only the target picked in this cycle
+   // uses its next copy in the next cycle, so the pick selects the one that
+   // is registered.
+   logic [NUM_TARGETS-1:0] pick_onehot;
+   logic [SLOTS-1:0]       next_slot_d;
+   logic [8:0]             next_charge_d;
+   logic [SLOTS-1:0]       next_slot_q;
+   logic                   next_any_q;
+   logic                   next_normal_q;
+   logic [8:0]             next_charge_q;
+
+   always_comb begin
+      next_charge_d = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+         next_slot_d[i] = (next_d[i] & pick_onehot) != '0;
+         if (next_slot_d[i]) begin
+            next_charge_d = next_charge_d | slot_segs[i];
+         end
+      end
+   end
+
+   always_ff @(posedge clk) begin
+      next_slot_q   <= next_slot_d;
+      next_any_q    <= next_slot_d != '0;
+      next_normal_q <= (next_normal & pick_onehot) != '0;
+      next_charge_q <= next_charge_d;
+   end
+
+   // ---------------------------------------------------------------------------
+   // Registered view
+   // ---------------------------------------------------------------------------
+
+   // The target picked in the last cycle takes its next copy, because its
+   // allowed copy was formed before that pick and is the copy just taken.
+   logic [NUM_TARGETS-1:0]            last_pick_q;
+   logic [NUM_TARGETS-1:0]            view_any;
+   logic [SLOTS-1:0][NUM_TARGETS-1:0] view_slot;
+
+   assign view_any = (allowed_q.any & ~last_pick_q) | (last_pick_q & {NUM_TARGETS{next_any_q}});
+
+   always_comb begin
+      for (int i = 0; i < SLOTS; i++) begin
+         view_slot[i] = ~last_pick_q;
+         for (int b = 0; b < SLOT_BITS; b++) begin
+            view_slot[i] = view_slot[i] & (i[b] ? allowed_q.index[b] : ~allowed_q.index[b]);
+         end
+         view_slot[i] = view_slot[i] | (last_pick_q & {NUM_TARGETS{next_slot_q[i]}});
+      end
    end
 
    // ---------------------------------------------------------------------------
@@ -136,34 +199,32 @@ module rpl_copy_scheduler
       return result;
    endfunction
 
-   // The last pick's target is held off for one cycle, because the allowed
-   // vector of that cycle was formed before its copy was taken. The pointer
-   // stays on the picked target, so a target keeps the turn while its deficit
-   // lasts, as in deficit round robin. When the target that holds the turn
-   // still has a positive deficit and had another copy waiting, the held-off
-   // cycle picks nothing, so that a lighter target does not take its turn.
+   // The pointer stays on the picked target, so a target keeps the turn while
+   // it stays eligible, as in deficit round robin. When the last picked target
+   // still has a positive deficit and a second pending copy, but no next copy
+   // in view, the cycle picks nothing. Its next copy is then usually a slot
+   // that turned ready at the edge, and a lighter target must not take the
+   // turn before the view shows it.
    logic [NUM_TARGETS-1:0] positive_q;
-   logic [NUM_TARGETS-1:0] last_pick_q;
    logic [NUM_TARGETS-1:0] pointer_q;
    logic [NUM_TARGETS-1:0] eligible;
    logic [NUM_TARGETS-1:0] eligible_masked;
    logic [NUM_TARGETS-1:0] prefix_all;
    logic [NUM_TARGETS-1:0] prefix_masked;
    logic                   any_masked;
-   logic [NUM_TARGETS-1:0] pick_onehot;
    logic [NUM_TARGETS-1:0] pointer_d;
-   logic                   keep_turn;
+   logic                   held_turn;
 
-   assign eligible        = allowed_any_q & rate_ok & positive_q & ~last_pick_q;
+   assign eligible        = view_any & rate_ok & positive_q;
    assign eligible_masked = eligible & pointer_q;
    assign prefix_all      = prefix_or(eligible);
    assign prefix_masked   = prefix_or(eligible_masked);
    assign any_masked      = prefix_masked[NUM_TARGETS-1];
 
-   assign keep_turn = (last_pick_q & pending_more_q & positive_q) != '0;
+   assign held_turn = ((last_pick_q & pending_more_q & positive_q) != '0) & ~next_any_q;
 
    always_comb begin
-      if (!queue_space || keep_turn) begin
+      if (!queue_space || held_turn) begin
          pick_onehot = '0;
          pointer_d   = pointer_q;
       end else if (any_masked) begin
@@ -178,22 +239,36 @@ module rpl_copy_scheduler
       end
    end
 
+   logic pick_next;
+
    always_comb begin
-      pick_valid      = pick_onehot != '0;
-      pick_target     = '0;
-      pick_slot_index = '0;
-      pick_mirror     = 1'b1;
-      pick_charge     = '0;
+      pick_valid  = pick_onehot != '0;
+      pick_next   = (pick_onehot & last_pick_q) != '0;
+      pick_target = '0;
       for (int t = 0; t < NUM_TARGETS; t++) begin
          if (pick_onehot[t]) begin
-            pick_target     = pick_target | TARGET_BITS'(t);
-            pick_slot_index = pick_slot_index | allowed_index_q[t];
-            pick_mirror     = ~allowed_normal_q[t];
-            pick_charge     = pick_charge | allowed_charge_q[t];
+            pick_target = pick_target | TARGET_BITS'(t);
          end
       end
+      for (int b = 0; b < SLOT_BITS; b++) begin
+         pick_slot_index[b] = (pick_onehot & allowed_q.index[b]) != '0;
+      end
+      pick_mirror = (pick_onehot & allowed_q.normal) == '0;
+      for (int k = 0; k < 9; k++) begin
+         pick_charge[k] = (pick_onehot & allowed_q.charge[k]) != '0;
+      end
+      if (pick_next) begin
+         pick_slot_index = '0;
+         for (int i = 0; i < SLOTS; i++) begin
+            if (next_slot_q[i]) begin
+               pick_slot_index = pick_slot_index | SLOT_BITS'(i);
+            end
+         end
+         pick_mirror = ~next_normal_q;
+         pick_charge = next_charge_q;
+      end
       for (int i = 0; i < SLOTS; i++) begin
-         pick_clear[i] = allowed_q[i] & pick_onehot;
+         pick_clear[i] = view_slot[i] & pick_onehot;
       end
    end
 
@@ -248,13 +323,14 @@ module rpl_copy_scheduler
    logic signed [DEFICIT_BITS-1:0] unpicked  [NUM_TARGETS];
    logic signed [DEFICIT_BITS-1:0] picked    [NUM_TARGETS];
    logic signed [DEFICIT_BITS-1:0] refilled  [NUM_TARGETS];
+   logic [8:0]                     charge    [NUM_TARGETS];
    logic                           refill;
 
-   // Refill only after a cycle without a pick, so no stale allowed bit can
-   // hide an eligible copy.
+   // Refill only after a cycle without a pick, in which the view is the
+   // allowed copies alone and none of them is a copy just picked.
    assign refill = (last_pick_q == '0)
-                 & ((allowed_any_q & rate_ok & positive_q) == '0)
-                 & ((allowed_any_q & rate_ok) != '0);
+                 & ((allowed_q.any & rate_ok & positive_q) == '0)
+                 & ((allowed_q.any & rate_ok) != '0);
 
    // Every outcome of a target's deficit is formed while the pick is still
    // being made, and the pick only selects one, so its own charge reaches the
@@ -267,8 +343,14 @@ module rpl_copy_scheduler
          end else begin
             quantum[t] = {2'b00, weight[t*WEIGHT_BITS +: WEIGHT_BITS], 6'b000000};
          end
+         for (int k = 0; k < 9; k++) begin
+            charge[t][k] = allowed_q.charge[k][t];
+         end
+         if (last_pick_q[t]) begin
+            charge[t] = next_charge_q;
+         end
          unpicked[t] = deficit_q[t] - DEFICIT_BITS'(read_charge[t]);
-         picked[t]   = unpicked[t] - $signed({3'b000, allowed_charge_q[t]});
+         picked[t]   = unpicked[t] - $signed({3'b000, charge[t]});
          refilled[t] = (unpicked[t] > 0) ? quantum[t] : unpicked[t] + quantum[t];
       end
    end
@@ -290,5 +372,61 @@ module rpl_copy_scheduler
          end
       end
    end
+
+   // ---------------------------------------------------------------------------
+   // Checks
+   // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+   // The checks start at the first reset, because the registers power up in
+   // any state and a gate-level run starts them at random.
+   logic checks_armed;
+
+   initial checks_armed = 1'b0;
+
+   always @(posedge clk) begin
+      if (reset) begin
+         checks_armed <= 1'b1;
+      end
+   end
+
+   // Picked copy on the window of the pick cycle
+   logic [NUM_TARGETS-1:0]            pick_target_onehot;
+   logic [SLOTS-1:0]                  pick_slot_onehot;
+   logic [SLOTS-1:0]                  target_pending;
+   logic [SLOTS-1:0][NUM_TARGETS-1:0] pick_copy;
+
+   always_comb begin
+      pick_target_onehot = NUM_TARGETS'(pick_valid) << pick_target;
+      pick_slot_onehot   = SLOTS'(1) << pick_slot_index;
+      for (int i = 0; i < SLOTS; i++) begin
+         target_pending[i] = (slot_pending[i] & pick_target_onehot) != '0;
+         pick_copy[i]      = pick_slot_onehot[i] ? pick_target_onehot : '0;
+      end
+   end
+
+   always_ff @(posedge clk) begin
+      if (!reset && checks_armed) begin
+         // Copy order
+         if (pick_valid) begin
+            assert (pick_slot_onehot != '0);
+            assert ((target_pending & pick_slot_onehot) != '0);
+            assert ((target_pending & ~pick_slot_onehot & ~slot_older[pick_slot_index]) == '0);
+            assert ((slot_ready & pick_slot_onehot) != '0);
+            assert (!pick_mirror || (slot_normal_pending & pick_slot_onehot) == '0);
+            assert (pick_mirror == ((slot_dest_onehot[pick_slot_index] & pick_target_onehot) == '0));
+         end
+         assert (pick_clear == pick_copy);
+
+         // Turn kept by the target picked in the last cycle
+         assert (!queue_space || ((last_pick_q & eligible & ~pick_onehot) == '0));
+
+         // One pick, and only with room in the command queue
+         assert ($onehot0(pick_onehot));
+         assert (!(pick_valid && !queue_space));
+         assert (!(pick_valid && held_turn));
+      end
+   end
+`endif
 
 endmodule
