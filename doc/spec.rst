@@ -274,10 +274,12 @@ bypassed into its own next operation.
 
 The pick's effect on the order rules is forwarded in the same way. Each
 target's allowed copy and next copy (slot, charge and kind) are formed from
-the window and registered, and a register holds the pick made in the previous
-cycle. That register is clear after a cycle without a pick, and it is separate
-from the turn. It selects the next copy for the picked target and the allowed
-copy for every other target, so a target that holds the turn is picked in
+the window. The allowed copies are registered, and the next copy of the
+target being picked is registered with the pick, since no other target's next
+copy is ever used. A register holds the pick made in the previous cycle. That
+register is clear after a cycle without a pick, and it is separate from the
+turn. It selects the registered next copy for the picked target and the
+allowed copy for every other target, so a target that holds the turn is picked in
 consecutive cycles while it stays eligible, and the pick rate is one copy per
 cycle. The select is driven by registers and sits beside them, so the loop
 keeps its depth: the registered terms, the round-robin select over 32 targets,
