@@ -821,6 +821,161 @@ package rpl_model_pkg;
    endfunction
 
    // ==========================================================================
+   // Copy scheduler
+   // ==========================================================================
+
+   // Deficit round robin of one slice, one decision per call. The window is
+   // taken as the WINDOW_FRAMES oldest frames with copies to pick, refilled
+   // at once, and every frame as closed at its pick, so the picks are exact
+   // only where no frame waits behind the window and none is open.
+   class rpl_scheduler_model;
+      int        quantum[NUM_TARGETS];
+      int        deficit[NUM_TARGETS];
+      bit        rate_ok[NUM_TARGETS];
+      int        turn;
+      int        refills;
+      longint    charged[NUM_TARGETS];
+
+      // Frames in ingress order, with the copies not yet picked
+      int        frame_segs[$];
+      int        frame_dest[$];
+      bit        frame_normal[$];
+      bit [31:0] frame_extras[$];
+
+      // Picks in order
+      int        pick_target[$];
+      int        pick_frame[$];
+      bit        pick_mirror[$];
+      int        pick_deficit[$];
+
+      function new();
+         for (int t = 0; t < NUM_TARGETS; t++) begin
+            quantum[t] = QUANTUM_SEGS;
+            deficit[t] = QUANTUM_SEGS;
+            rate_ok[t] = 1;
+            charged[t] = 0;
+         end
+         turn    = 0;
+         refills = 0;
+      endfunction
+
+      function void set_weight(int target, int weight);
+         quantum[target] = QUANTUM_SEGS * (weight == 0 ? 1 : weight);
+         if (!held(target)) begin
+            deficit[target] = quantum[target];
+         end
+      endfunction
+
+      function int add_frame(int dest, bit [31:0] extras, int segs);
+         frame_segs.push_back(segs);
+         frame_dest.push_back(dest);
+         frame_normal.push_back(1);
+         frame_extras.push_back(extras & ~(32'b1 << dest));
+         return frame_segs.size() - 1;
+      endfunction
+
+      function bit copy_waits(int frame, int target);
+         return frame_dest[frame] == target ? frame_normal[frame] : frame_extras[frame][target];
+      endfunction
+
+      function bit held(int target);
+         foreach (frame_segs[f]) begin
+            if (copy_waits(f, target)) begin
+               return 1;
+            end
+         end
+         return 0;
+      endfunction
+
+      // Oldest pending copy of the target in the window, or -1
+      function int oldest(int target);
+         int seen;
+         seen = 0;
+         foreach (frame_segs[f]) begin
+            if (frame_normal[f] || frame_extras[f] != 0) begin
+               seen++;
+               if (seen > WINDOW_FRAMES) begin
+                  return -1;
+               end
+               if (copy_waits(f, target)) begin
+                  return f;
+               end
+            end
+         end
+         return -1;
+      endfunction
+
+      function int allowed(int target);
+         int frame;
+         frame = oldest(target);
+         if (frame >= 0 && frame_dest[frame] != target && frame_normal[frame]) begin
+            return -1;
+         end
+         return frame;
+      endfunction
+
+      function void take(int target, int frame);
+         bit mirror;
+         mirror = frame_dest[frame] != target;
+         if (mirror) begin
+            frame_extras[frame][target] = 0;
+         end else begin
+            frame_normal[frame] = 0;
+         end
+         deficit[target] -= frame_segs[frame];
+         charged[target] += frame_segs[frame];
+         turn             = target;
+         pick_target.push_back(target);
+         pick_frame.push_back(frame);
+         pick_mirror.push_back(mirror);
+         pick_deficit.push_back(deficit[target]);
+         if (!held(target)) begin
+            deficit[target] = quantum[target];
+         end
+      endfunction
+
+      // The next pick, after as many refills as it needs, or -1 when no
+      // allowed copy has its rate met
+      function int pick();
+         int frame[NUM_TARGETS];
+         int target;
+         bit waiting;
+
+         for (int t = 0; t < NUM_TARGETS; t++) begin
+            if (!held(t)) begin
+               deficit[t] = quantum[t];
+            end
+            frame[t] = allowed(t);
+         end
+
+         forever begin
+            for (int k = 0; k < NUM_TARGETS; k++) begin
+               target = (turn + k) % NUM_TARGETS;
+               if (frame[target] >= 0 && rate_ok[target] && deficit[target] > 0) begin
+                  take(target, frame[target]);
+                  return target;
+               end
+            end
+
+            // Refill
+            waiting = 0;
+            for (int t = 0; t < NUM_TARGETS; t++) begin
+               waiting |= frame[t] >= 0 && rate_ok[t];
+            end
+            if (!waiting) begin
+               return -1;
+            end
+            refills++;
+            for (int t = 0; t < NUM_TARGETS; t++) begin
+               if (oldest(t) >= 0) begin
+                  deficit[t] = deficit[t] + quantum[t] < quantum[t] ? deficit[t] + quantum[t] : quantum[t];
+               end
+            end
+         end
+      endfunction
+   endclass
+
+   // ==========================================================================
    // Weighted share check
    // ==========================================================================
 

@@ -185,6 +185,8 @@ module narooma_rpl_tb;
    bit        measure_latency;
    bit        record_order;
    int        egress_order[NUM_SLICES][$];
+   int        order_segs[NUM_SLICES][$];
+   longint    order_sop_cycle[NUM_SLICES][$];
    rpl_share_check share_check[NUM_SLICES];
 
    // Resets as the bench drives them
@@ -282,6 +284,8 @@ module narooma_rpl_tb;
       served_segs[target] += frame.segments();
       if (record_order && !mirror) begin
          egress_order[s].push_back(target);
+         order_segs[s].push_back(frame.segments());
+         order_sop_cycle[s].push_back(sop_cycle);
       end
       if (share_check[s] != null && !mirror) begin
          share_check[s].pick(frame.seq, sop_cycle);
@@ -1503,6 +1507,7 @@ module narooma_rpl_tb;
       end
       turn_passes();
       turn_kept();
+      turn_held();
       check_counters(8'hFF);
       finish_run();
    endtask
@@ -1637,6 +1642,160 @@ module narooma_rpl_tb;
          end else if (first_second < last_first) begin
             fail($sformatf("slice %0d: target %0d took the turn from target %0d, which still had a positive deficit and a copy waiting",
                            s, second[s], first[s]));
+         end
+      end
+   endtask
+
+   // A heavy target holds the turn through a run of 64-byte copies while
+   // lighter targets wait, until its deficit is spent. Behind held egress,
+   // each slice stores three plug frames to a target of its own, the first
+   // long enough to stop the reader inside it, so that the plug fills the
+   // reader and the command queue. Then come six frames that all wait in the
+   // window: a long frame that leaves the heavy target a small deficit, three
+   // or four 64-byte frames to it, and one or two to lighter targets, in an
+   // order that differs between slices. No frame waits behind the window and
+   // every frame is closed when it is picked, so the scheduler model gives
+   // the exact order of the copies and the segments of each target. The
+   // second round takes one segment more from the heavy target.
+   task automatic turn_held();
+      localparam int PLUG_BYTES  = 768;
+      localparam int SHORT_BYTES = 64;
+      int    plug[NUM_SLICES]         = '{0, 1, 2, 3, 4, 21, 6, 7};
+      int    heavy[NUM_SLICES]        = '{8, 9, 10, 11, 12, 5, 14, 15};
+      int    light[NUM_SLICES]        = '{16, 17, 18, 19, 20, 22, 30, 23};
+      int    heavy_weight[NUM_SLICES] = '{2, 3, 2, 4, 2, 3, 3, 4};
+      int    light_weight[NUM_SLICES] = '{1, 1, 1, 1, 1, 2, 2, 1};
+      int    left_over[NUM_SLICES]    = '{6, 5, 7, 5, 8, 2, 3, -3};
+      string layout[NUM_SLICES]       = '{"Hhhhhl", "lHhhhh", "Hhlhhh", "Hhhhlm", "lHhhhh", "Hhhhll", "Hlhhhh",
+                                          "Hlhhhh"};
+      int    second_light             = 27;
+      int    second_weight            = 2;
+      rpl_scheduler_model model[NUM_SLICES];
+      int    target;
+      int    segs;
+      int    idle;
+      int    heavy_ahead;
+      string seen;
+      string expected;
+      longint seen_segs[NUM_TARGETS];
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         reg_write_model(ADDR_WEIGHT + 16'(heavy[s]), heavy_weight[s]);
+         reg_write_model(ADDR_WEIGHT + 16'(light[s]), light_weight[s]);
+      end
+      reg_write_model(ADDR_WEIGHT + 16'(second_light), second_weight);
+      set_valid(1000);
+
+      for (int round = 0; round < 2; round++) begin
+         set_ready(0);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            model[s] = new();
+            foreach (model[s].quantum[t]) begin
+               model[s].set_weight(t, top.effective_weight(t));
+            end
+
+            // Plug, picked one frame at a time as it arrives
+            for (int f = 0; f < 3; f++) begin
+               queue_frame(s, 11, 0, plug[s], f == 0 ? PLUG_BYTES : SHORT_BYTES);
+               void'(model[s].add_frame(plug[s], '0, f == 0 ? PLUG_BYTES / SEG_BYTES : 2));
+               void'(model[s].pick());
+            end
+
+            for (int i = 0; i < layout[s].len(); i++) begin
+               case (layout[s][i])
+                  "H": begin
+                     segs   = QUANTUM_SEGS * heavy_weight[s] - left_over[s] + round;
+                     target = heavy[s];
+                     queue_frame(s, 11, 0, target, SEG_BYTES * segs - rng.range(0, 31));
+                  end
+                  "h": begin
+                     segs   = 2;
+                     target = heavy[s];
+                     queue_frame(s, 11, 0, target, SHORT_BYTES);
+                  end
+                  "l": begin
+                     segs   = 2;
+                     target = light[s];
+                     queue_frame(s, 11, 0, target, SHORT_BYTES);
+                  end
+                  default: begin
+                     segs   = 2;
+                     target = second_light;
+                     queue_frame(s, 11, 0, target, SHORT_BYTES);
+                  end
+               endcase
+               void'(model[s].add_frame(target, '0, segs));
+            end
+
+            // Expected picks
+            while (model[s].pick() >= 0) begin
+            end
+         end
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            while (send_queue[s].size() > 0) @(posedge core_clk);
+         end
+         wait_cycles(32);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            egress_order[s].delete();
+            order_segs[s].delete();
+            order_sop_cycle[s].delete();
+         end
+         record_order = 1;
+         set_ready(1000);
+         drain(4000);
+         record_order = 0;
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            seen     = "";
+            expected = "";
+            foreach (egress_order[s][i]) begin
+               seen = {seen, $sformatf(" %0d:%0d", egress_order[s][i], order_segs[s][i])};
+            end
+            foreach (model[s].pick_target[i]) begin
+               expected = {expected, $sformatf(" %0d:%0d", model[s].pick_target[i],
+                                               model[s].frame_segs[model[s].pick_frame[i]])};
+            end
+            if (seen != expected) begin
+               fail($sformatf("slice %0d turn round %0d: copies left as (target:segments)%s, the deficits give%s",
+                              s, round + 1, seen, expected));
+            end
+
+            // Segments per target over the round
+            foreach (seen_segs[t]) begin
+               seen_segs[t] = 0;
+            end
+            foreach (egress_order[s][i]) begin
+               seen_segs[egress_order[s][i]] += order_segs[s][i];
+            end
+            foreach (seen_segs[t]) begin
+               if (seen_segs[t] != model[s].charged[t]) begin
+                  fail($sformatf("slice %0d turn round %0d: target %0d took %0d segments, the model charged %0d",
+                                 s, round + 1, t, seen_segs[t], model[s].charged[t]));
+               end
+            end
+
+            heavy_ahead = 0;
+            foreach (egress_order[s][i]) begin
+               if (egress_order[s][i] == light[s]) begin
+                  break;
+               end
+               if (egress_order[s][i] == heavy[s]) begin
+                  heavy_ahead++;
+               end
+            end
+            idle = 0;
+            for (int i = 1; i < order_sop_cycle[s].size(); i++) begin
+               idle += int'(order_sop_cycle[s][i] - order_sop_cycle[s][i-1]) - order_segs[s][i-1];
+            end
+            $display("slice %0d turn round %0d:%s, %0d heavy copies before the light one, %0d refills, %0d idle egress cycles",
+                     s, round + 1, seen, heavy_ahead, model[s].refills, idle);
+            // The command queue holds two picks ahead, which covers the cycles
+            // of a refill, so copies of closed frames leave back to back.
+            if (idle != 0) begin
+               fail($sformatf("slice %0d turn round %0d: %0d idle egress cycles between copies of closed frames with egress ready",
+                              s, round + 1, idle));
+            end
          end
       end
    endtask
