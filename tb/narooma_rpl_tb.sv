@@ -187,6 +187,11 @@ module narooma_rpl_tb;
    int        egress_order[NUM_SLICES][$];
    int        order_segs[NUM_SLICES][$];
    longint    order_sop_cycle[NUM_SLICES][$];
+   bit        record_copies;
+   rpl_frame  copy_frame[NUM_SLICES][$];
+   int        copy_target[NUM_SLICES][$];
+   bit        copy_mirror[NUM_SLICES][$];
+   seg_t      copy_head[NUM_SLICES][$];
    rpl_share_check share_check[NUM_SLICES];
 
    // Resets as the bench drives them
@@ -292,6 +297,23 @@ module narooma_rpl_tb;
       end
    endfunction
 
+   // Every copy seen at egress, matched or not
+   function automatic void record_copy(int s, rpl_frame frame);
+      copy_frame[s].push_back(frame);
+      copy_target[s].push_back(collect_target[s]);
+      copy_mirror[s].push_back(collect_mirror[s]);
+      copy_head[s].push_back(collect_segs[s][0]);
+   endfunction
+
+   function automatic void clear_copies();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         copy_frame[s].delete();
+         copy_target[s].delete();
+         copy_mirror[s].delete();
+         copy_head[s].delete();
+      end
+   endfunction
+
    task automatic egress_edge(input int s);
       logic [12:0] fields;
       rpl_frame    frame;
@@ -341,6 +363,9 @@ module narooma_rpl_tb;
                                               int'(egr_empty[5*s +: 5]), collect_cycles[s], measure_latency);
             if (frame != null) begin
                copy_done(s, frame, collect_target[s], collect_mirror[s], collect_cycles[s][0]);
+            end
+            if (record_copies) begin
+               record_copy(s, frame);
             end
             top.slices[s].retire();
             collecting[s] = 0;
@@ -1399,9 +1424,84 @@ module narooma_rpl_tb;
          wait_cycles(rng.range(60, 150));
       end
       drain(20000);
+      queue_room();
       check_counters(8'hFF);
       check_occupancy_zero(32'hFFFF_FFFF);
       finish_run();
+   endtask
+
+   // Picks around a full command queue. Behind held egress, each slice
+   // stores a run of two-segment frames to one target, and egress then opens
+   // at random, about two cycles in three. The reader ends a copy every two
+   // to four cycles, so after many picks the command queue has no room in
+   // the next cycle and has room again one or two cycles later, while the
+   // target still has at least two more copies in the window. Every copy
+   // must leave exactly once and in frame order.
+   task automatic queue_room();
+      localparam int FRAMES = 20;
+      int target[NUM_SLICES];
+      int times_seen[FRAMES];
+      int expected;
+      int index;
+
+      set_valid(1000);
+      set_ready(0);
+      keep_heads = 1;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         target[s] = 24 + s;
+         heads[s].delete();
+         for (int f = 0; f < FRAMES; f++) begin
+            queue_frame(s, 9, 0, target[s], rng.range(33, 64));
+         end
+      end
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         while (send_queue[s].size() > 0) @(posedge core_clk);
+      end
+      wait_cycles(8);
+      clear_copies();
+      record_copies = 1;
+      set_ready(650);
+      drain(4000);
+      record_copies = 0;
+      keep_heads    = 0;
+      set_ready(1000);
+
+      // Each copy is told apart by its first segment
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (heads[s].size() != FRAMES) begin
+            fail($sformatf("slice %0d: %0d of %0d frames taken at ingress", s, heads[s].size(), FRAMES));
+            continue;
+         end
+         foreach (times_seen[f]) begin
+            times_seen[f] = 0;
+         end
+         expected = 0;
+         foreach (copy_head[s][i]) begin
+            index = -1;
+            foreach (heads[s][f]) begin
+               if (heads[s][f].data[0] == copy_head[s][i]) begin
+                  index = f;
+               end
+            end
+            if (index < 0 || copy_target[s][i] != target[s] || copy_mirror[s][i]) begin
+               fail($sformatf("slice %0d: %s copy %0d to target %0d is of no frame sent to target %0d", s,
+                              copy_mirror[s][i] ? "tagged" : "normal", i, copy_target[s][i], target[s]));
+               continue;
+            end
+            times_seen[index]++;
+            if (index != expected) begin
+               fail($sformatf("slice %0d: copy %0d to target %0d is of frame %0d of the run, frame %0d was next",
+                              s, i, target[s], index, expected));
+            end
+            expected = index + 1;
+         end
+         foreach (times_seen[f]) begin
+            if (times_seen[f] != 1) begin
+               fail($sformatf("slice %0d: frame %0d of the run left %0d times to target %0d", s, f, times_seen[f],
+                              target[s]));
+            end
+         end
+      end
    endtask
 
    // ==========================================================================
@@ -2746,6 +2846,7 @@ module narooma_rpl_tb;
       ack_count          = 0;
       measure_latency    = 0;
       record_order       = 0;
+      record_copies      = 0;
       keep_heads         = 0;
       drop_exempt        = 0;
       core_rst_n         = 0;
