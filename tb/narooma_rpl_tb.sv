@@ -1692,21 +1692,24 @@ module narooma_rpl_tb;
       end
    endtask
 
-   // A target keeps the turn through its held-off cycles. Behind held
-   // egress, each slice picks a run of one-segment frames to its first target
-   // until the command queue is full, so that target holds the turn with most
-   // of its quantum left. Its last frames wait in the window, and behind them
-   // frames to a second target, whose copies are eligible as soon as egress
-   // opens. The runs differ in length from slice to slice, so the waiting
-   // frames sit in different window slots. One-segment copies drain the
-   // command queue faster than one pick every second cycle, so the held-off
-   // cycles find room in the queue. Every copy to the first target must
-   // still leave before the first copy to the second.
+   // A target keeps the turn while it stays eligible. Behind held egress,
+   // each slice picks a run of one-segment frames to its first target until
+   // the command queue is full, so that target holds the turn with most of
+   // its quantum left. Its later frames wait in the window and the
+   // descriptor queue, and behind them come frames to a second target, whose
+   // copies are eligible as soon as egress opens. The runs differ in length
+   // from slice to slice, so the waiting frames sit in different window
+   // slots. Every copy to the first target must leave before the first copy
+   // to the second. The first target is picked in consecutive cycles, so its
+   // one-segment copies must also leave back to back, with no idle egress
+   // cycle between two of them.
    task automatic turn_kept();
       int  first[NUM_SLICES];
       int  second[NUM_SLICES];
       int  last_first;
       int  first_second;
+      int  idle;
+      int  gaps;
 
       set_valid(1000);
       set_ready(0);
@@ -1714,6 +1717,8 @@ module narooma_rpl_tb;
          first[s]  = 2;
          second[s] = 10;
          egress_order[s].delete();
+         order_segs[s].delete();
+         order_sop_cycle[s].delete();
          for (int f = 0; f < 12 + 3 * s; f++) begin
             queue_frame(s, 11, 0, first[s], rng.range(1, 32));
          end
@@ -1742,6 +1747,28 @@ module narooma_rpl_tb;
          end else if (first_second < last_first) begin
             fail($sformatf("slice %0d: target %0d took the turn from target %0d, which still had a positive deficit and a copy waiting",
                            s, second[s], first[s]));
+         end
+
+         // Idle egress cycles inside the first target's run
+         idle = 0;
+         gaps = 0;
+         for (int i = 1; i < egress_order[s].size(); i++) begin
+            if (egress_order[s][i] == first[s] && egress_order[s][i-1] == first[s]) begin
+               int gap;
+               gap = int'(order_sop_cycle[s][i] - order_sop_cycle[s][i-1]) - order_segs[s][i-1];
+               if (gap != 0) begin
+                  idle += gap;
+                  gaps++;
+               end
+            end
+         end
+         if (s == 0 || idle != 0) begin
+            $display("slice %0d turn kept: %0d copies to target %0d, %0d idle egress cycles in %0d gaps", s,
+                     last_first + 1, first[s], idle, gaps);
+         end
+         if (idle != 0) begin
+            fail($sformatf("slice %0d: %0d idle egress cycles in %0d gaps between consecutive one-segment copies to target %0d, which held the turn",
+                           s, idle, gaps, first[s]));
          end
       end
    endtask
