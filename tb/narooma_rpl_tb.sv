@@ -1608,6 +1608,7 @@ module narooma_rpl_tb;
       turn_passes();
       turn_kept();
       turn_held();
+      turn_through_tags();
       check_counters(8'hFF);
       finish_run();
    endtask
@@ -1923,6 +1924,164 @@ module narooma_rpl_tb;
                fail($sformatf("slice %0d turn round %0d: %0d idle egress cycles between copies of closed frames with egress ready",
                               s, round + 1, idle));
             end
+         end
+      end
+   endtask
+
+   // The heavy target keeps the turn while its next copy waits for its tag
+   // word. Behind held egress, each slice stores the plug of turn_held, six
+   // one-segment frames to a filler target that fill the window, then four or
+   // five one-segment frames to a heavy target (weight 15), each with an
+   // extra copy to a sniffer, and one frame to a light target. The heavy and
+   // light frames wait in the descriptor queue. A stream of two-segment
+   // frames to a target held by its rate limit follows, and its head lookups
+   // take the lookup port every other cycle. Once egress opens and the filler
+   // frames are picked, the heavy frames enter the window and their tag words
+   // arrive one every two cycles, so the heavy target picks one copy, finds
+   // no next copy in the following cycle, and picks again a cycle later. The
+   // light target and the sniffer are eligible in those cycles. The egress
+   // order and the segments of every target must follow the scheduler model,
+   // in which the heavy target keeps the turn until its copies are out.
+   task automatic turn_through_tags();
+      localparam int PLUG_BYTES = 768;
+      localparam int FILLERS    = 6;
+      localparam int STREAM     = 48;
+      localparam int SNIFFER    = 25;
+      localparam int BLOCKED    = 31;
+      localparam int ENTRY_SRC  = 14;
+      int    plug[NUM_SLICES]         = '{16, 17, 18, 19, 20, 21, 22, 23};
+      int    filler[NUM_SLICES]       = '{0, 1, 2, 3, 4, 5, 6, 7};
+      int    heavy[NUM_SLICES]        = '{9, 13, 9, 13, 9, 13, 9, 13};
+      int    light[NUM_SLICES]        = '{24, 28, 29, 26, 28, 24, 26, 29};
+      int    heavy_frames[NUM_SLICES] = '{4, 5, 5, 4, 5, 4, 4, 5};
+      rpl_scheduler_model model[NUM_SLICES];
+      int    first[NUM_SLICES];
+      int    expected_copies[NUM_SLICES];
+      int    heavy_run;
+      bit    done;
+      string seen;
+      string expected;
+      longint seen_segs[NUM_TARGETS];
+
+      // The sniffer and the light targets already have a weight of 1
+      reg_write_model(ADDR_WEIGHT + 16'(9), 15);
+      reg_write_model(ADDR_WEIGHT + 16'(13), 15);
+      program_lookup(8'hFF, lookup_index(ENTRY_SRC, 1), 32'h1 << SNIFFER, 32'h7A95_0001);
+
+      // A rate of 1/256 into an empty bucket of depth 0 never gives a token
+      reg_write_model(ADDR_BURST + 16'(BLOCKED), 0);
+      reg_write_model(ADDR_RATE + 16'(BLOCKED), 1);
+
+      set_valid(1000);
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         model[s] = new();
+         foreach (model[s].quantum[t]) begin
+            model[s].set_weight(t, top.effective_weight(t));
+         end
+         model[s].rate_ok[BLOCKED] = 0;
+         first[s] = top.slices[s].next_seq;
+
+         // Plug, picked one frame at a time as it arrives
+         for (int f = 0; f < 3; f++) begin
+            queue_frame(s, 11, 0, plug[s], f == 0 ? PLUG_BYTES : 64);
+            void'(model[s].add_frame(plug[s], '0, f == 0 ? PLUG_BYTES / SEG_BYTES : 2));
+            void'(model[s].pick());
+         end
+
+         for (int f = 0; f < FILLERS; f++) begin
+            queue_frame(s, 11, 0, filler[s], rng.range(1, 32));
+            void'(model[s].add_frame(filler[s], '0, 1));
+         end
+         for (int f = 0; f < heavy_frames[s]; f++) begin
+            queue_frame(s, ENTRY_SRC, 1, heavy[s], rng.range(1, 16));
+            void'(model[s].add_frame(heavy[s], 32'h1 << SNIFFER, 1));
+         end
+         queue_frame(s, 11, 0, light[s], rng.range(1, 32));
+         void'(model[s].add_frame(light[s], '0, 1));
+         for (int f = 0; f < STREAM; f++) begin
+            queue_frame(s, 11, 0, BLOCKED, rng.range(33, 64));
+            void'(model[s].add_frame(BLOCKED, '0, 2));
+         end
+
+         // Expected picks, the blocked stream last
+         while (model[s].pick() >= 0) begin
+         end
+         expected_copies[s] = model[s].pick_target.size();
+         model[s].rate_ok[BLOCKED] = 1;
+         while (model[s].pick() >= 0) begin
+         end
+      end
+
+      // Egress opens with the stream under way
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         while (send_queue[s].size() > 2 * (STREAM - 4)) @(posedge core_clk);
+      end
+      clear_copies();
+      record_copies = 1;
+      set_ready(1000);
+
+      // Everything but the stream out, then the stream let go
+      done = 0;
+      for (int wait_for = 0; wait_for < 2000 && !done; wait_for++) begin
+         @(posedge core_clk);
+         done = 1;
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            if (copy_frame[s].size() < expected_copies[s]) done = 0;
+         end
+      end
+      reg_write_model(ADDR_RATE + 16'(BLOCKED), 0);
+      drain(4000);
+      record_copies = 0;
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         seen     = "";
+         expected = "";
+         foreach (copy_frame[s][i]) begin
+            if (copy_frame[s][i] == null) begin
+               seen = {seen, $sformatf(" %0d?", copy_target[s][i])};
+            end else begin
+               seen = {seen, $sformatf(" %0d%s:%0d", copy_target[s][i], copy_mirror[s][i] ? "x" : "",
+                                       copy_frame[s][i].seq - first[s])};
+            end
+         end
+         foreach (model[s].pick_target[i]) begin
+            expected = {expected, $sformatf(" %0d%s:%0d", model[s].pick_target[i],
+                                            model[s].pick_mirror[i] ? "x" : "", model[s].pick_frame[i])};
+         end
+         if (seen != expected) begin
+            fail($sformatf("slice %0d turn through tag reads: copies left as (target:frame, x for tagged)%s, the deficits give%s",
+                           s, seen, expected));
+         end
+
+         // Segments per target
+         foreach (seen_segs[t]) begin
+            seen_segs[t] = 0;
+         end
+         foreach (copy_frame[s][i]) begin
+            if (copy_frame[s][i] != null) begin
+               seen_segs[copy_target[s][i]] += copy_frame[s][i].segments();
+            end
+         end
+         foreach (seen_segs[t]) begin
+            if (seen_segs[t] != model[s].charged[t]) begin
+               fail($sformatf("slice %0d turn through tag reads: target %0d took %0d segments, the model charged %0d",
+                              s, t, seen_segs[t], model[s].charged[t]));
+            end
+         end
+
+         // Heavy copies in a row from the first one
+         heavy_run = 0;
+         foreach (copy_target[s][i]) begin
+            if (copy_target[s][i] == heavy[s]) begin
+               heavy_run++;
+            end else if (heavy_run > 0) begin
+               break;
+            end
+         end
+         if (s == 0 || seen != expected) begin
+            $display("slice %0d turn through tag reads: %0d of %0d heavy copies in one run, %0d copies in all",
+                     s, heavy_run, heavy_frames[s], copy_frame[s].size());
          end
       end
    endtask
