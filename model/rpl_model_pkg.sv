@@ -141,6 +141,9 @@ package rpl_model_pkg;
       longint    head_cycle;
       longint    eop_cycle;
 
+      // Earlier frames with a copy yet to leave, at the head
+      int        frames_ahead;
+
       // Lookup outcomes the frame may have taken, {tag word, extra mask}
       bit [63:0] choices[$];
 
@@ -370,6 +373,12 @@ package rpl_model_pkg;
             open_frame.dest_func  = dest_func;
             open_frame.index      = lookup_index(src_func, vlan_class);
             open_frame.head_cycle = cycle;
+            open_frame.frames_ahead = 0;
+            foreach (frames[i]) begin
+               if (frames[i].copies_open > 0) begin
+                  open_frame.frames_ahead++;
+               end
+            end
             next_seq++;
             admit(open_frame, droppable);
             frames.push_back(open_frame);

@@ -1043,6 +1043,8 @@ module narooma_rpl_tb;
       queue_frame(2, 0, 0, 9, 256);
       drain(60000);
 
+      tags_under_lookups();
+
       // Bursts of one-segment reads from one bank. A frame of at most 16
       // bytes with eight tagged copies, each of one segment, is read in eight
       // consecutive cycles from one ring address while the frames behind it
@@ -1064,6 +1066,99 @@ module narooma_rpl_tb;
       check_counters(8'hFF);
       check_occupancy_zero(32'hFFFF_FFFF);
       finish_run();
+   endtask
+
+   // Tag words read while head lookups hold the lookup port. Each slice
+   // takes a stream of two-segment frames at full rate, over three entries
+   // with one, two and four extra copies and a tag word each. Egress cannot
+   // keep up, so the window fills and most frames move in from the descriptor
+   // queue, each slot waiting for its tag word while the heads behind it take
+   // the port every other cycle. During the stream, entry 4 is written with a
+   // new mask and tag word and read back on every other slice, and frames on
+   // entry 4 follow. Every tagged copy must carry the tag word of its own
+   // entry as it stood at the head, so a tag word left in a slot by its last
+   // frame, or the response of another access, would show.
+   task automatic tags_under_lookups();
+      localparam int FRAMES      = 64;
+      localparam int AFTER_WRITE = 4;
+      localparam int QUEUED_AT   = WINDOW_FRAMES + 9;
+      int        source[3] = '{1, 2, 3};
+      bit [63:0] rewritten;
+      int        queued;
+      int        tag_copies;
+      int        from_queue;
+      bit [31:0] expected_tag;
+
+      rewritten = {32'h5EED_0004, 32'h0001_0000};
+      set_ready(1000);
+      set_valid(1000);
+      keep_heads = 1;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         heads[s].delete();
+         for (int f = 0; f < FRAMES; f++) begin
+            queue_frame(s, source[f % 3], source[f % 3], 8 + s, rng.range(33, 48));
+         end
+      end
+      clear_copies();
+      record_copies = 1;
+
+      program_lookup(8'hFF, lookup_index(4, 0), rewritten[31:0], rewritten[63:32]);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (s % 2 == 0) begin
+            reg_check(slice_address(s, lookup_index(4, 0)));
+         end
+         for (int f = 0; f < AFTER_WRITE; f++) begin
+            queue_frame(s, 4, 0, 8 + s, rng.range(33, 48));
+         end
+      end
+      drain(20000);
+      record_copies = 0;
+      keep_heads    = 0;
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         queued     = 0;
+         tag_copies = 0;
+         from_queue = 0;
+         foreach (heads[s][f]) begin
+            if (heads[s][f].frames_ahead >= QUEUED_AT) begin
+               queued++;
+            end
+         end
+         foreach (copy_frame[s][i]) begin
+            rpl_frame frame;
+            frame = copy_frame[s][i];
+            if (!copy_mirror[s][i]) begin
+               continue;
+            end
+            if (frame == null) begin
+               fail($sformatf("slice %0d: tagged copy to target %0d with tag word %08h fits no frame waiting for it",
+                              s, copy_target[s][i], copy_head[s][i][31:0]));
+               continue;
+            end
+            tag_copies++;
+            if (frame.frames_ahead >= QUEUED_AT) begin
+               from_queue++;
+            end
+            if (frame.choices.size() != 1) begin
+               fail($sformatf("bench error: %s has %0d lookup outcomes, with no write to its entry",
+                              frame.name(), frame.choices.size()));
+               continue;
+            end
+            expected_tag = frame.choices[0][63:32];
+            if (copy_head[s][i][31:0] != expected_tag) begin
+               fail($sformatf("%s: tagged copy to target %0d carries tag word %08h, its entry %0d held %08h at the head",
+                              frame.name(), copy_target[s][i], copy_head[s][i][31:0], frame.index, expected_tag));
+            end
+         end
+         if (s == 0) begin
+            $display("slice %0d tags under head lookups: %0d frames, %0d behind a full window, %0d tagged copies, %0d of them from the descriptor queue",
+                     s, heads[s].size(), queued, tag_copies, from_queue);
+         end
+         if (from_queue < FRAMES) begin
+            fail($sformatf("slice %0d: only %0d tagged copies of frames taken from the descriptor queue", s,
+                           from_queue));
+         end
+      end
    endtask
 
    // ==========================================================================
