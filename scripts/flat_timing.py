@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
 import fnmatch
 import json
 import os
@@ -24,6 +25,7 @@ from layout_stage import (VTS, CheckError, is_clocked, is_routed, latest_stage, 
 CORNERS = ["SS", "FF"]
 MODES = ["func", "shift"]
 SLICE_MACROS = ["fakeram_256x128", "fakeram7_128x64"]
+EXTRACTOR = "OpenROAD"
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -58,26 +60,65 @@ def run_tool(command, script, env, log):
 # Parasitics
 # ------------------------------------------------------------------------------
 
-def parasitics(level, build, stage, def_path, out_dir, sta, given):
-    """SPEF of one level: given, the flow's extraction, or made here."""
+def spef_writer(path):
+    """Design and program named in a SPEF's header."""
+    fields = {}
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            match = re.match(r'\*(DESIGN|PROGRAM) "(.*)"', line)
+            if match:
+                fields[match.group(1)] = match.group(2)
+            if line.startswith("*NAME_MAP") or line.startswith("*D_NET") or len(fields) == 2:
+                break
+    return fields.get("DESIGN"), fields.get("PROGRAM")
+
+
+def usable_spef(level, path, def_path):
+    """A routed level's SPEF counts only from OpenROAD's extractor, and only if as new as the DEF."""
+    design, program = spef_writer(path)
+    if design != level:
+        return f"{path} is for design {design}, not {level}"
+    if program != EXTRACTOR:
+        return f"{path} was written by {program}, not by {EXTRACTOR}'s extractor"
+    if os.path.getmtime(path) < os.path.getmtime(def_path):
+        return f"{path} is older than {def_path}"
+    return None
+
+
+def parasitics(level, build, stage, def_path, out_dir, sta, openroad, given):
+    """SPEF of one level: given, the flow's own if OpenROAD wrote it, or made here.
+
+    Returns the path, how it was made, and the command that still has to make it.
+    """
     if given:
         if not os.path.isfile(given):
             raise CheckError(f"{level}: no SPEF {given}")
-        return given, "given"
+        if is_routed(level, stage):
+            problem = usable_spef(level, given, def_path)
+            if problem:
+                raise CheckError(f"{level}: {problem}")
+        return given, "given", None
     os.makedirs(out_dir, exist_ok=True)
     if is_routed(level, stage):
         flow_spef = os.path.join(build, level, stage + ".spef")
-        if os.path.isfile(flow_spef) and os.path.getmtime(flow_spef) >= os.path.getmtime(def_path):
-            return flow_spef, "extracted by the flow"
+        if os.path.isfile(flow_spef) and not usable_spef(level, flow_spef, def_path):
+            return flow_spef, "extracted by OpenROAD in the flow", None
         spef = os.path.join(out_dir, f"{level}_{stage}_extracted.spef")
-        kind = "extracted here"
-        script = os.path.join(SCRIPTS, "extract_parasitics.tcl")
-    else:
-        spef = os.path.join(out_dir, f"{level}_{stage}_estimated.spef")
-        kind = "estimated from placement"
-        script = os.path.join(SCRIPTS, "estimate_parasitics.tcl")
+        if os.path.isfile(spef) and not usable_spef(level, spef, def_path):
+            return spef, "extracted by OpenROAD here", None
+        kind = "extracted by OpenROAD here"
+        env = {
+            "CHECK_LEFS": " ".join(lefs(level, build)),
+            "CHECK_DEF": def_path,
+            "CHECK_RULES": os.path.join(platform_dir(), "rcx_patterns.rules"),
+            "CHECK_SPEF": spef + ".part",
+        }
+        job = (openroad, os.path.join(SCRIPTS, "extract_parasitics.tcl"), env,
+               os.path.join(out_dir, f"{level}_{stage}_parasitics.log"), spef)
+        return spef, kind, job
+    spef = os.path.join(out_dir, f"{level}_{stage}_estimated.spef")
     if os.path.isfile(spef) and os.path.getmtime(spef) >= os.path.getmtime(def_path):
-        return spef, kind
+        return spef, "estimated from placement", None
     libs = kit_libs("SS")
     if level == "narooma_rpl":
         libs = libs + [os.path.join(build, "narooma_rpl", "views", "rpl_slice_SS.lib")]
@@ -86,12 +127,24 @@ def parasitics(level, build, stage, def_path, out_dir, sta, given):
         "CHECK_LIBS": " ".join(libs),
         "CHECK_DEF": def_path,
         "CHECK_RC": os.path.join(platform_dir(), "setRC.tcl"),
-        "CHECK_RULES": os.path.join(platform_dir(), "rcx_patterns.rules"),
         "CHECK_SPEF": spef + ".part",
     }
-    run_tool(sta, script, env, os.path.join(out_dir, f"{level}_{stage}_parasitics.log"))
-    os.replace(spef + ".part", spef)
-    return spef, kind
+    job = (sta, os.path.join(SCRIPTS, "estimate_parasitics.tcl"), env,
+           os.path.join(out_dir, f"{level}_{stage}_parasitics.log"), spef)
+    return spef, "estimated from placement", job
+
+
+def make_parasitics(jobs):
+    """Both levels' extractions side by side, one thread each."""
+    def run(job):
+        command, script, env, log, spef = job
+        run_tool(command, script, env, log)
+        if not os.path.isfile(spef + ".part"):
+            raise CheckError(f"{os.path.basename(script)} wrote no {spef}.part, see {log}")
+        os.replace(spef + ".part", spef)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        for future in [pool.submit(run, job) for job in jobs]:
+            future.result()
 
 
 # ------------------------------------------------------------------------------
@@ -279,7 +332,12 @@ def main():
             netlists[level] = write_netlist(level, args.build, stage, def_path,
                                             os.path.join(args.build, "checks", "netlists"), openroad)
             spefs[level] = parasitics(level, args.build, stage, def_path,
-                                      os.path.join(args.build, "checks", "parasitics"), sta, given)
+                                      os.path.join(args.build, "checks", "parasitics"), sta, openroad, given)
+        make_parasitics([job for _, _, job in spefs.values() if job])
+        for level, (spef, _, _) in spefs.items():
+            problem = is_routed(level, stages[level]) and usable_spef(level, spef, layouts[level]["def"])
+            if problem:
+                raise CheckError(f"{level}: {problem}")
         propagated = all(is_clocked(level, stage) for level, stage in stages.items())
         port_map = os.path.join(args.out, "slice_ports.txt")
         port_count = write_port_map(netlists["rpl_slice"], port_map)
@@ -364,7 +422,8 @@ def main():
               f"{min(margins):>18.1f}")
     print(f"Port tables per instance: {os.path.join(args.out, 'ports.txt')}")
     with open(os.path.join(args.out, "result.json"), "w") as handle:
-        json.dump({"stages": stages, "layouts": layouts, "parasitics": {level: kind for level, (_, kind) in spefs.items()},
+        json.dump({"stages": stages, "layouts": layouts,
+                   "parasitics": {level: kind for level, (_, kind, _) in spefs.items()},
                    "propagated": propagated, "runs": results, "problems": problems,
                    "seconds": round(seconds, 1)}, handle, indent=1)
     if problems:
