@@ -204,12 +204,16 @@ def read_summary(path):
     with open(path) as handle:
         for line in handle:
             match = re.match(r"(setup|hold) worst_ps (\S+) total_ps (\S+) failing (\d+)$", line.strip())
-            if not match:
+            annotation = re.match(r"annotation unannotated_loaded (\d+) first (\S+)$", line.strip())
+            if match:
+                summary[match.group(1)] = {"worst": float(match.group(2)), "total": float(match.group(3)),
+                                           "failing": int(match.group(4))}
+            elif annotation:
+                summary["unannotated"] = {"count": int(annotation.group(1)), "first": annotation.group(2)}
+            else:
                 raise CheckError(f"{path}: unparsed line '{line.strip()}'")
-            summary[match.group(1)] = {"worst": float(match.group(2)), "total": float(match.group(3)),
-                                       "failing": int(match.group(4))}
-    if set(summary) != {"setup", "hold"}:
-        raise CheckError(f"{path}: setup or hold missing")
+    if set(summary) != {"setup", "hold", "unannotated"}:
+        raise CheckError(f"{path}: setup, hold or annotation missing")
     return summary
 
 
@@ -385,6 +389,9 @@ def main():
         for check in ("setup", "hold"):
             if summary[check]["worst"] < 0:
                 problems.append(f"{name} {check} {summary[check]['worst']:.1f} ps")
+        if summary["unannotated"]["count"]:
+            problems.append(f"{name}: {summary['unannotated']['count']} loaded nets without parasitics, "
+                            f"first driven by {summary['unannotated']['first']}")
         lines.append(f"== {name}: setup {summary['setup']['worst']:.1f} ps (TNS {summary['setup']['total']:.1f}, "
                      f"{summary['setup']['failing']} endpoints), hold {summary['hold']['worst']:.1f} ps "
                      f"({summary['hold']['failing']} endpoints)")

@@ -66,11 +66,39 @@ foreach {check min_max} {setup max hold min} {
     puts $summary [format "%s worst_ps %.2f total_ps %.2f failing %d" $check \
         [expr {$worst * 1e12}] [expr {$total * 1e12}] $failing]
 }
-close $summary
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 > $out.setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 > $out.hold.rpt
+
+# ------------------------------------------------------------------------------
+# Annotation
+# ------------------------------------------------------------------------------
+
+# Unread outputs (adder carries, spare SRAM data) have no wire and no
+# parasitics, so only drivers with a load count as unannotated.
 report_parasitic_annotation -report_unannotated > $out.parasitics.rpt
+set unannotated {}
+set report [open $out.parasitics.rpt]
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        error "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads]} {
+        lappend unannotated $name
+    }
+}
+close $report
+puts $summary [format "annotation unannotated_loaded %d first %s" [llength $unannotated] \
+    [expr {[llength $unannotated] ? [lindex $unannotated 0] : "-"}]]
+close $summary
 
 # ------------------------------------------------------------------------------
 # Slice ports
