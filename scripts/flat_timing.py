@@ -236,10 +236,10 @@ def number(text):
 
 
 def reference_latency(clock_rows):
-    """Mean core_clk arrival at each slice instance's registers."""
+    """Mean core_clk arrival at each slice instance's registers, SRAMs left out."""
     sums = {}
     for row in clock_rows:
-        if row["clock"] != "core_clk" or row["late_ps"] == "-":
+        if row["clock"] != "core_clk" or row["late_ps"] == "-" or not row["pin"].endswith("/CLK"):
             continue
         match = re.match(r"(u_slice_\d+)/", row["pin"])
         owner = match.group(1) if match else "top"
@@ -248,8 +248,57 @@ def reference_latency(clock_rows):
     return {owner: total / count for owner, (total, count) in sums.items()}
 
 
-def port_table(port_rows, budgets, mode, references, limits):
+def interface_of(group):
+    if group.startswith(("ing_", "egr_")):
+        return group[:3]
+    if group.startswith(("wgt_", "occ_", "cfg_")):
+        return "band"
+    if group == "core_rst_n":
+        return "reset"
+    return "test"
+
+
+INTERFACES = ["ing", "egr", "band", "reset", "test"]
+SPLIT = ["port", "hold", "buffer", "logic", "wire", "other"]
+
+
+def top_split(row, check, direction, reference, late, early):
+    """The margin of one port bit taken apart on the top's side of the slice pin.
+
+    allowance is what the top may spend past the slice pin: for an output the
+    budget beyond the top's own end requirement, moved by where the capture
+    clock lands against the slice's mean; for an input the budget less the
+    launch (clock, external delay or clock-to-output) against that mean.
+    """
+    if row["start_ps"] == "-":
+        return None
+    values = {name: float(row[f"{name}_ps"]) for name in ["start", "capture", "end"] + SPLIT}
+    spent = sum(values[name] for name in SPLIT)
+    if direction == "output" and check == "setup":
+        clock = values["capture"] - reference
+        allowance = clock + late - values["end"]
+        margin = allowance - spent
+    elif direction == "output":
+        clock = values["capture"] - reference
+        allowance = -clock - early - values["end"]
+        margin = allowance + spent
+    elif check == "setup":
+        clock = values["start"] - reference
+        allowance = late - clock
+        margin = allowance - spent
+    else:
+        clock = values["start"] - reference
+        allowance = clock - early
+        margin = allowance + spent
+    split = {name: values[name] for name in SPLIT}
+    return {"bit": row["bit"], "clock_ps": clock, "allowance_ps": allowance, "margin_ps": margin,
+            "hold_cells": int(row["hold_cells"]), "startpoint": row["startpoint"],
+            **{f"{name}_ps": value for name, value in split.items()}}
+
+
+def port_table(port_rows, side_rows, budgets, mode, references, limits):
     """Worst of each port group per instance, with the margin to its budget."""
+    sides = {(row["instance"], row["port"], row["check"]): row for row in side_rows}
     period, hold_uncertainty, setup_uncertainty = limits
     table = {}
     for row in port_rows:
@@ -274,18 +323,59 @@ def port_table(port_rows, budgets, mode, references, limits):
                 reference - early + hold_uncertainty - float(row["early_required_ps"]))
         key = (instance, group)
         current = table.setdefault(key, {"instance": instance, "port": group, "direction": direction,
-                                         "bits": 0, "budget_ps": late, "setup_ps": None, "setup_margin_ps": None,
-                                         "hold_ps": None, "hold_margin_ps": None})
+                                         "interface": interface_of(group), "bits": 0, "budget_ps": late,
+                                         "setup_ps": None, "setup_margin_ps": None, "hold_ps": None,
+                                         "hold_margin_ps": None, "short_bits": 0, "setup_split": None,
+                                         "hold_split": None})
         current["bits"] += 1
-        for name, value in (("setup_ps", setup), ("setup_margin_ps", setup_margin),
-                            ("hold_ps", hold), ("hold_margin_ps", hold_margin)):
+        if (setup_margin is not None and setup_margin < 0) or (hold_margin is not None and hold_margin < 0):
+            current["short_bits"] += 1
+        for name, value in (("setup_ps", setup), ("hold_ps", hold)):
             if value is not None and (current[name] is None or value < current[name]):
                 current[name] = value
+        for check, value in (("setup", setup_margin), ("hold", hold_margin)):
+            name = f"{check}_margin_ps"
+            if value is not None and (current[name] is None or value < current[name]):
+                current[name] = value
+                if (instance, group, check) not in sides:
+                    raise CheckError(f"no top-side split for {instance}/{group} {check}")
+                current[f"{check}_split"] = top_split(sides[(instance, group, check)], check, direction,
+                                                      reference, late, early)
     return list(table.values())
+
+
+def interface_table(ports):
+    """Worst slack and margin of each interface per instance."""
+    table = {}
+    for row in ports:
+        current = table.setdefault((row["instance"], row["interface"]), {})
+        for name in ("setup_ps", "setup_margin_ps", "hold_ps", "hold_margin_ps"):
+            if row[name] is not None and (current.get(name) is None or row[name] < current[name]):
+                current[name] = row[name]
+    return table
 
 
 def show(value):
     return "untimed" if value is None else f"{value:.1f}"
+
+
+def split_lines(name, result):
+    """Each port group short of its budget, with the top's side of its worst bit."""
+    lines = []
+    for row in sorted(result["ports"], key=lambda row: (row["instance"], row["port"])):
+        for check in ("setup", "hold"):
+            margin = row[f"{check}_margin_ps"]
+            split = row[f"{check}_split"]
+            if margin is None or margin >= 0:
+                continue
+            if split is None:
+                lines.append(f"{name:<9} {row['instance']:<10} {row['port']:<16} {check:<5} {margin:>7.1f}  no path")
+                continue
+            lines.append(f"{name:<9} {row['instance']:<10} {split['bit']:<20} {check:<5} {margin:>7.1f} "
+                         f"{split['clock_ps']:>7.1f} {split['allowance_ps']:>7.1f} "
+                         + " ".join(f"{split[f'{part}_ps']:>6.1f}" for part in SPLIT)
+                         + f" {split['hold_cells']:>5} {row['short_bits']:>5}  {split['startpoint']}")
+    return lines
 
 
 # ------------------------------------------------------------------------------
@@ -365,17 +455,18 @@ def main():
                     "CHECK_PORTS": port_map,
                     "CHECK_OUT": prefix,
                 }
-                for suffix in (".summary", ".ports.tsv", ".clocks.tsv"):
+                for suffix in (".summary", ".ports.tsv", ".sides.tsv", ".clocks.tsv"):
                     if os.path.exists(prefix + suffix):
                         os.remove(prefix + suffix)
                 run_tool(sta, os.path.join(SCRIPTS, "flat_timing.tcl"), env, prefix + ".log")
                 summary = read_summary(prefix + ".summary")
                 clock_rows = read_tsv(prefix + ".clocks.tsv", ["clock", "pin", "late_ps", "early_ps"])
                 port_rows = read_tsv(prefix + ".ports.tsv", ["instance", "port", "direction", "setup_ps"])
+                side_rows = read_tsv(prefix + ".sides.tsv", ["instance", "port", "check", "bit", "start_ps"])
                 if len(port_rows) != 8 * port_count:
                     raise CheckError(f"{name}: {len(port_rows)} port rows, not {8 * port_count}")
                 references = reference_latency(clock_rows)
-                table = port_table(port_rows, budgets, mode, references, limits)
+                table = port_table(port_rows, side_rows, budgets, mode, references, limits)
                 results[name] = {"summary": summary, "ports": table, "references": references}
     except (CheckError, OSError, KeyError, subprocess.TimeoutExpired) as error:
         print(f"FAIL flat timing: {error}")
@@ -399,12 +490,12 @@ def main():
             lines.append("")
             lines.append(f"{instance} (clock reference {result['references'][instance]:.1f} ps)")
             lines.append(f"  {'port':<16} {'dir':<6} {'bits':>4} {'budget':>7} {'setup':>8} {'margin':>8} "
-                         f"{'hold':>8} {'margin':>8}")
+                         f"{'hold':>8} {'margin':>8} {'short':>5}")
             for row in sorted((row for row in result["ports"] if row["instance"] == instance),
                               key=lambda row: row["port"]):
                 lines.append(f"  {row['port']:<16} {row['direction']:<6} {row['bits']:>4} {row['budget_ps']:>7.0f} "
                              f"{show(row['setup_ps']):>8} {show(row['setup_margin_ps']):>8} "
-                             f"{show(row['hold_ps']):>8} {show(row['hold_margin_ps']):>8}")
+                             f"{show(row['hold_ps']):>8} {show(row['hold_margin_ps']):>8} {row['short_bits']:>5}")
                 for column in ("setup_margin_ps", "hold_margin_ps"):
                     if row[column] is not None and row[column] < 0:
                         problems.append(f"{name} {instance}/{row['port']} {column.split('_')[0]} over budget "
@@ -416,18 +507,62 @@ def main():
     with open(os.path.join(args.out, "ports.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
+    # Interfaces per instance, every run
+    interfaces = {name: interface_table(result["ports"]) for name, result in results.items()}
+    instances = sorted({instance for table in interfaces.values() for instance, _ in table})
+    lines = []
+    for instance in instances:
+        references = ", ".join(f"{name} {result['references'][instance]:.1f}" for name, result in results.items())
+        lines.append(f"{instance} (mean register arrival {references} ps)")
+        lines.append(f"  {'interface':<10} {'run':<9} {'setup':>8} {'margin':>8} {'hold':>8} {'margin':>8}")
+        for interface in INTERFACES:
+            for name, table in interfaces.items():
+                row = table.get((instance, interface), {})
+                lines.append(f"  {interface:<10} {name:<9} {show(row.get('setup_ps')):>8} "
+                             f"{show(row.get('setup_margin_ps')):>8} {show(row.get('hold_ps')):>8} "
+                             f"{show(row.get('hold_margin_ps')):>8}")
+        lines.append("")
+    with open(os.path.join(args.out, "interfaces.txt"), "w") as handle:
+        handle.write("\n".join(lines))
+
+    # Where the top's side of each short port group spends its time
+    lines = [f"{'run':<9} {'instance':<10} {'worst bit':<20} {'check':<5} {'margin':>7} {'clock':>7} "
+             f"{'allows':>7} " + " ".join(f"{part:>6}" for part in SPLIT) + f" {'holds':>5} {'short':>5}  start"]
+    for name, result in results.items():
+        lines += split_lines(name, result)
+    with open(os.path.join(args.out, "shortfall.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
     seconds = time.time() - started
     print(f"slice {stages['rpl_slice']} ({spefs['rpl_slice'][1]}), top {stages['narooma_rpl']} "
           f"({spefs['narooma_rpl'][1]}), {'propagated' if propagated else 'ideal'} clocks")
-    print(f"{'run':<11} {'setup':>9} {'TNS':>10} {'fails':>6} {'hold':>8} {'fails':>6} {'worst port margin':>18}")
+    print(f"{'run':<11} {'setup':>9} {'TNS':>10} {'fails':>6} {'hold':>8} {'fails':>6} {'worst port margin':>18} "
+          f"{'short bits':>11}")
     for name, result in results.items():
         summary = result["summary"]
         margins = [row["setup_margin_ps"] for row in result["ports"] if row["setup_margin_ps"] is not None]
         margins += [row["hold_margin_ps"] for row in result["ports"] if row["hold_margin_ps"] is not None]
+        short = sum(row["short_bits"] for row in result["ports"])
         print(f"{name:<11} {summary['setup']['worst']:>9.1f} {summary['setup']['total']:>10.1f} "
               f"{summary['setup']['failing']:>6} {summary['hold']['worst']:>8.1f} {summary['hold']['failing']:>6} "
-              f"{min(margins):>18.1f}")
-    print(f"Port tables per instance: {os.path.join(args.out, 'ports.txt')}")
+              f"{min(margins):>18.1f} {short:>11}")
+    print()
+    print("Worst slice port of each interface over both modes and corners (ps; margin against the slice budget)")
+    print(f"{'instance':<10} {'interface':<10} {'setup':>8} {'run':<9} {'margin':>8} {'hold':>8} {'run':<9} {'margin':>8}")
+    for instance in instances:
+        for interface in INTERFACES:
+            worst = {}
+            for name, table in interfaces.items():
+                row = table.get((instance, interface), {})
+                for column in ("setup_ps", "setup_margin_ps", "hold_ps", "hold_margin_ps"):
+                    if row.get(column) is not None and (column not in worst or row[column] < worst[column][0]):
+                        worst[column] = (row[column], name)
+            cells = []
+            for column in ("setup_ps", "setup_margin_ps", "hold_ps", "hold_margin_ps"):
+                value, run = worst.get(column, (None, "-"))
+                cells.append(f"{show(value):>8}" + (f" {run:<9}" if not column.endswith("margin_ps") else ""))
+            print(f"{instance:<10} {interface:<10} " + " ".join(cells))
+    print(f"Tables: {os.path.join(args.out, 'interfaces.txt')}, ports.txt, shortfall.txt")
     with open(os.path.join(args.out, "result.json"), "w") as handle:
         json.dump({"stages": stages, "layouts": layouts,
                    "parasitics": {level: kind for level, (_, kind, _) in spefs.items()},

@@ -118,15 +118,91 @@ proc path_values {vertex min_max} {
     list [expr {$slack * 1e12}] [expr {[$path arrival] * 1e12}] [expr {[$path required] * 1e12}]
 }
 
+proc owner {name} {
+    if {[regexp {^(u_slice_\d+)/} $name -> slice]} {
+        return $slice
+    }
+    return top
+}
+
+# The part of the port's worst path outside the slice, split into port
+# buffers, hold buffers, other buffers and inverters, other top cells, wire,
+# and cells of the slices.
+# An input's part runs from the start to its load pin, an output's from its
+# driver pin to the end. The net that crosses the slice edge counts as top wire.
+proc top_side {pin_name min_max direction} {
+    set ends [find_timing_paths -through [get_pins $pin_name] -path_delay $min_max \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return {- - - - - - - - - - -}
+    }
+    set end [lindex $ends 0]
+    set points [get_property $end points]
+    set pins [lmap point $points {get_property $point pin}]
+    set names [lmap pin $pins {get_full_name $pin}]
+    set times [lmap point $points {expr {[get_property $point arrival]}}]
+    set at [lsearch -exact $names $pin_name]
+    if {$at < 0} {
+        error "$pin_name not on its own worst path"
+    }
+    if {$direction eq "input"} {
+        set first 1
+        set last $at
+    } else {
+        set first [expr {$at + 1}]
+        set last [expr {[llength $points] - 1}]
+    }
+    array set split {port 0.0 hold 0.0 buffer 0.0 logic 0.0 wire 0.0 other 0.0}
+    set hold_cells 0
+    for {set i $first} {$i <= $last} {incr i} {
+        set name [lindex $names $i]
+        set delay [expr {[lindex $times $i] - [lindex $times [expr {$i - 1}]]}]
+        set cell [file dirname $name]
+        set place [owner $name]
+        set is_port [expr {[string first / $name] < 0}]
+        if {$is_port || [get_property [lindex $pins $i] direction] ne "output"} {
+            set class wire
+        } elseif {$place ne "top"} {
+            set class other
+        } elseif {[string match hold* $cell]} {
+            set class hold
+            incr hold_cells
+        } elseif {[regexp {^(input|output)\d+$} $cell]} {
+            set class port
+        } elseif {[regexp {^(BUF|INV|HB)} [get_property [[lindex $pins $i] instance] ref_name]]} {
+            set class buffer
+        } else {
+            set class logic
+        }
+        set split($class) [expr {$split($class) + $delay}]
+    }
+    set capture [expr {([$end target_clk_arrival] - [$end target_clk_time] + [$end check_crpr]) * 1e12}]
+    list [expr {[lindex $times 0]}] $capture [expr {[$end margin] * 1e12}] $split(port) $split(hold) \
+        $split(buffer) $split(logic) $split(wire) $split(other) $hold_cells [lindex $names 0]
+}
+
 set ports_in [open $::env(CHECK_PORTS)]
 set port_lines [split [string trim [read $ports_in]] "\n"]
 close $ports_in
+
+# The bit furthest from its budget in each group: latest arrival at an input,
+# earliest required time at an output, and the reverse for hold. The budget
+# and the clock reference are the same for every bit of a group.
+proc keep_extreme {key value bit pin direction later} {
+    global extremes
+    if {![info exists extremes($key)]
+        || ($later && $value > [lindex $extremes($key) 0])
+        || (!$later && $value < [lindex $extremes($key) 0])} {
+        set extremes($key) [list $value $bit $pin $direction]
+    }
+}
 
 set ports [open $out.ports.tsv w]
 puts $ports "instance\tport\tdirection\tsetup_ps\tarrival_ps\trequired_ps\thold_ps\tearly_arrival_ps\tearly_required_ps"
 foreach slice $slices {
     foreach line $port_lines {
         set pins [lassign $line port direction]
+        set group [regsub {\[\d+\]$} $port ""]
         set setup {}
         set hold {}
         foreach name $pins {
@@ -139,9 +215,23 @@ foreach slice $slices {
                 if {[llength $late] && (![llength $setup] || [lindex $late 0] < [lindex $setup 0])} {
                     set setup $late
                 }
+                if {[llength $late]} {
+                    if {$direction eq "input"} {
+                        keep_extreme [list $slice $group setup] [lindex $late 1] $port "$slice/$name" $direction 1
+                    } else {
+                        keep_extreme [list $slice $group setup] [lindex $late 2] $port "$slice/$name" $direction 0
+                    }
+                }
                 set early [path_values $vertex min]
                 if {[llength $early] && (![llength $hold] || [lindex $early 0] < [lindex $hold 0])} {
                     set hold $early
+                }
+                if {[llength $early]} {
+                    if {$direction eq "input"} {
+                        keep_extreme [list $slice $group hold] [lindex $early 1] $port "$slice/$name" $direction 0
+                    } else {
+                        keep_extreme [list $slice $group hold] [lindex $early 2] $port "$slice/$name" $direction 1
+                    }
                 }
             }
         }
@@ -152,6 +242,20 @@ foreach slice $slices {
     }
 }
 close $ports
+
+# The top's side of the path of each group's furthest bit. Path objects from
+# find_timing_paths run out after about a thousand calls in one session, so
+# only these few hundred paths are traced.
+set sides [open $out.sides.tsv w]
+puts $sides [join {instance port check bit start_ps capture_ps end_ps port_ps hold_ps buffer_ps logic_ps wire_ps
+    other_ps hold_cells startpoint} "\t"]
+foreach key [lsort [array names extremes]] {
+    lassign $key slice group check
+    lassign $extremes($key) value bit pin direction
+    set min_max [expr {$check eq "setup" ? "max" : "min"}]
+    puts $sides [join [concat [list $slice $group $check $bit] [top_side $pin $min_max $direction]] "\t"]
+}
+close $sides
 
 # ------------------------------------------------------------------------------
 # Clock arrival at every register
