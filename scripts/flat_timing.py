@@ -480,9 +480,10 @@ def main():
         for check in ("setup", "hold"):
             if summary[check]["worst"] < 0:
                 problems.append(f"{name} {check} {summary[check]['worst']:.1f} ps")
+        # Without parasitics the slacks below mean little, so this leads the list.
         if summary["unannotated"]["count"]:
-            problems.append(f"{name}: {summary['unannotated']['count']} loaded nets without parasitics, "
-                            f"first driven by {summary['unannotated']['first']}")
+            problems.insert(0, f"{name}: {summary['unannotated']['count']} loaded nets without parasitics, "
+                               f"first driven by {summary['unannotated']['first']}")
         lines.append(f"== {name}: setup {summary['setup']['worst']:.1f} ps (TNS {summary['setup']['total']:.1f}, "
                      f"{summary['setup']['failing']} endpoints), hold {summary['hold']['worst']:.1f} ps "
                      f"({summary['hold']['failing']} endpoints)")
