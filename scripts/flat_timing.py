@@ -186,15 +186,6 @@ def budget_of(entries, port, mode):
     raise CheckError(f"no budget for slice port {port} in {mode} mode")
 
 
-def clock_limits(config, mode):
-    with open(config, "rb") as handle:
-        clocks = tomllib.load(handle).get("timing", {}).get("clock", [])
-    for entry in clocks:
-        if fnmatch.fnmatchcase("core_clk", entry["name"]) and mode in entry.get("modes", MODES):
-            return entry["period_ns"] * 1000, entry["uncertainty_ns"][0] * 1000, entry["uncertainty_ns"][1] * 1000
-    raise CheckError(f"{config}: no core_clk limits in {mode} mode")
-
-
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
@@ -262,85 +253,62 @@ INTERFACES = ["ing", "egr", "band", "reset", "test"]
 SPLIT = ["port", "hold", "buffer", "logic", "wire", "other"]
 
 
-def top_split(row, check, direction, reference, late, early):
-    """The margin of one port bit taken apart on the top's side of the slice pin.
+def top_split(row, direction, reference):
+    """The top's side of one port bit's flat path, and where its clock lands.
 
-    allowance is what the top may spend past the slice pin: for an output the
-    budget beyond the top's own end requirement, moved by where the capture
-    clock lands against the slice's mean; for an input the budget less the
-    launch (clock, external delay or clock-to-output) against that mean.
+    clock is the capture clock at the path's end (outputs) or the launch at its
+    start with the external delay or clock-to-output (inputs), against the
+    slice instance's mean register arrival.
     """
     if row["start_ps"] == "-":
         return None
-    values = {name: float(row[f"{name}_ps"]) for name in ["start", "capture", "end"] + SPLIT}
-    spent = sum(values[name] for name in SPLIT)
-    if direction == "output" and check == "setup":
-        clock = values["capture"] - reference
-        allowance = clock + late - values["end"]
-        margin = allowance - spent
-    elif direction == "output":
-        clock = values["capture"] - reference
-        allowance = -clock - early - values["end"]
-        margin = allowance + spent
-    elif check == "setup":
-        clock = values["start"] - reference
-        allowance = late - clock
-        margin = allowance - spent
-    else:
-        clock = values["start"] - reference
-        allowance = clock - early
-        margin = allowance + spent
-    split = {name: values[name] for name in SPLIT}
-    return {"bit": row["bit"], "clock_ps": clock, "allowance_ps": allowance, "margin_ps": margin,
-            "hold_cells": int(row["hold_cells"]), "startpoint": row["startpoint"],
-            **{f"{name}_ps": value for name, value in split.items()}}
+    values = {name: float(row[f"{name}_ps"]) for name in ["start", "capture"] + SPLIT}
+    clock = values["capture" if direction == "output" else "start"] - reference
+    return {"bit": row["bit"], "clock_ps": clock, "hold_cells": int(row["hold_cells"]),
+            "startpoint": row["startpoint"], **{f"{name}_ps": values[name] for name in SPLIT}}
 
 
-def port_table(port_rows, side_rows, budgets, mode, references, limits):
-    """Worst of each port group per instance, with the margin to its budget."""
+def port_table(port_rows, alone_rows, side_rows, budgets, mode, references):
+    """Worst of each port group per instance, with the margin to the slice budget.
+
+    The margin of a bit is its flat slack less the slack that the slice alone
+    has through the same pins under its own constraints, for setup and hold.
+    """
+    alone = {row["port"]: row for row in alone_rows}
     sides = {(row["instance"], row["port"], row["check"]): row for row in side_rows}
-    period, hold_uncertainty, setup_uncertainty = limits
     table = {}
     for row in port_rows:
         instance, port, direction = row["instance"], row["port"], row["direction"]
         if instance not in references:
             raise CheckError(f"no clock arrival at the registers of {instance}")
-        reference = references[instance]
+        if port not in alone:
+            raise CheckError(f"no slack of the slice alone for {port}")
         group = re.sub(r"\[\d+\]$", "", port)
         entry = budget_of(budgets, group, mode)
-        setup, hold = number(row["setup_ps"]), number(row["hold_ps"])
-        if direction == "input":
-            late = entry["input_ns"][1] * 1000
-            early = entry["input_ns"][0] * 1000
-            setup_margin = None if setup is None else reference + late - float(row["arrival_ps"])
-            hold_margin = None if hold is None else float(row["early_arrival_ps"]) - reference - early
-        else:
-            late = entry["output_ns"][1] * 1000
-            early = entry["output_ns"][0] * 1000
-            setup_margin = None if setup is None else (
-                float(row["required_ps"]) - (period + reference - late - setup_uncertainty))
-            hold_margin = None if hold is None else (
-                reference - early + hold_uncertainty - float(row["early_required_ps"]))
         key = (instance, group)
         current = table.setdefault(key, {"instance": instance, "port": group, "direction": direction,
-                                         "interface": interface_of(group), "bits": 0, "budget_ps": late,
-                                         "setup_ps": None, "setup_margin_ps": None, "hold_ps": None,
-                                         "hold_margin_ps": None, "short_bits": 0, "setup_split": None,
-                                         "hold_split": None})
+                                         "interface": interface_of(group), "bits": 0,
+                                         "budget_ps": entry[f"{direction}_ns"][1] * 1000, "short_bits": 0})
         current["bits"] += 1
-        if (setup_margin is not None and setup_margin < 0) or (hold_margin is not None and hold_margin < 0):
-            current["short_bits"] += 1
-        for name, value in (("setup_ps", setup), ("hold_ps", hold)):
-            if value is not None and (current[name] is None or value < current[name]):
-                current[name] = value
-        for check, value in (("setup", setup_margin), ("hold", hold_margin)):
-            name = f"{check}_margin_ps"
-            if value is not None and (current[name] is None or value < current[name]):
-                current[name] = value
-                if (instance, group, check) not in sides:
-                    raise CheckError(f"no top-side split for {instance}/{group} {check}")
-                current[f"{check}_split"] = top_split(sides[(instance, group, check)], check, direction,
-                                                      reference, late, early)
+        short = False
+        for check in ("setup", "hold"):
+            flat, own = number(row[f"{check}_ps"]), number(alone[port][f"{check}_ps"])
+            margin = None if flat is None or own is None else flat - own
+            short |= margin is not None and margin < 0
+            for name, value in ((f"{check}_ps", flat), (f"{check}_slice_ps", own), (f"{check}_margin_ps", margin)):
+                if value is not None and (current.get(name) is None or value < current[name]):
+                    current[name] = value
+                current.setdefault(name, None)
+        current["short_bits"] += short
+    for (instance, group), current in table.items():
+        for check in ("setup", "hold"):
+            current[f"{check}_split"] = None
+            if current[f"{check}_margin_ps"] is None:
+                continue
+            if (instance, group, check) not in sides:
+                raise CheckError(f"no top-side split for {instance}/{group} {check}")
+            current[f"{check}_split"] = top_split(sides[(instance, group, check)], current["direction"],
+                                                  references[instance])
     return list(table.values())
 
 
@@ -368,12 +336,8 @@ def split_lines(name, result):
             split = row[f"{check}_split"]
             if margin is None or margin >= 0:
                 continue
-            if split is None:
-                lines.append(f"{name:<9} {row['instance']:<10} {row['port']:<16} {check:<5} {margin:>7.1f}  no path")
-                continue
             lines.append(f"{name:<9} {row['instance']:<10} {split['bit']:<20} {check:<5} {margin:>7.1f} "
-                         f"{split['clock_ps']:>7.1f} {split['allowance_ps']:>7.1f} "
-                         + " ".join(f"{split[f'{part}_ps']:>6.1f}" for part in SPLIT)
+                         f"{split['clock_ps']:>7.1f} " + " ".join(f"{split[f'{part}_ps']:>6.1f}" for part in SPLIT)
                          + f" {split['hold_cells']:>5} {row['short_bits']:>5}  {split['startpoint']}")
     return lines
 
@@ -394,7 +358,6 @@ def main():
     parser.add_argument("--top-spef")
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE in place of the top's own")
     parser.add_argument("--slice-config", default="signoff/rpl_slice.toml")
-    parser.add_argument("--slice-limits", default="signoff/rpl_slice.limits.toml")
     args = parser.parse_args()
 
     started = time.time()
@@ -404,6 +367,7 @@ def main():
     sta = shlex.split(args.sta)
     openroad = shlex.split(args.openroad)
     sdc = {mode: f"constraints/narooma_rpl_{mode}.sdc" for mode in MODES}
+    slice_sdc = {mode: f"constraints/rpl_slice_{mode}.sdc" for mode in MODES}
     for item in args.sdc:
         mode, _, path = item.partition("=")
         if mode not in sdc:
@@ -435,30 +399,40 @@ def main():
         propagated = all(is_clocked(level, stage) for level, stage in stages.items())
         port_map = os.path.join(args.out, "slice_ports.txt")
         port_count = write_port_map(netlists["rpl_slice"], port_map)
-        for path in sdc.values():
+        for path in list(sdc.values()) + list(slice_sdc.values()):
             if not os.path.isfile(path):
                 raise CheckError(f"no SDC {path}")
 
         for mode in MODES:
-            limits = clock_limits(args.slice_limits, mode)
             for corner in CORNERS:
                 name = f"{mode}_{corner}"
                 prefix = os.path.abspath(os.path.join(args.out, name))
+                alone = os.path.abspath(os.path.join(args.out, f"slice_{name}"))
                 env = {
                     "CHECK_LIBS": " ".join(kit_libs(corner)),
                     "CHECK_SLICE_NETLIST": netlists["rpl_slice"],
-                    "CHECK_TOP_NETLIST": netlists["narooma_rpl"],
                     "CHECK_SLICE_SPEF": spefs["rpl_slice"][0],
-                    "CHECK_TOP_SPEF": spefs["narooma_rpl"][0],
-                    "CHECK_SDC": sdc[mode],
                     "CHECK_PROPAGATED": "1" if propagated else "0",
                     "CHECK_PORTS": port_map,
-                    "CHECK_OUT": prefix,
                 }
-                for suffix in (".summary", ".ports.tsv", ".sides.tsv", ".clocks.tsv"):
-                    if os.path.exists(prefix + suffix):
-                        os.remove(prefix + suffix)
-                run_tool(sta, os.path.join(SCRIPTS, "flat_timing.tcl"), env, prefix + ".log")
+                for path in (prefix, alone):
+                    for suffix in (".summary", ".ports.tsv", ".sides.tsv", ".clocks.tsv"):
+                        if os.path.exists(path + suffix):
+                            os.remove(path + suffix)
+
+                # The slice alone, as at its own sign-off
+                run_tool(sta, os.path.join(SCRIPTS, "flat_timing.tcl"),
+                         dict(env, CHECK_TOP_NETLIST="", CHECK_SDC=slice_sdc[mode], CHECK_OUT=alone), alone + ".log")
+                alone_summary = read_summary(alone + ".summary")
+                alone_rows = read_tsv(alone + ".ports.tsv", ["instance", "port", "direction", "setup_ps"])
+                if len(alone_rows) != port_count:
+                    raise CheckError(f"slice {name}: {len(alone_rows)} port rows, not {port_count}")
+
+                # Top and slices flat
+                run_tool(sta, os.path.join(SCRIPTS, "flat_timing.tcl"),
+                         dict(env, CHECK_TOP_NETLIST=netlists["narooma_rpl"], CHECK_TOP_SPEF=spefs["narooma_rpl"][0],
+                              CHECK_SDC=sdc[mode], CHECK_ALONE=alone + ".ports.tsv", CHECK_OUT=prefix),
+                         prefix + ".log")
                 summary = read_summary(prefix + ".summary")
                 clock_rows = read_tsv(prefix + ".clocks.tsv", ["clock", "pin", "late_ps", "early_ps"])
                 port_rows = read_tsv(prefix + ".ports.tsv", ["instance", "port", "direction", "setup_ps"])
@@ -466,8 +440,9 @@ def main():
                 if len(port_rows) != 8 * port_count:
                     raise CheckError(f"{name}: {len(port_rows)} port rows, not {8 * port_count}")
                 references = reference_latency(clock_rows)
-                table = port_table(port_rows, side_rows, budgets, mode, references, limits)
-                results[name] = {"summary": summary, "ports": table, "references": references}
+                table = port_table(port_rows, alone_rows, side_rows, budgets, mode, references)
+                results[name] = {"summary": summary, "slice_summary": alone_summary, "ports": table,
+                                 "references": references}
     except (CheckError, OSError, KeyError, subprocess.TimeoutExpired) as error:
         print(f"FAIL flat timing: {error}")
         return 1
@@ -481,22 +456,24 @@ def main():
             if summary[check]["worst"] < 0:
                 problems.append(f"{name} {check} {summary[check]['worst']:.1f} ps")
         # Without parasitics the slacks below mean little, so this leads the list.
-        if summary["unannotated"]["count"]:
-            problems.insert(0, f"{name}: {summary['unannotated']['count']} loaded nets without parasitics, "
-                               f"first driven by {summary['unannotated']['first']}")
+        for level, counted in (("flat", summary), ("slice alone", result["slice_summary"])):
+            if counted["unannotated"]["count"]:
+                problems.insert(0, f"{name} {level}: {counted['unannotated']['count']} loaded nets without "
+                                   f"parasitics, first driven by {counted['unannotated']['first']}")
         lines.append(f"== {name}: setup {summary['setup']['worst']:.1f} ps (TNS {summary['setup']['total']:.1f}, "
                      f"{summary['setup']['failing']} endpoints), hold {summary['hold']['worst']:.1f} ps "
                      f"({summary['hold']['failing']} endpoints)")
         for instance in sorted({row["instance"] for row in result["ports"]}):
             lines.append("")
             lines.append(f"{instance} (clock reference {result['references'][instance]:.1f} ps)")
-            lines.append(f"  {'port':<16} {'dir':<6} {'bits':>4} {'budget':>7} {'setup':>8} {'margin':>8} "
-                         f"{'hold':>8} {'margin':>8} {'short':>5}")
+            lines.append(f"  {'port':<16} {'dir':<6} {'bits':>4} {'budget':>7} {'setup':>8} {'slice':>8} {'margin':>8} "
+                         f"{'hold':>8} {'slice':>8} {'margin':>8} {'short':>5}")
             for row in sorted((row for row in result["ports"] if row["instance"] == instance),
                               key=lambda row: row["port"]):
                 lines.append(f"  {row['port']:<16} {row['direction']:<6} {row['bits']:>4} {row['budget_ps']:>7.0f} "
-                             f"{show(row['setup_ps']):>8} {show(row['setup_margin_ps']):>8} "
-                             f"{show(row['hold_ps']):>8} {show(row['hold_margin_ps']):>8} {row['short_bits']:>5}")
+                             f"{show(row['setup_ps']):>8} {show(row['setup_slice_ps']):>8} "
+                             f"{show(row['setup_margin_ps']):>8} {show(row['hold_ps']):>8} "
+                             f"{show(row['hold_slice_ps']):>8} {show(row['hold_margin_ps']):>8} {row['short_bits']:>5}")
                 for column in ("setup_margin_ps", "hold_margin_ps"):
                     if row[column] is not None and row[column] < 0:
                         problems.append(f"{name} {instance}/{row['port']} {column.split('_')[0]} over budget "
@@ -528,7 +505,7 @@ def main():
 
     # Where the top's side of each short port group spends its time
     lines = [f"{'run':<9} {'instance':<10} {'worst bit':<20} {'check':<5} {'margin':>7} {'clock':>7} "
-             f"{'allows':>7} " + " ".join(f"{part:>6}" for part in SPLIT) + f" {'holds':>5} {'short':>5}  start"]
+             + " ".join(f"{part:>6}" for part in SPLIT) + f" {'holds':>5} {'short':>5}  start"]
     for name, result in results.items():
         lines += split_lines(name, result)
     with open(os.path.join(args.out, "shortfall.txt"), "w") as handle:
@@ -537,8 +514,8 @@ def main():
     seconds = time.time() - started
     print(f"slice {stages['rpl_slice']} ({spefs['rpl_slice'][1]}), top {stages['narooma_rpl']} "
           f"({spefs['narooma_rpl'][1]}), {'propagated' if propagated else 'ideal'} clocks")
-    print(f"{'run':<11} {'setup':>9} {'TNS':>10} {'fails':>6} {'hold':>8} {'fails':>6} {'worst port margin':>18} "
-          f"{'short bits':>11}")
+    print(f"{'run':<11} {'setup':>9} {'TNS':>10} {'fails':>6} {'hold':>8} {'fails':>6} {'slice setup':>12} "
+          f"{'slice hold':>11} {'worst port margin':>18} {'short bits':>11}")
     for name, result in results.items():
         summary = result["summary"]
         margins = [row["setup_margin_ps"] for row in result["ports"] if row["setup_margin_ps"] is not None]
@@ -546,9 +523,11 @@ def main():
         short = sum(row["short_bits"] for row in result["ports"])
         print(f"{name:<11} {summary['setup']['worst']:>9.1f} {summary['setup']['total']:>10.1f} "
               f"{summary['setup']['failing']:>6} {summary['hold']['worst']:>8.1f} {summary['hold']['failing']:>6} "
+              f"{result['slice_summary']['setup']['worst']:>12.1f} {result['slice_summary']['hold']['worst']:>11.1f} "
               f"{min(margins):>18.1f} {short:>11}")
     print()
-    print("Worst slice port of each interface over both modes and corners (ps; margin against the slice budget)")
+    print("Worst slice port of each interface over both modes and corners (ps; margin: flat slack less the "
+          "slice's own)")
     print(f"{'instance':<10} {'interface':<10} {'setup':>8} {'run':<9} {'margin':>8} {'hold':>8} {'run':<9} {'margin':>8}")
     for instance in instances:
         for interface in INTERFACES:

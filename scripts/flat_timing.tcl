@@ -1,9 +1,13 @@
 # ------------------------------------------------------------------------------
 # flat_timing.tcl
-# Top and eight slices timed flat, one mode and corner
+# Top and eight slices timed flat, or the slice alone
 # ------------------------------------------------------------------------------
 
 set out $::env(CHECK_OUT)
+
+# Without a top netlist the slice is timed alone with its own constraints,
+# which gives the slack that each of its ports had at its own sign-off.
+set flat [expr {$::env(CHECK_TOP_NETLIST) ne ""}]
 
 # ------------------------------------------------------------------------------
 # Design and parasitics
@@ -13,20 +17,29 @@ foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
 read_verilog $::env(CHECK_SLICE_NETLIST)
-read_verilog $::env(CHECK_TOP_NETLIST)
-link_design -hier narooma_rpl
+if {$flat} {
+    read_verilog $::env(CHECK_TOP_NETLIST)
+    link_design -hier narooma_rpl
+    read_spef $::env(CHECK_TOP_SPEF)
+    set slices {}
+    foreach inst [get_cells u_slice_*] {
+        lappend slices [get_full_name $inst]
+    }
+    set slices [lsort $slices]
+    if {[llength $slices] != 8} {
+        error "[llength $slices] slice instances, not 8"
+    }
+    foreach slice $slices {
+        read_spef -path $slice $::env(CHECK_SLICE_SPEF)
+    }
+} else {
+    link_design rpl_slice
+    read_spef $::env(CHECK_SLICE_SPEF)
+    set slices {rpl_slice}
+}
 
-read_spef $::env(CHECK_TOP_SPEF)
-set slices {}
-foreach inst [get_cells u_slice_*] {
-    lappend slices [get_full_name $inst]
-}
-set slices [lsort $slices]
-if {[llength $slices] != 8} {
-    error "[llength $slices] slice instances, not 8"
-}
-foreach slice $slices {
-    read_spef -path $slice $::env(CHECK_SLICE_SPEF)
+proc pin_path {slice name} {
+    expr {$slice eq "rpl_slice" ? $name : "$slice/$name"}
 }
 
 # ------------------------------------------------------------------------------
@@ -185,15 +198,32 @@ set ports_in [open $::env(CHECK_PORTS)]
 set port_lines [split [string trim [read $ports_in]] "\n"]
 close $ports_in
 
-# The bit furthest from its budget in each group: latest arrival at an input,
-# earliest required time at an output, and the reverse for hold. The budget
-# and the clock reference are the same for every bit of a group.
-proc keep_extreme {key value bit pin direction later} {
-    global extremes
-    if {![info exists extremes($key)]
-        || ($later && $value > [lindex $extremes($key) 0])
-        || (!$later && $value < [lindex $extremes($key) 0])} {
-        set extremes($key) [list $value $bit $pin $direction]
+# The slice's own slack at each port, from its run alone
+if {$flat} {
+    set alone_in [open $::env(CHECK_ALONE)]
+    gets $alone_in
+    while {[gets $alone_in line] >= 0} {
+        set fields [split $line "\t"]
+        set alone([lindex $fields 1],setup) [lindex $fields 3]
+        set alone([lindex $fields 1],hold) [lindex $fields 6]
+    }
+    close $alone_in
+}
+
+# The bit of each group that loses most against the slice's own slack. Its
+# flat slack less the slice's is the margin to the slice budget.
+proc keep_worst {key slack bit pin direction} {
+    global alone extremes
+    lassign $key slice group check
+    if {![info exists alone($bit,$check)]} {
+        error "no slack of the slice alone for $bit"
+    }
+    if {$alone($bit,$check) eq "-"} {
+        return
+    }
+    set margin [expr {$slack - $alone($bit,$check)}]
+    if {![info exists extremes($key)] || $margin < [lindex $extremes($key) 0]} {
+        set extremes($key) [list $margin $bit $pin $direction]
     }
 }
 
@@ -206,34 +236,27 @@ foreach slice $slices {
         set setup {}
         set hold {}
         foreach name $pins {
-            set pin [get_pins -quiet "$slice/$name"]
+            set path [pin_path $slice $name]
+            set pin [get_pins -quiet $path]
             if {$pin eq ""} {
-                error "no pin $slice/$name for port $port"
+                error "no pin $path for port $port"
             }
             foreach vertex [$pin vertices] {
                 set late [path_values $vertex max]
                 if {[llength $late] && (![llength $setup] || [lindex $late 0] < [lindex $setup 0])} {
-                    set setup $late
-                }
-                if {[llength $late]} {
-                    if {$direction eq "input"} {
-                        keep_extreme [list $slice $group setup] [lindex $late 1] $port "$slice/$name" $direction 1
-                    } else {
-                        keep_extreme [list $slice $group setup] [lindex $late 2] $port "$slice/$name" $direction 0
-                    }
+                    set setup [concat $late [list $path]]
                 }
                 set early [path_values $vertex min]
                 if {[llength $early] && (![llength $hold] || [lindex $early 0] < [lindex $hold 0])} {
-                    set hold $early
-                }
-                if {[llength $early]} {
-                    if {$direction eq "input"} {
-                        keep_extreme [list $slice $group hold] [lindex $early 1] $port "$slice/$name" $direction 0
-                    } else {
-                        keep_extreme [list $slice $group hold] [lindex $early 2] $port "$slice/$name" $direction 1
-                    }
+                    set hold [concat $early [list $path]]
                 }
             }
+        }
+        if {$flat && [llength $setup]} {
+            keep_worst [list $slice $group setup] [lindex $setup 0] $port [lindex $setup 3] $direction
+        }
+        if {$flat && [llength $hold]} {
+            keep_worst [list $slice $group hold] [lindex $hold 0] $port [lindex $hold 3] $direction
         }
         if {![llength $setup]} { set setup {- - -} }
         if {![llength $hold]} { set hold {- - -} }
@@ -243,19 +266,21 @@ foreach slice $slices {
 }
 close $ports
 
-# The top's side of the path of each group's furthest bit. Path objects from
+# The top's side of the path of each group's worst bit. Path objects from
 # find_timing_paths run out after about a thousand calls in one session, so
 # only these few hundred paths are traced.
-set sides [open $out.sides.tsv w]
-puts $sides [join {instance port check bit start_ps capture_ps end_ps port_ps hold_ps buffer_ps logic_ps wire_ps
-    other_ps hold_cells startpoint} "\t"]
-foreach key [lsort [array names extremes]] {
-    lassign $key slice group check
-    lassign $extremes($key) value bit pin direction
-    set min_max [expr {$check eq "setup" ? "max" : "min"}]
-    puts $sides [join [concat [list $slice $group $check $bit] [top_side $pin $min_max $direction]] "\t"]
+if {$flat} {
+    set sides [open $out.sides.tsv w]
+    puts $sides [join {instance port check bit start_ps capture_ps end_ps port_ps hold_ps buffer_ps logic_ps wire_ps
+        other_ps hold_cells startpoint} "\t"]
+    foreach key [lsort [array names extremes]] {
+        lassign $key slice group check
+        lassign $extremes($key) margin bit pin direction
+        set min_max [expr {$check eq "setup" ? "max" : "min"}]
+        puts $sides [join [concat [list $slice $group $check $bit] [top_side $pin $min_max $direction]] "\t"]
+    }
+    close $sides
 }
-close $sides
 
 # ------------------------------------------------------------------------------
 # Clock arrival at every register
