@@ -54,3 +54,16 @@ proc build_clock_tree {buffers root_buffer max_skew ndr} {
 proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# A try that is kept, or taken back with its wiring
+proc begin_try {} {
+    begin_trial
+}
+
+proc end_try {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
