@@ -36,7 +36,9 @@ proc worst_slack {check} {
 }
 
 # Repair on the open extraction until setup and hold meet their margins, or
-# the rounds run out. The changed nets are routed again in each round.
+# the rounds run out. Each round repairs, routes the changed nets again and
+# counts the router's markers; a round that leaves any is taken back whole,
+# wiring included, and ends the repair.
 proc repair_on_open_extraction {rounds setup_margin hold_margin route_args} {
     for {set round 1} {$round <= $rounds} {incr round} {
         read_open_extraction open_extraction_$round
@@ -46,13 +48,21 @@ proc repair_on_open_extraction {rounds setup_margin hold_margin route_args} {
         if {$setup >= $setup_margin && $hold >= $hold_margin} {
             return
         }
+        begin_try
         global_route -start_incremental
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
         repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
         detailed_placement
         global_route -end_incremental
         detailed_route {*}$route_args
+        set markers [router_markers $::env(REPORTS)/open_round_${round}_drc.rpt]
+        if {$markers} {
+            end_try 0
+            puts "open extraction round $round taken back: $markers router markers"
+            break
+        }
+        end_try 1
     }
     read_open_extraction open_extraction_final
-    puts [format "open extraction after %d rounds: setup %.1f ps, hold %.1f ps" $rounds [worst_slack max] [worst_slack min]]
+    puts [format "open extraction at the end: setup %.1f ps, hold %.1f ps" [worst_slack max] [worst_slack min]]
 }

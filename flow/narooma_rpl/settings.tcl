@@ -134,7 +134,11 @@ set filler_cells {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75
 # ECO
 # ------------------------------------------------------------------------------
 
-set eco_setup_margin 5
-set eco_hold_margin  5
-set eco_rounds       3
-set open_rounds      3
+# The layout tool's own extraction reads long wires over the slices about
+# 10% light, up to 60 ps on the worst path (route 6), so its rounds aim past
+# the margin that the rounds on OpenROAD's extraction then keep.
+set eco_setup_margin  35
+set eco_hold_margin   5
+set eco_rounds        3
+set open_setup_margin 5
+set open_rounds       3
