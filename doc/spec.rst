@@ -868,24 +868,96 @@ instance. The budgets are defined per port group as follows:
 * ``scan_in``, ``scan_out`` and ``scan_en`` in the ``shift`` mode. The 4.0 ns
   tester budget plus the top's delay to the slice pin.
 
-The first set takes the top's delays from its placement. After both levels are
-routed, the design is timed flat with the parasitics of both levels, and the
-set is revised once from that run. For a port group with slice slack S (at
-the slice's own sign-off) and top-side slack T_i of instance i, the flat slack
-of instance i is about S + T_i. The revision moves the group's budget by
-(S - min T_i) / 2, towards the side that is short, so that both levels keep
-the same margin for the worst instance. Both budget sets and the worst flat
-port slack per instance are recorded in runs/, and the set in use stands in
-the slice constraints with its derivation.
+Budget set 1 takes the top's delays from its placement, with one allowance
+for the skew between the levels. The top's tree reaches the slice registers
+10 to 54 ps after the mean of the top's registers at SS and up to 38 ps at FF,
+so in set 1 the slice's outputs are due 55 ps sooner than the split above
+gives, and the slice meets hold for inputs that change 30 ps before its own
+mean. The hold delay then sits inside the slice rather than in the top's 6 um
+margin (run record narooma_rpl route 3).
 
-The revision made so far covers the skew between the levels. The top's tree
-reaches the slice registers 10 to 54 ps after the mean of the top's registers
-at SS and up to 38 ps at FF, so the slice's outputs are due 55 ps sooner than
-the split above gives, and the slice meets hold for inputs that change 30 ps
-before its own mean. The hold delay then sits inside the slice rather than in
-the top's 6 um margin (run record narooma_rpl route 3). The split of the
-setup budgets by the rule above, from the flat run of both routed levels, is
-still to be made.
+After both levels are routed, the design is timed flat with the parasitics of
+both levels, and the set is revised once from that run by the rule of section
+7.2.1. The result is budget set 2 (section 7.2.2), which stands in the slice
+constraints. Both sets are listed side by side in the Narooma-RPL Integration
+Notes, section 8.
+
+7.2.1 Revision rule
+~~~~~~~~~~~~~~~~~~~
+
+A flat path through a slice port is split at the slice pin into the slice's
+part and the top's part. For each port group and check, S is the least slack
+of the slice timed alone under the set in use, over the group's bits and both
+corners. The margin of one bit of one instance is its flat slack less the
+slack of the same bit in the slice alone, and T is the least margin over the
+eight instances, the group's bits and both corners, so the flat slack of the
+worst instance is about S + T. Hold is taken over both modes, since the shift
+mode times the same hold paths.
+
+A group whose S and T both reach the margin M of its check keeps its budget.
+Otherwise the budget moves towards the short side by the lesser of two
+amounts: what brings that side to M, and half the difference (S - T) / 2. The
+move is rounded up to a whole picosecond. Where the two sides cannot both keep
+M, they are left with the same margin (S + T) / 2, and both levels must
+recover the rest at reclosure. The margins are listed below.
+
+============  ========  ==========================================
+Check         Margin M  Basis
+============  ========  ==========================================
+Setup, func   9 ps      1% of the 901 ps period
+Setup, shift  100 ps    1% of the 10 ns period
+Hold          5 ps      Hold margin of the top's timing repair
+============  ========  ==========================================
+
+Paths that the flat run classes as defects of the top are left out of T.
+They must be fixed in the top, and no budget absorbs them:
+
+* The surplus hold buffers on the ``egr_data`` paths of ``u_slice_2`` (bits
+  74, 190 and 192) and ``u_slice_4`` (bits 44, 53, 61, 67, 74, 78, 82, 178,
+  190 and 192), 26 buffers left by the top's hold repair at global route. The
+  egress ports keep their hold margin without them.
+* ``occ_read_target`` and ``occ_read_valid`` of ``u_slice_0`` and
+  ``u_slice_4``, whose channel registers are placed near the west end of the
+  band, about 195 um from the slice pins.
+
+The top's port buffers and launch reference on ingress, the clock arrival of
+the channel registers on the band outputs' hold and the scan routes belong to
+the budget. The scan ports carry no data in functional mode, so the top holds
+its own scan ports at the mean of their chain's clock there (0 ps), and the
+cycle outside each slice goes to the top's scan route. The rule gives one set
+for all eight instances in both orientations, with no per-instance constraint
+or exception.
+
+7.2.2 Budget set 2
+~~~~~~~~~~~~~~~~~~
+
+Set 2 follows from the flat run of both routed levels on OpenROAD's
+extraction (run record narooma_rpl flat 1, later build). The groups that move
+are listed below with S and T before the move (ps), the move, the new delay
+and the margins that it leaves on that build. Every other group and check keeps
+set 1.
+
+==============  ============  =======  =======  ====  =================  ================
+Group           Check         S        T        Move  Set 2 delay        S, T after
+==============  ============  =======  =======  ====  =================  ================
+``ing_`` in     setup, func   21.6     -20.8    22    412 ps max         -0.4, 1.2
+``ing_`` in     hold          18.6     -16.0    18    -48 ps min         0.6, 2.0
+``ing_ready``   hold          111.2    -23.9    29    -29 ps min         82.2, 5.1
+``egr_`` out    hold          32.4     -4.1     10    -10 ps min         22.4, 5.9
+``egr_ready``   setup, func   21.9     -3.4     13    448 ps max         8.9, 9.6
+band out        setup, func   124.2    5.3      4     459 ps max         120.2, 9.3
+band out        hold          34.7     -39.8    38    -38 ps min         -3.3, -1.8
+``scan_in``     setup, func   138.3    -60.4    70    470 ps max         68.3, 9.6
+``scan_out``    setup, func   81.4     -42.5    52    507 ps max         29.4, 9.5
+``scan_in``     setup, shift  5,337.3  -160.4   261   4,561 ps max       5,076.3, 100.6
+``scan_out``    setup, shift  5,335.4  -197.5   298   4,598 ps max       5,037.4, 100.5
+==============  ============  =======  =======  ====  =================  ================
+
+Every move is towards the top. The ingress inputs and the band outputs' hold
+cannot keep M on either side, because the worst slice bit and the worst top
+bit of each group differ, so both levels must gain a few picoseconds there at
+reclosure. The T of the functional scan ports counts the top's scan ports at
+0 ps.
 
 7.3 Power, IR drop and cells
 ----------------------------
