@@ -13,8 +13,9 @@ set egress_inputs   [get_ports egr_ready]
 set egress_outputs  [get_ports {egr_valid egr_data* egr_sop egr_eop egr_empty* egr_func* egr_mirror}]
 set band_inputs     [get_ports {wgt_weight* wgt_over_share* wgt_rate_ok* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set band_outputs    [get_ports {occ_write_mask* occ_read_valid occ_read_target* cfg_ready cfg_rvalid cfg_rdata*}]
-set control_inputs  [get_ports {core_rst_n scan_en scan_in*}]
-set control_outputs [get_ports scan_out*]
+set reset_inputs    [get_ports core_rst_n]
+set scan_inputs     [get_ports {scan_en scan_in*}]
+set scan_outputs    [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # Loads and drivers

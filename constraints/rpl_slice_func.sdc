@@ -27,53 +27,61 @@ set_load 4 $ingress_outputs
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
-# Skew between the levels. The top's tree reaches the slice registers 10 to
-# 54 ps after the mean of its own at SS and up to 38 ps at FF (run narooma_rpl
-# route 3, global route stage). The slice takes that skew at its own ports:
-# outputs are due 55 ps sooner than the splits below give, and hold is met for
-# inputs that change 30 ps before the slice's mean, since a top port feeds the
-# slice through one buffer of about 10 ps at FF. A wider hold window costs the
-# ingress paths setup slack at SS, where the hold cells are slow.
+# Budget set 2 (specification, section 7.2.1). Each value is set 1 moved by the
+# rule from the flat run of both routed levels (run record narooma_rpl flat 1),
+# and set 1 stands at the end of its line. Set 1 already held the skew between
+# the levels: outputs due 55 ps sooner and inputs that change 30 ps early.
 
 # ------------------------------------------------------------------------------
 # core_clk: ingress from the classifier
 # ------------------------------------------------------------------------------
 
-# 390 ps = 360 ps at the top's west ports + 25 ps port buffer + 5 ps of 6 um wire
-set_input_delay  {*}$core_outside -max 390 $ingress_inputs
-set_input_delay  {*}$core_outside -min -30 $ingress_inputs
+# 360 ps at the top's west ports, the port buffer and 6 um of wire, and the
+# flat launch reference up to 37 ps after the slice's mean.
+set_input_delay  {*}$core_outside -max 412 $ingress_inputs   ;# set 1: 390
+set_input_delay  {*}$core_outside -min -48 $ingress_inputs   ;# set 1: -30
 set_output_delay {*}$core_outside -max 445 $ingress_outputs
-set_output_delay {*}$core_outside -min 0   $ingress_outputs
+set_output_delay {*}$core_outside -min -29 $ingress_outputs  ;# set 1: 0
 
 # ------------------------------------------------------------------------------
 # core_clk: egress to host DMA
 # ------------------------------------------------------------------------------
 
-# 435 ps = 405 ps at the top's east ports + 25 ps port buffer + 5 ps of 6 um wire
+# 405 ps at the top's east ports, the port buffer and 6 um of wire
 set_output_delay {*}$core_outside -max 490 $egress_outputs
-set_output_delay {*}$core_outside -min 0   $egress_outputs
-set_input_delay  {*}$core_outside -max 435 $egress_inputs
+set_output_delay {*}$core_outside -min -10 $egress_outputs   ;# set 1: 0
+set_input_delay  {*}$core_outside -max 448 $egress_inputs    ;# set 1: 435
 set_input_delay  {*}$core_outside -min -30 $egress_inputs
 
 # ------------------------------------------------------------------------------
 # core_clk: band interface (occupancy, weights, configuration)
 # ------------------------------------------------------------------------------
 
-# 874 ps after uncertainty, split at the slice pin: 400 ps to the channel
-# register in the top (clock-to-output or setup, 12 um channel wire, a buffer)
-# and 474 ps to the slice (wire to the edge register and a few gates).
+# 874 ps after uncertainty, split at the slice pin between the channel
+# register's side in the top (clock-to-output or setup, 12 um channel wire, a
+# buffer) and the slice's edge register. The channel registers capture up to
+# 40 ps after the slice's mean, so the band outputs hold for that long.
 set_input_delay  {*}$core_outside -max 400 $band_inputs
 set_input_delay  {*}$core_outside -min -30 $band_inputs
-set_output_delay {*}$core_outside -max 455 $band_outputs
-set_output_delay {*}$core_outside -min 0   $band_outputs
+set_output_delay {*}$core_outside -max 459 $band_outputs     ;# set 1: 455
+set_output_delay {*}$core_outside -min -38 $band_outputs     ;# set 1: 0
 
 # ------------------------------------------------------------------------------
-# core_clk: reset and test
+# core_clk: reset
 # ------------------------------------------------------------------------------
 
-# Same split as the band: the reset leaves a register of the top's reset chain,
-# and the scan ports meet the top's channel logic on the south edge.
-set_input_delay  {*}$core_outside -max 400 $control_inputs
-set_input_delay  {*}$core_outside -min -30 $control_inputs
-set_output_delay {*}$core_outside -max 455 $control_outputs
-set_output_delay {*}$core_outside -min 0   $control_outputs
+# The reset leaves a register of the top's reset chain, split as the band.
+set_input_delay  {*}$core_outside -max 400 $reset_inputs
+set_input_delay  {*}$core_outside -min -30 $reset_inputs
+
+# ------------------------------------------------------------------------------
+# core_clk: scan
+# ------------------------------------------------------------------------------
+
+# The scan ports carry no data while scan_en is low. The top holds its scan
+# ports at the mean in this mode, and the rest of the cycle outside the slice
+# is the top's route of up to 520 ps to the west end of the band.
+set_input_delay  {*}$core_outside -max 470 $scan_inputs      ;# set 1: 400
+set_input_delay  {*}$core_outside -min -30 $scan_inputs
+set_output_delay {*}$core_outside -max 507 $scan_outputs     ;# set 1: 455
+set_output_delay {*}$core_outside -min 0   $scan_outputs
