@@ -173,3 +173,69 @@ After a core reset, configure the block in this order:
 
 The register map, the handshake and every reset outcome are given in the
 Narooma-RPL Interface Specification.
+
+8 Slice port budgets
+====================
+
+Each ``rpl_slice`` is signed off alone against port budgets that split the
+cycle between the slice and the top at the slice pin. Budget set 2 replaces
+set 1 after the flat timing of both routed levels, by the rule of the
+Narooma-RPL Specification, section 7.2.1. The two sets are listed below in ps,
+counted from the mean clock arrival at the slice's registers, as min / max.
+Set 1 already held the allowance for the skew between the levels (outputs due
+55 ps sooner, inputs that change 30 ps early).
+
+=========  ==================  ======  =======  ============  ============  ==============================================
+Interface  Port group          Delay   Mode     Set 1         Set 2         Reason for the change
+=========  ==================  ======  =======  ============  ============  ==============================================
+Ingress    ``ing_`` inputs     input   func     -30 / 390     -48 / 412     Top's port buffer up to 32 ps and the flat
+                                                                            launch reference up to 37 ps after the mean
+Ingress    ``ing_`` inputs     input   shift    -30 / 4300    -48 / 4300    Hold as in func
+Ingress    ``ing_ready``       output  func     0 / 445       -29 / 445     Top's capture up to 24 ps short on hold
+Ingress    ``ing_ready``       output  shift    0 / 4300      -29 / 4300    Hold as in func
+Egress     ``egr_`` outputs    output  func     0 / 490       -10 / 490     Top's side up to 4 ps short on hold at FF
+Egress     ``egr_`` outputs    output  shift    0 / 4300      -10 / 4300    Hold as in func
+Egress     ``egr_ready``       input   func     -30 / 435     -30 / 448     Top's port buffer, 3 ps short at SS
+Egress     ``egr_ready``       input   shift    -30 / 4300    -30 / 4300    None
+Band       ``wgt_``, ``cfg_``  input   func     -30 / 400     -30 / 400     None
+           inputs
+Band       ``occ_``, ``cfg_``  output  func     0 / 455       -38 / 459     Channel registers capture up to 40 ps after
+           outputs                                                          the slice's mean, setup 5 ps on
+                                                                            ``u_slice_3``
+Band       both                both    shift    as func min,  as func min,  Hold as in func
+                                                max 4300      max 4300
+Reset      ``core_rst_n``      input   both     -30 / 400,    unchanged     None
+                                                4300 shift
+Scan       ``scan_in``         input   func     -30 / 400     -30 / 470     Top's scan route of up to 520 ps, with the
+                                                                            top's scan ports at 0 ps
+Scan       ``scan_out``        output  func     0 / 455       0 / 507       As ``scan_in``
+Scan       ``scan_in``         input   shift    -30 / 4300    -30 / 4561    Top's scan route, 160 ps short of 300 ps
+Scan       ``scan_out``        output  shift    0 / 4300      0 / 4598      Top's scan route, 198 ps short of 300 ps
+=========  ==================  ======  =======  ============  ============  ==============================================
+
+The surplus hold buffers on the ``egr_data`` paths of ``u_slice_2`` and
+``u_slice_4`` and the far channel registers of ``occ_read_target`` and
+``occ_read_valid`` of ``u_slice_0`` and ``u_slice_4`` are defects of the top.
+Set 2 does not absorb them, and they must be removed in the top.
+
+The slice's own worst slack on the changed groups, timed alone on its routed
+database and OpenROAD's extraction, is listed below under both sets.
+
+==================  ============  ========  ========
+Port group          Check         Set 1     Set 2
+==================  ============  ========  ========
+``ing_`` inputs     setup, SS     25.2      3.2
+``ing_`` inputs     hold, FF      15.2      -2.8
+``ing_ready``       hold, FF      97.7      68.7
+``egr_`` outputs    hold, FF      54.0      44.0
+``egr_ready``       setup, SS     25.6      12.6
+Band outputs        setup, SS     119.7     115.7
+Band outputs        hold, FF      40.9      2.9
+``scan_in``         setup, SS     142.0     72.0
+``scan_out``        setup, SS     76.9      24.9
+``scan_in``         shift, SS     5,341.0   5,080.0
+``scan_out``        shift, SS     5,330.9   5,032.9
+==================  ============  ========  ========
+
+The ``ing_`` inputs miss hold by 2.8 ps at FF under set 2 (``ing_eop``), so
+the slice must add hold delay on them at its reclosure.
