@@ -10,17 +10,17 @@
 proc report_corners {path title} {
     set out [open $path w]
     puts $out "$title\n"
-    puts $out [format "%-6s %10s %12s %10s %12s %10s %10s %10s %10s" \
-        corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "clk min" "clk mean" "clk max" "SRAM max"]
+    puts $out [format "%-6s %10s %12s %10s %12s %10s %10s %10s %10s %10s" \
+        corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "clk min" "clk mean" "clk max" "SRAM min" "SRAM max"]
     foreach corner $::env(CORNERS) {
         set setup_wns [worst_slack -max -scene $corner]
         set setup_tns [total_negative_slack -max -scene $corner]
         set hold_wns  [worst_slack -min -scene $corner]
         set hold_tns  [total_negative_slack -min -scene $corner]
-        lassign [clock_arrivals core_clk $corner] low mean high sram
-        puts $out [format "%-6s %10.1f %12.1f %10.1f %12.1f %10.1f %10.1f %10.1f %10.1f" \
-            $corner $setup_wns $setup_tns $hold_wns $hold_tns $low $mean $high $sram]
-        puts "$corner: setup WNS $setup_wns TNS $setup_tns, hold WNS $hold_wns TNS $hold_tns, clock $low / $mean / $high, SRAM $sram"
+        lassign [clock_arrivals core_clk $corner] low mean high sram_high sram_low
+        puts $out [format "%-6s %10.1f %12.1f %10.1f %12.1f %10.1f %10.1f %10.1f %10.1f %10.1f" \
+            $corner $setup_wns $setup_tns $hold_wns $hold_tns $low $mean $high $sram_low $sram_high]
+        puts "$corner: setup WNS $setup_wns TNS $setup_tns, hold WNS $hold_wns TNS $hold_tns, clock $low / $mean / $high, SRAM $sram_low / $sram_high"
     }
     puts $out ""
     close $out
@@ -38,7 +38,7 @@ proc report_corners {path title} {
 
 # Rising-edge arrival at the register clock pins at one corner, midway
 # between early and late: least, mean and most over the flops, and the
-# latest SRAM clock pin.
+# latest and earliest SRAM clock pins.
 proc clock_arrivals {clock corner} {
     set times {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
@@ -50,22 +50,23 @@ proc clock_arrivals {clock corner} {
             lappend times $arrival
         }
     }
-    set sram ""
+    set srams {}
     foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1" *]] {
         if {![get_property $pin is_clock]} continue
         set arrival [pin_clock_arrival $pin $corner]
-        if {$arrival ne "" && ($sram eq "" || $arrival > $sram)} {
-            set sram $arrival
+        if {$arrival ne ""} {
+            lappend srams $arrival
         }
     }
     if {![llength $times]} {
-        return [list 0 0 0 0]
+        return [list 0 0 0 0 0]
     }
-    if {$sram eq ""} {
-        set sram 0
+    if {![llength $srams]} {
+        set srams 0
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] $sram
+    list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
+        [tcl::mathfunc::max {*}$srams] [tcl::mathfunc::min {*}$srams]
 }
 
 proc pin_clock_arrival {pin corner} {

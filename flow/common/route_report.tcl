@@ -84,11 +84,11 @@ puts $out [format "  \"utilization_percent\": %.1f," [expr {100.0 * ($cell_area 
 puts $out [format "  \"router_violations\": %d," $violations]
 puts $out [format "  \"limit_violations\": %d," $limit_violations]
 foreach corner $::env(CORNERS) {
-    lassign [clock_arrivals core_clk $corner] low mean high sram
-    puts $out [format "  \"%s\": {\"setup_wns_ps\": %.1f, \"setup_tns_ps\": %.1f, \"hold_wns_ps\": %.1f, \"hold_tns_ps\": %.1f, \"clock_min_ps\": %.1f, \"clock_mean_ps\": %.1f, \"clock_max_ps\": %.1f, \"sram_clock_max_ps\": %.1f}%s" \
+    lassign [clock_arrivals core_clk $corner] low mean high sram_high sram_low
+    puts $out [format "  \"%s\": {\"setup_wns_ps\": %.1f, \"setup_tns_ps\": %.1f, \"hold_wns_ps\": %.1f, \"hold_tns_ps\": %.1f, \"clock_min_ps\": %.1f, \"clock_mean_ps\": %.1f, \"clock_max_ps\": %.1f, \"sram_clock_min_ps\": %.1f, \"sram_clock_max_ps\": %.1f}%s" \
         $corner [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
         [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner] \
-        $low $mean $high $sram [expr {$corner eq [lindex $::env(CORNERS) end] ? "" : ","}]]
+        $low $mean $high $sram_low $sram_high [expr {$corner eq [lindex $::env(CORNERS) end] ? "" : ","}]]
 }
 puts $out "\}"
 close $out

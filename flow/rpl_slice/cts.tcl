@@ -46,19 +46,31 @@ build_clock_tree [split $::env(CLOCK_BUFFERS) ,] $::env(CLOCK_ROOT_BUFFER) $::en
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pin, because the pin
-# is far heavier than a flop's. The buffer is fed from the nearest leaf
-# buffer's input net or a net a few levels above it, whichever brings the
-# SRAM's clock closest to the mean arrival at the registers.
+# Each SRAM gets a buffer beside its clock pin (25 fF, far heavier than a
+# flop's). The pins lie at the north edge, 40 to 170 um from the nearest
+# ungated tree net, so the buffer either hangs on a tree net near the nearest
+# leaves or is fed by a second buffer beside that net's driver, which keeps
+# the long wire off the tree. Each choice is timed at every corner against
+# the register mean with all SRAM pins taken again, since a tap slows the
+# SRAMs already on its net and a trunk tap loads the whole tree. One tap on
+# the root net, which the port's driver drives, had raised the insertion
+# delay by 120 ps at SS, so nets of ports are never taken.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc is_buffer {inst} {
+    string match BUF* [[$inst getMaster] getName]
+}
+
 # A leaf under a clock gate would stop the SRAM with the gate, so only
-# leaves that reach the clock port through buffers alone are taken.
+# buffers that reach the clock port through buffers alone are taken.
 proc ungated {inst} {
     for {set depth 0} {$depth < 64} {incr depth} {
+        if {![is_buffer $inst]} {
+            return 0
+        }
         set net [[$inst findITerm A] getNet]
         if {$net eq "NULL"} {
             return 0
@@ -67,7 +79,7 @@ proc ungated {inst} {
             return 1
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL"} {
             return 0
         }
         set inst [$driver getInst]
@@ -75,44 +87,65 @@ proc ungated {inst} {
     error "no gate or port above [$inst getName]"
 }
 
+# Worst gap between a clocked SRAM pin and the register mean over the
+# corners, with the move of the mean from the tree without SRAMs, and the
+# gap of the SRAM being placed, which settles ties
+proc tap_cost {free_means own_pin} {
+    set cost 0.0
+    set own 0.0
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        set mean [lindex [clock_arrivals core_clk $corner] 1]
+        set moved [expr {$mean - [dict get $free_means $corner]}]
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1" *] -filter "is_clock == 1"] {
+            set arrival [pin_clock_arrival $pin $corner]
+            if {$arrival ne "" && abs($arrival - $mean) > abs($worst)} {
+                set worst [expr {$arrival - $mean}]
+            }
+        }
+        set gap [expr {[pin_clock_arrival $own_pin $corner] - $mean}]
+        set cost [expr {max($cost, abs($worst) + abs($moved))}]
+        set own [expr {max($own, abs($gap))}]
+        lappend figures [format "%s %+.1f ps, worst %+.1f ps, mean %+.1f ps" $corner $gap $worst $moved]
+    }
+    list $cost $own [join $figures "; "]
+}
+
+# Leaf buffers: the ungated buffers that drive register clock pins
+set leaf_nets {}
+foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+    if {[get_property [$pin instance] is_memory]} continue
+    dict set leaf_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+}
 set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]] && [ungated $inst]} {
-        lappend leaves $inst
+foreach net [dict keys $leaf_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [ungated [$driver getInst]]} {
+        lappend leaves [$driver getInst]
     }
 }
 if {![llength $leaves]} {
     error "no ungated leaf buffer found after clock_tree_synthesis"
 }
+puts "SRAM clock taps: [llength $leaves] ungated leaf buffers"
 
 estimate_parasitics -placement
-set target [lindex [clock_arrivals core_clk [lindex $::env(CORNERS) 0]] 1]
-puts [format "SRAM clock target: %.1f ps, the mean register arrival" $target]
-
-set sram_pins {}
-foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1" *] -filter "is_clock == 1"] {
-    dict set sram_pins [get_full_name $pin] $pin
+set free_means {}
+foreach corner $::env(CORNERS) {
+    dict set free_means $corner [lindex [clock_arrivals core_clk $corner] 1]
 }
 
+# Buffers just outside each macro's pin edge, a feed buffer for each, and
+# the nets that may feed them, from the nearest leaves upwards
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set reach [expr {round(2.0 * $unit)}]
+set srams {}
 foreach entry $macro_clocks {
     lassign $entry macro old_net
     set clock_pin [$macro findITerm clk]
     lassign [pin_centre $clock_pin] pin_x pin_y
 
-    set nearest ""
-    set best 1e30
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
-        }
-    }
-
-    # Buffer just outside the macro's pin edge
     set name [string map {/ _ . _ [ _ ] _ \\ {}} [$macro getName]]
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
     set net [odb::dbNet_create $block clknet_sram_$name]
@@ -127,32 +160,92 @@ foreach entry $macro_clocks {
     }
     $buffer setLocation $x [expr {$pin_y - [$sram_buffer getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    set sram_pin [dict get $sram_pins [string map {\\ {}} [$macro getName]]/clk]
 
-    set choice ""
-    set tap $nearest
-    for {set level 0} {$level <= $::env(SRAM_CLOCK_LEVELS)} {incr level} {
-        set tap_net [[$tap findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $tap_net
-        estimate_parasitics -placement
-        set arrival [pin_clock_arrival $sram_pin [lindex $::env(CORNERS) 0]]
-        set gap [expr {abs($arrival - $target)}]
-        if {$choice eq "" || $gap < [lindex $choice 0]} {
-            set choice [list $gap $tap_net $arrival $level]
-        }
-        set above [$tap_net getFirstOutput]
-        if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} break
-        set tap [$above getInst]
+    set feed [odb::dbInst_create $block $sram_buffer clkbuf_sram_feed_$name]
+    set feed_net [odb::dbNet_create $block clknet_sram_feed_$name]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation $x [expr {$pin_y - [$sram_buffer getHeight] / 2}]
+    $feed setPlacementStatus PLACED
+
+    set ranked {}
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
     }
-    lassign $choice gap tap_net arrival level
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap_net
-    puts [format "SRAM clock: %s on %s, %d levels above the leaf, %.1f ps" [$macro getName] [$tap_net getName] $level $arrival]
+    set candidates {}
+    foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(SRAM_CLOCK_LEAVES) - 1}]] {
+        set tap [lindex $item 1]
+        set tap_net [[$tap findITerm Y] getNet]
+        for {set level 0} {$level <= $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+            if {[llength [$tap_net getBTerms]]} break
+            if {$tap_net ni [dict keys $candidates]} {
+                dict set candidates $tap_net $level
+            }
+            set tap_net [[$tap findITerm A] getNet]
+            set above [$tap_net getFirstOutput]
+            if {$above eq "NULL" || ![is_buffer [$above getInst]]} break
+            set tap [$above getInst]
+        }
+    }
+    lappend srams [list $macro $buffer $feed $candidates]
 
     # core_clk keeps its name for the tree's root; only an empty net goes
     if {$old_net ne "NULL" && ![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
         odb::dbNet_destroy $old_net
+    }
+}
+
+# With one stage the pin's buffer hangs on the tree net, whose wire then
+# runs to the north edge. With two, the feed buffer stands beside the net's
+# driver and drives that wire, so the tree net stays short.
+proc connect_sram {buffer feed tap_net stages} {
+    [$buffer findITerm A] disconnect
+    [$feed findITerm A] disconnect
+    if {$stages == 1} {
+        [$buffer findITerm A] connect $tap_net
+        return
+    }
+    set driver [[$tap_net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    $feed setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    [$feed findITerm A] connect $tap_net
+    [$buffer findITerm A] connect [[$feed findITerm Y] getNet]
+}
+
+# Taps, one SRAM at a time, in two passes
+set stages_of {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach sram $srams {
+        lassign $sram macro buffer feed candidates
+        set own_pin [sta::db_to_sta_pin [$macro findITerm clk]]
+        set choice ""
+        dict for {tap_net level} $candidates {
+            foreach stages {1 2} {
+                connect_sram $buffer $feed $tap_net $stages
+                estimate_parasitics -placement
+                lassign [tap_cost $free_means $own_pin] cost own figures
+                if {$choice eq "" || $cost < [lindex $choice 0] - 0.5 ||
+                    ($cost < [lindex $choice 0] + 0.5 && $own < [lindex $choice 1])} {
+                    set choice [list $cost $own $tap_net $level $stages $figures]
+                }
+            }
+        }
+        lassign $choice cost own tap_net level stages figures
+        connect_sram $buffer $feed $tap_net $stages
+        dict set stages_of $macro $stages
+        puts [format "SRAM clock, pass %d: %s on %s, %d levels above the register net, %d buffers; %s" \
+            $pass [$macro getName] [$tap_net getName] $level $stages $figures]
+    }
+}
+
+# Feed buffers that no SRAM took
+foreach sram $srams {
+    lassign $sram macro buffer feed
+    if {[dict get $stages_of $macro] == 1} {
+        set feed_net [[$feed findITerm Y] getNet]
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $feed_net
     }
 }
 
