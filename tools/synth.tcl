@@ -50,6 +50,17 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Nets that the level keeps, so that no logic is merged across them
+set keep_nets [expr {[info exists env(KEEP_NETS)] ? $env(KEEP_NETS) : ""}]
+foreach pattern $keep_nets {
+    set nets [get_nets $pattern]
+    if {![llength $nets]} {
+        error "no net matches $pattern of KEEP_NETS"
+    }
+    puts "Nets kept for $pattern: [llength $nets]"
+    set_dont_touch $nets
+}
+
 # ------------------------------------------------------------------------------
 # Synthesis and results
 # ------------------------------------------------------------------------------
