@@ -195,18 +195,20 @@ module rpl_frame_buffer
    logic                forward_clk;
    logic [NUM_BANKS-1:0] bank_select_q;
 
-   always_comb begin
-      forward_hit    = 1'b0;
-      forward_data_d = '0;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-         for (int e = 0; e < BUFFER_DEPTH; e++) begin
-            if (hit[b][e]) begin
-               forward_hit    = 1'b1;
-               forward_data_d = forward_data_d | buffer_data[b][e];
-            end
-         end
-      end
+   // Each bank ORs its hit entries into a forward bus, which runs east
+   // through the channels beside the read bus.
+   logic [NUM_BANKS:0][SEG_BITS-1:0] forward_bus;
+
+   assign forward_bus[0] = '0;
+
+   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_forward_bus
+      assign forward_bus[b+1] = forward_bus[b]
+                              | (buffer_data[b][0] & {SEG_BITS{hit[b][0]}})
+                              | (buffer_data[b][1] & {SEG_BITS{hit[b][1]}});
    end
+
+   assign forward_hit    = (hit != '0);
+   assign forward_data_d = forward_bus[NUM_BANKS];
 
    rpl_clock_gate u_forward_gate (
       .clk         (clk),
@@ -236,11 +238,12 @@ module rpl_frame_buffer
    // ---------------------------------------------------------------------------
 
    // Each bank pair ANDs its data with its select and ORs it into the bus that
-   // runs east over the macros.
+   // runs east through the channels. Forwarded data joins at the east end,
+   // next to the read data register.
    logic [NUM_BANKS:0][SEG_BITS-1:0] read_bus;
    logic                             read_clk;
 
-   assign read_bus[0] = forward_select_q ? forward_data_q : '0;
+   assign read_bus[0] = '0;
 
    for (genvar b = 0; b < NUM_BANKS; b++) begin : g_read_bus
       assign read_bus[b+1] = read_bus[b] | (bank_rdata[b] & {SEG_BITS{bank_select_q[b]}});
@@ -254,7 +257,7 @@ module rpl_frame_buffer
    );
 
    always_ff @(posedge read_clk) begin
-      read_data <= read_bus[NUM_BANKS];
+      read_data <= read_bus[NUM_BANKS] | (forward_select_q ? forward_data_q : '0);
    end
 
 endmodule
