@@ -21,6 +21,12 @@ SLICE_SDC        := constraints/rpl_slice_func.sdc
 SLICE_SDC_SHIFT  := constraints/rpl_slice_shift.sdc
 SLICE_SDC_FILES  := $(SLICE_SDC) $(SLICE_SDC_SHIFT) constraints/rpl_slice_common.sdc
 
+# The read and forward buses run east through the bank channels, one AND-OR
+# stage a bank. Left free, synthesis joins the stages into gates that take
+# the data of banks 0 and 3 at once, and the read bits of the west banks then
+# cross the middle of the macro row, where global routing overflowed.
+SLICE_KEEP_NETS := u_frame_buffer.read_bus* u_frame_buffer.forward_bus*
+
 # Layout may size the scan flops that it puts in and the clock gates of the RTL.
 SLICE_PNR_DONT_USE := $(filter-out SDF* ICG*,$(DONT_USE))
 
@@ -70,6 +76,7 @@ SLICE_PDN := \
 # Global placement
 SLICE_GPLACE := \
   PLACE_DENSITY=0.60 \
+  SRAM_REGISTER_GAP=1.2 \
   LAYER_ADJUSTMENT=0.25 \
   SIGNAL_LAYERS=M2-M6 \
   CLOCK_LAYERS=M4-M6
@@ -187,6 +194,7 @@ slice-synth:
 	  --set 'MACRO_LEFS=$(SLICE_MACRO_LEFS)' \
 	  --set 'DONT_USE=$(DONT_USE)' \
 	  --set 'SDC=$(SLICE_SDC)' \
+	  --set 'KEEP_NETS=$(SLICE_KEEP_NETS)' \
 	  --set 'SYNTH_VERSION=$(SYNTH_VERSION)' \
 	  --set NETLIST=$(SLICE_BUILD)/1_synth.v \
 	  --set REPORTS=$(SLICE_REPORTS) \
