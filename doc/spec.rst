@@ -1077,6 +1077,12 @@ The RTL changes made after the freeze are listed below with their reasons.
        off in the cycle after its pick, so a target was picked at most every
        second cycle. The picked target now takes its registered next copy in
        that cycle, and a held turn replaces the held-off cycle.
+   * - Forwarded write-buffer data carried east one stage a bank
+     - The forwarded data was one OR over all eight write-buffer entries and
+       joined the read bus at bank 0, so its register sat mid-row and pulled
+       the read chain there; the slice's first global route overflowed by
+       12,184 tracks over the macro row. The forward data now runs east like
+       the read bus and joins it at its register. Function is unchanged.
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
 port slack per instance and the testbench figures) are recorded in runs/ and
