@@ -20,6 +20,15 @@ proc wiring_faults {} {
     check_wiring
 }
 
+# Open and unrouted nets alone. The checker lists each fault on a line that
+# starts with its kind. Open and Apart leave a net in pieces, and a net with no
+# wire at all is listed as Open. Rings and dead ends are not counted here.
+proc wiring_opens {} {
+    with_output_to_variable listing {check_wiring -verbose}
+    puts -nonewline $listing
+    return [regexp -all -line {^(?:Open|Apart) } $listing]
+}
+
 # Repair on extracted wires, then routing and extraction again, in rounds
 # that are kept only where they gain
 proc repair_routed {rounds setup_margin hold_margin extract_args route_args {case_ports 0}} {
