@@ -58,8 +58,8 @@ check_placement -verbose
 source flow/common/checkpoint.tcl
 write_verilog $::env(DB_OUT).v
 
-detailed_route -check_only -output_drc $reports_dir/8_eco_drc.rpt
-check_wiring
+set violations [router_markers $reports_dir/8_eco_drc.rpt]
+set opens [wiring_opens]
 
 # The final SPEF comes from OpenROAD's extractor, as sign-off's does.
 open_extract $::env(DB_OUT).def $::env(DB_OUT).spef $reports_dir/8_eco_extract.log
@@ -76,3 +76,13 @@ report_checks -path_delay min -scenes ff -group_path_count 30 -format end -digit
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_limits.rpt
 write_timing_summary 8_eco
 report_design_area
+
+# ------------------------------------------------------------------------------
+# Routing verdict
+# ------------------------------------------------------------------------------
+
+# The stage fails after its views and reports are written, so that CI takes
+# router violations and open nets from the flow.
+if {$violations || $opens} {
+    error "$violations router violations and $opens open or unrouted nets"
+}

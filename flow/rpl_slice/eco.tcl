@@ -56,14 +56,18 @@ report_corners $::env(REPORTS)/11_final.rpt "final, extracted"
 # ------------------------------------------------------------------------------
 
 set violations [router_markers $::env(REPORTS)/11_final_drc.rpt]
-set wiring [wiring_faults]
-puts "router violations $violations, wiring faults $wiring"
+set opens [wiring_opens]
+puts "router violations $violations, open or unrouted nets $opens"
 
 # ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
 
-# Markers that remain are left to the sign-off routing check, which fails
-# on them, so that the views of a nearly clean route can still be judged.
+# The views are written before the stage fails on markers or opens, so that
+# a nearly clean route can still be looked at.
 source flow/common/checkpoint.tcl
 write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $::env(DB_OUT).v
+
+if {$violations || $opens} {
+    error "$violations router violations and $opens open or unrouted nets"
+}
