@@ -86,7 +86,8 @@ def module_ports(netlist, module):
 
 def write_bench(path, module, ports, chains, cycles):
     names = {name: (direction, width) for direction, name, width in ports}
-    for needed in ("core_clk", "scan_en", "test_mode", "scan_in", "scan_out"):
+    # The slice reads no test_mode and has no such port; the top's is held high.
+    for needed in ("core_clk", "scan_en", "scan_in", "scan_out"):
         if needed not in names:
             raise CheckError(f"{module} has no port {needed}")
     if names["scan_in"][1] != chains or names["scan_out"][1] != chains:
