@@ -52,11 +52,11 @@ check-skew:
 
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py --build $(BUILD) --out $(CHECKS_DIR)/slvt_share \
-	  --openroad '$(CHECK_OPENROAD)'
+	  --openroad '$(CHECK_OPENROAD)' $(check_stages)
 
 check-occupancy-loop:
 	$(PYTHON) scripts/occupancy_loop.py --build $(BUILD) --out $(CHECKS_DIR)/occupancy_loop \
-	  --openroad '$(CHECK_OPENROAD)'
+	  --openroad '$(CHECK_OPENROAD)' $(check_stages)
 
 # ------------------------------------------------------------------------------
 # All checks

@@ -113,6 +113,8 @@ def main():
     parser.add_argument("--openroad", default="openroad -threads 1 -no_init -no_splash -exit")
     parser.add_argument("--slice-netlist")
     parser.add_argument("--top-netlist")
+    parser.add_argument("--slice-stage")
+    parser.add_argument("--top-stage")
     args = parser.parse_args()
 
     started = time.time()
@@ -122,8 +124,10 @@ def main():
     try:
         sources = {}
         paths = {}
-        for level, given in (("rpl_slice", args.slice_netlist), ("narooma_rpl", args.top_netlist)):
-            stage, def_path = latest_stage(level, args.build)
+        levels = (("rpl_slice", args.slice_netlist, args.slice_stage),
+                  ("narooma_rpl", args.top_netlist, args.top_stage))
+        for level, given, wanted in levels:
+            stage, def_path = latest_stage(level, args.build, wanted)
             paths[level] = given or write_netlist(level, args.build, stage, def_path,
                                                   os.path.join(args.build, "checks", "netlists"), openroad)
             sources[level] = paths[level]

@@ -27,7 +27,10 @@ def main():
     parser.add_argument("--out", default="build/checks/slvt_share")
     parser.add_argument("--openroad", default="openroad -threads 1 -no_init -no_splash -exit")
     parser.add_argument("--netlist", action="append", default=[], help="LEVEL=FILE in place of the stage's")
+    parser.add_argument("--slice-stage")
+    parser.add_argument("--top-stage")
     args = parser.parse_args()
+    wanted = {"rpl_slice": args.slice_stage, "narooma_rpl": args.top_stage}
 
     started = time.time()
     os.makedirs(args.out, exist_ok=True)
@@ -39,7 +42,7 @@ def main():
             if level in given:
                 stage, path = "given", given[level]
             else:
-                stage, def_path = latest_stage(level, args.build)
+                stage, def_path = latest_stage(level, args.build, wanted[level])
                 path = write_netlist(level, args.build, stage, def_path,
                                      os.path.join(args.build, "checks", "netlists"), shlex.split(args.openroad))
             counts = {"L": 0, "R": 0, "SL": 0}
