@@ -8,6 +8,7 @@
 # ------------------------------------------------------------------------------
 
 THREADS  := 8
+EARLY_JOBS := 3
 PYTHON   ?= python3
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -200,7 +200,7 @@ top-picture: top-place-stage
 top-place: top-place-report top-place-shift top-picture
 
 top-early: top-place-stage
-	$(SIGNOFF) run signoff/narooma_rpl.toml --early $(TOP_BUILD)/3_place.def
+	$(SIGNOFF) run signoff/narooma_rpl.toml -j $(EARLY_JOBS) --early $(TOP_BUILD)/3_place.def
 
 # ------------------------------------------------------------------------------
 # Route stages at the slow and fast corners

@@ -282,7 +282,7 @@ slice-check: slice-dplace
 slice-place: slice-place-report slice-picture slice-check
 
 slice-early: slice-dplace slice-power-views
-	@$(SIGNOFF) run signoff/rpl_slice.toml --early $(SLICE_BUILD)/6_dplace.def
+	@$(SIGNOFF) run signoff/rpl_slice.toml -j $(EARLY_JOBS) --early $(SLICE_BUILD)/6_dplace.def
 
 # ------------------------------------------------------------------------------
 # Stages from the clock tree to GDS
