@@ -3,7 +3,28 @@
 # Sign-off groups and steps run by continuous integration
 # ------------------------------------------------------------------------------
 
-CI_JOBS := 6
+# ------------------------------------------------------------------------------
+# Threads
+# ------------------------------------------------------------------------------
+
+# CI runs its lanes side by side on 15 cores (scripts/ci.py). The layout flow
+# keeps the thread counts of its levels (THREADS at the slice, TOP_THREADS at
+# the top), because they are part of every stage's hash, and the other lanes
+# are sized around it. The minutes are estimates from runs of each step. The
+# slice views take 8 threads for under a minute, over the budget.
+#
+#   minutes  layout lane          other lanes                          threads
+#   0-4      slice flow, 8        top function, 6                      14
+#   4-6      top placement, 4     top function 6, slice lane 3 to 8    13-18
+#   6-17     top route to ECO, 4  top function 6, slice lane 3 or 4,   15-17
+#                                 own checks 1 to 4, then slice
+#                                 function 3
+#   17-27    -                    top sign-off 6, top views and        10-13
+#                                 equivalence 4, slice function 3
+CI_TOP_FUNCTION_JOBS   := 6
+CI_SLICE_FUNCTION_JOBS := 3
+CI_SLICE_JOBS          := 3
+CI_TOP_JOBS            := 6
 
 # ------------------------------------------------------------------------------
 # Function checks
@@ -14,24 +35,75 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: top-function slice-function slice-ci-signoff top-ci-signoff ci
 
 top-function:
-	$(SIGNOFF) run signoff/narooma_rpl.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_top_function
+	$(SIGNOFF) run signoff/narooma_rpl.toml --only $(FUNCTION_CHECKS) -j $(CI_TOP_FUNCTION_JOBS) --out $(BUILD)/signoff/ci_top_function
 
 slice-function:
-	$(SIGNOFF) run signoff/rpl_slice.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/rpl_slice.toml --only $(FUNCTION_CHECKS) -j $(CI_SLICE_FUNCTION_JOBS) --out $(BUILD)/signoff/ci_slice_function
 
 # ------------------------------------------------------------------------------
-# Layout checks of the routed levels
+# Layout checks
 # ------------------------------------------------------------------------------
 
-# Unconstrained endpoints, constraints that match nothing, illegal macros,
-# unconnected supplies, unrouted nets, router violations and negative slack.
-LAYOUT_CHECKS := lock,constrained,sdc,exceptions,placement,macros,grid,routing,slack
+# Router violations and open or unrouted nets fail the last stage of each
+# level's flow, and the routed slice also takes the sign-off routing check.
+# The routed levels take illegal macros, unconnected supplies, placement and
+# negative slack. Unconstrained endpoints and constraints or exceptions that
+# match nothing are judged by the early sign-off of each placed level, because
+# on a routed level those checks took 29 minutes (slice) and 36 (top) against
+# 2 and 4 when placed. The SDC of both levels names only ports and clocks, and
+# the layout after placement keeps the logic, which the equivalence check
+# proves. The whole sign-off judges all of them on the routed levels.
+SLICE_LAYOUT_CHECKS := lock,placement,macros,grid,slack,routing
+TOP_LAYOUT_CHECKS   := lock,placement,macros,grid,slack
 
 slice-ci-signoff:
-	$(SIGNOFF) run signoff/rpl_slice.toml --only $(LAYOUT_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_slice_layout
+	$(SIGNOFF) run signoff/rpl_slice.toml --only $(SLICE_LAYOUT_CHECKS) -j $(CI_SLICE_JOBS) --out $(BUILD)/signoff/ci_slice_layout
 
 top-ci-signoff:
-	$(SIGNOFF) run signoff/narooma_rpl.toml --only $(LAYOUT_CHECKS) -j $(CI_JOBS) --out $(BUILD)/signoff/ci_top_layout
+	$(SIGNOFF) run signoff/narooma_rpl.toml --only $(TOP_LAYOUT_CHECKS) -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_top_layout
+
+# ------------------------------------------------------------------------------
+# Layout lane
+# ------------------------------------------------------------------------------
+
+# The layout lane builds only what the next step needs. Reports, pictures and
+# GDS of each level are made in a lane that waits for that level, and the
+# stage locks let two make runs meet on one stage.
+.PHONY: ci-slice-flow ci-slice-views ci-top-place ci-top-place-views ci-top-route ci-top-views
+
+ci-slice-flow:
+	$(MAKE) --no-print-directory slice-final
+
+ci-slice-views:
+	$(MAKE) --no-print-directory slice-place slice-route
+
+ci-top-place:
+	$(MAKE) --no-print-directory top-place-stage
+
+ci-top-place-views:
+	$(MAKE) --no-print-directory top-place
+
+ci-top-route:
+	$(MAKE) --no-print-directory top-eco
+
+ci-top-views:
+	$(MAKE) --no-print-directory top-route
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# The own checks run while the top is routed, so they read the placed top and
+# the final slice, never a stage that the layout lane is still writing.
+CI_CHECK_STAGES := CHECK_SLICE_STAGE=11_final CHECK_TOP_STAGE=3_place
+
+.PHONY: ci-check-floorplan ci-check-scan ci-check-slvt ci-check-occupancy-loop
+
+ci-check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py
+
+ci-check-scan ci-check-slvt ci-check-occupancy-loop: ci-check-%:
+	$(MAKE) --no-print-directory check-$* $(CI_CHECK_STAGES)
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
