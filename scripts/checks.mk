@@ -18,7 +18,8 @@ check_stages = $(if $(CHECK_SLICE_STAGE),--slice-stage $(CHECK_SLICE_STAGE)) \
 # Plusargs of the reset run, one a line (tests/cases holds variants)
 RESET_X_ARGS ?=
 
-CHECK_TARGETS := check-scan check-reset-x check-flat-timing check-skew check-slvt check-occupancy-loop
+CHECK_TARGETS := check-scan check-reset-x check-flat-timing check-skew check-slvt check-occupancy-loop \
+                 check-wells
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -57,6 +58,16 @@ check-slvt:
 check-occupancy-loop:
 	$(PYTHON) scripts/occupancy_loop.py --build $(BUILD) --out $(CHECKS_DIR)/occupancy_loop \
 	  --openroad '$(CHECK_OPENROAD)' $(check_stages)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# Sign-off's well check counts only the taps that the top's own database
+# places, so the wells inside the slices are judged here on the merged GDS,
+# taps of every level included.
+check-wells:
+	$(KLAYOUT_PYTHON) scripts/check_wells.py --gds $(BUILD)/narooma_rpl/8_eco.gds --top narooma_rpl
 
 # ------------------------------------------------------------------------------
 # All checks
