@@ -9,7 +9,9 @@ The architecture plan was reviewed before design work began, from the
 requirements and the plan alone. The review worked concrete cases through the
 plan step by step and recomputed its budgets, and each finding below was shown
 with a failing case. Findings DR-1 to DR-12 come from that review. R2-1 to R2-4
-come from the same kind of review of later changes. Every fix is carried by the
+come from the same kind of review of later changes, and R3-1 to R3-4 from the
+review of the one-pick-per-cycle scheduler (specification, section 2.5), made
+before its RTL. Every fix is carried by the
 Narooma-RPL Specification and the Narooma-RPL Interface Specification. The last
 column names the testbench run, or the run record in runs/, that covers the
 finding.
@@ -160,6 +162,50 @@ finding.
      - After a core reset the slice accepts and discards segments until the
        first sop, without moving the write pointer or making a descriptor.
      - ``core_reset``
+   * - R3-1
+     - Section 2.5 with one pick per cycle: the select of the next copy was
+       not tied to the pick of the previous cycle. Read as the last pick held
+       over a cycle with a full command queue, a target skips its second copy,
+       picks the third, and picks it again, so a copy leaves twice and out of
+       frame order.
+     - serious
+     - The select register holds only the pick made in the previous cycle and
+       is clear after a cycle without a pick; no pick is made without room in
+       the command queue.
+     - ``backpressure`` (queue room toggled around picks), scheduler
+       assertions at every pick
+   * - R3-2
+     - A weight-15 target picks a copy, and its next frame's slot turns ready
+       at the same edge, so the registered next copy is empty. The turn passes
+       to two weight-1 targets for three picks although the heavy target has a
+       positive deficit.
+     - serious
+     - Held turn: when the picked target has no next copy but had a second
+       pending copy and a positive deficit, the next cycle picks nothing.
+     - ``weights`` (frames with extra copies from the descriptor queue, tag
+       words late), scheduler assertion on consecutive picks
+   * - R3-3
+     - The rules table described the current window, while the scheduler
+       judges a view one cycle old. A refill could then land on a copy that
+       had just become ready, and extra copies could first be picked two
+       cycles after their normal copy, not one.
+     - minor
+     - The rules are stated once on the registered view, with its delays
+       listed (extra copies from the second cycle, new frames and ready slots
+       seen a cycle later, the pending set of a refill).
+     - ``weights`` and ``refill`` against the model's order; no cycle-exact
+       model of the scheduler was built, so the refill and the two-cycle delay
+       are not checked cycle by cycle
+   * - R3-4
+     - Slot readiness was a pick condition but was never defined. Built from
+       the table, an extra copy of a frame from the descriptor queue could be
+       read before its tag word arrived and leave with the previous frame's
+       tag.
+     - serious
+     - Section 2.4 defines a ready slot; every copy, the normal copy too,
+       waits for it.
+     - ``extra_copies`` (tag words checked under busy head lookups),
+       scheduler assertion that every pick is in a ready slot
 
 2 Not examined
 ==============
