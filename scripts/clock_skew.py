@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # clock_skew.py
-# Core clock skew over the registers of both levels
+# Core clock skew over registers and SRAMs of both levels
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -15,9 +15,15 @@ SKEW_LIMIT_PS = 120.0
 CORNERS = ["SS", "FF"]
 
 
+def owner(pin):
+    match = re.match(r"(u_slice_\d+)/", pin)
+    return match.group(1) if match else "top"
+
+
 def main():
     parser = argparse.ArgumentParser(description="core_clk skew from the flat timing run")
     parser.add_argument("--flat", default="build/checks/flat_timing")
+    parser.add_argument("--limit", type=float, default=SKEW_LIMIT_PS, help="skew bound in ps")
     args = parser.parse_args()
 
     result_path = os.path.join(args.flat, "result.json")
@@ -37,7 +43,7 @@ def main():
         print(f"FAIL clock skew: not measurable, the flat run had ideal clocks ({stages}: a level has no clock tree)")
         return 1
 
-    print(f"{'corner':<7} {'registers':>9} {'earliest':>9} {'latest':>9} {'skew':>7}")
+    print(f"{'corner':<7} {'registers':>9} {'SRAMs':>6} {'earliest':>9} {'latest':>9} {'skew':>7}")
     ends = []
     failed = False
     for corner in CORNERS:
@@ -45,41 +51,45 @@ def main():
         if not os.path.isfile(path):
             print(f"FAIL clock skew: no clock arrivals {path}")
             return 1
-        arrivals = []
-        macros = []
+        arrivals = {"register": [], "memory": []}
         with open(path) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
                 if row["clock"] != "core_clk":
                     continue
+                if row.get("sink") not in arrivals:
+                    print(f"FAIL clock skew: {corner}: {path} gives no register or memory sink for {row['pin']}")
+                    return 1
                 if row["late_ps"] == "-" or row["early_ps"] == "-":
                     print(f"FAIL clock skew: {corner}: no clock arrival at {row['pin']}")
                     return 1
                 # Midway between early and late, so the derates do not count as skew
                 arrival = ((float(row["late_ps"]) + float(row["early_ps"])) / 2, row["pin"])
-                # Core skew counts the registers. The SRAMs hang on the register
-                # tree at their own depth, and their clock pins are reported apart.
-                if row["pin"].endswith("/CLK"):
-                    arrivals.append(arrival)
-                else:
-                    macros.append(arrival)
-        levels = {re.match(r"(u_slice_\d+)/", pin).group(1) if pin.startswith("u_slice_") else "top"
-                  for _, pin in arrivals}
+                arrivals[row["sink"]].append(arrival)
+        registers, memories = arrivals["register"], arrivals["memory"]
+
+        # Core skew counts the SRAM clock pins with the registers: each slice
+        # holds its SRAMs, and the top none.
+        levels = {owner(pin) for _, pin in registers}
         if len(levels) != 9:
             print(f"FAIL clock skew: {corner}: registers of {len(levels)} of the 9 blocks found")
             return 1
-        earliest, latest = min(arrivals), max(arrivals)
+        slices = {owner(pin) for _, pin in memories}
+        if slices != levels - {"top"}:
+            print(f"FAIL clock skew: {corner}: SRAM clock pins in {len(slices)} of the 8 slices")
+            return 1
+        sinks = registers + memories
+        earliest, latest = min(sinks), max(sinks)
         skew = latest[0] - earliest[0]
-        failed |= skew > SKEW_LIMIT_PS
-        print(f"{corner:<7} {len(arrivals):>9} {earliest[0]:>9.1f} {latest[0]:>9.1f} {skew:>7.1f}")
+        failed |= skew > args.limit
+        print(f"{corner:<7} {len(registers):>9} {len(memories):>6} {earliest[0]:>9.1f} {latest[0]:>9.1f} {skew:>7.1f}")
         ends.append(f"{corner}: earliest {earliest[1]}, latest {latest[1]}")
-        if macros:
-            ends.append(f"{corner}: {len(macros)} macro clock pins, not counted, from "
-                        f"{min(macros)[0]:.1f} to {max(macros)[0]:.1f} ps")
+        ends.append(f"{corner}: registers from {min(registers)[0]:.1f} to {max(registers)[0]:.1f} ps, "
+                    f"SRAM clock pins from {min(memories)[0]:.1f} to {max(memories)[0]:.1f} ps")
     print("\n".join(ends))
     if failed:
-        print(f"FAIL clock skew: above {SKEW_LIMIT_PS:.0f} ps")
+        print(f"FAIL clock skew: above {args.limit:.0f} ps")
         return 1
-    print(f"PASS clock skew: within {SKEW_LIMIT_PS:.0f} ps over both levels")
+    print(f"PASS clock skew: within {args.limit:.0f} ps over both levels, SRAM clock pins included")
     return 0
 
 

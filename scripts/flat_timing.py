@@ -230,7 +230,8 @@ def reference_latency(clock_rows):
     """Mean core_clk arrival at each slice instance's registers, SRAMs left out."""
     sums = {}
     for row in clock_rows:
-        if row["clock"] != "core_clk" or row["late_ps"] == "-" or not row["pin"].endswith("/CLK"):
+        if (row["clock"] != "core_clk" or row["late_ps"] == "-" or row["sink"] == "memory"
+                or not row["pin"].endswith("/CLK")):
             continue
         match = re.match(r"(u_slice_\d+)/", row["pin"])
         owner = match.group(1) if match else "top"
@@ -434,7 +435,7 @@ def main():
                               CHECK_SDC=sdc[mode], CHECK_ALONE=alone + ".ports.tsv", CHECK_OUT=prefix),
                          prefix + ".log")
                 summary = read_summary(prefix + ".summary")
-                clock_rows = read_tsv(prefix + ".clocks.tsv", ["clock", "pin", "late_ps", "early_ps"])
+                clock_rows = read_tsv(prefix + ".clocks.tsv", ["clock", "pin", "late_ps", "early_ps", "sink"])
                 port_rows = read_tsv(prefix + ".ports.tsv", ["instance", "port", "direction", "setup_ps"])
                 side_rows = read_tsv(prefix + ".sides.tsv", ["instance", "port", "check", "bit", "start_ps"])
                 if len(port_rows) != 8 * port_count:

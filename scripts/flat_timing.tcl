@@ -286,21 +286,22 @@ if {$flat} {
 # Clock arrival at every register
 # ------------------------------------------------------------------------------
 
+# SRAM clock pins are listed too, marked as memories.
 set clocks [open $out.clocks.tsv w]
-puts $clocks "clock\tpin\tlate_ps\tearly_ps"
+puts $clocks "clock\tpin\tlate_ps\tearly_ps\tsink"
 foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] is_macro]} continue
+        set sink [expr {[get_property [$pin instance] is_memory] ? "memory" : "register"}]
         set vertex [lindex [$pin vertices] 0]
         set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
         set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
         if {$late eq "NULL" || $early eq "NULL"} {
-            puts $clocks "$name\t[get_full_name $pin]\t-\t-"
+            puts $clocks "$name\t[get_full_name $pin]\t-\t-\t$sink"
             continue
         }
-        puts $clocks [format "%s\t%s\t%.2f\t%.2f" $name [get_full_name $pin] \
-            [expr {[$late arrival] * 1e12}] [expr {[$early arrival] * 1e12}]]
+        puts $clocks [format "%s\t%s\t%.2f\t%.2f\t%s" $name [get_full_name $pin] \
+            [expr {[$late arrival] * 1e12}] [expr {[$early arrival] * 1e12}] $sink]
     }
 }
 close $clocks
