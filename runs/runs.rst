@@ -22,6 +22,7 @@ rpl_slice_route_3   slice GDS             +32.3  0       +10.1  11,817   0     6
 narooma_rpl_route_3 top   ECO             -16.3  -97.5   +5.3   0        0     n/a    793acd1
 narooma_rpl_route_4 top   global route    -195.6 -24279  +10.0  0        n/a   n/a    793acd1
 narooma_rpl_route_5 top   ECO, GDS        +7.9   0       +8.7   0        0     7,975  34af8c1
+rpl_slice_route_4   slice GDS             +30.0  0       +11.7  2,897    0     6,849  d7ef2cf
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own. Sign-off gave setup +44.9 ps and hold
@@ -29,6 +30,9 @@ The routed figures are the flow's own. Sign-off gave setup +44.9 ps and hold
 route 3, whose whole sign-off passed (``rpl_slice_signoff_1.rst`` records the
 runs before it). Top routes 3 and 4 ran on working copies whose changes landed
 in the commit named. The whole sign-off figures of each level are in
-``signoff.csv``. The testbench runs that decided
-something are recorded beside these in ``bench_weights_1.rst``, and the choice
-of the window depth in ``rpl_slice_sizing_1.rst``.
+``signoff.csv``. Sign-off timing gave +34.4 ps and +8.5 ps on the layout of
+rpl_slice route 4, whose SRAM clock attach and insertion delay are recorded in
+``rpl_slice_sram_clock_1.rst`` and ``rpl_slice_insertion_1.rst``. The
+testbench runs that decided something are recorded beside these in
+``bench_weights_1.rst``, and the choice of the window depth in
+``rpl_slice_sizing_1.rst``.
