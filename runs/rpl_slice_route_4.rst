@@ -83,8 +83,10 @@ tracks with GRT-0116.
 
 The overflow left lies at the top of the two middle channels (x = 101 to
 117 and 151 to 167 um, y above 80 um), vertical on M3 and M5 inside the
-channel and on M6 at the macro edges beside it. The write-buffer registers
-of banks 0 and 1 still spread over channels 0 to 2, and about 400 hold
-buffers for the SRAM inputs are added at each channel top after placement,
-where the placer did not see them. The detailed router clears this
-overflow, but global routing does not yet end at zero.
+channel and on M6 at the macro edges beside it. There the forward stages
+(median y 86 to 89 um) meet the write-buffer registers, whose banks 0 and 1
+still spread over channels 0 to 2, and about one read stage in ten, whose
+SRAM pin lies 50 um lower. Removing the 3,786 hold buffers of the tree stage
+before a trial global route left the overflow at 2,888 tracks, so they are
+not the cause. The detailed router clears this overflow, but global routing
+does not yet end at zero.
