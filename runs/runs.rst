@@ -22,7 +22,7 @@ rpl_slice_route_3   slice GDS             +32.3  0       +10.1  11,817   0     6
 narooma_rpl_route_3 top   ECO             -16.3  -97.5   +5.3   0        0     n/a    793acd1
 narooma_rpl_route_4 top   global route    -195.6 -24279  +10.0  0        n/a   n/a    793acd1
 narooma_rpl_route_5 top   ECO, GDS        +7.9   0       +8.7   0        0     7,975  34af8c1
-rpl_slice_route_4   slice GDS             +30.0  0       +11.7  2,897    0     6,849  d7ef2cf
+rpl_slice_route_4   slice GDS             +30.0  0       +11.7  2,897    0     6,849  c9ad1b0
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own. Sign-off gave setup +44.9 ps and hold
