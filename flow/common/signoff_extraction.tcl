@@ -37,8 +37,9 @@ proc worst_slack {check} {
 
 # Repair on the open extraction until setup and hold meet their margins, or
 # the rounds run out. Each round repairs, routes the changed nets again and
-# counts the router's markers; a round that leaves any is taken back whole,
-# wiring included, and ends the repair.
+# counts the router's markers, routing their nets again where it can; a round
+# that still leaves any is taken back whole, wiring included, and ends the
+# repair.
 proc repair_on_open_extraction {rounds setup_margin hold_margin route_args} {
     for {set round 1} {$round <= $rounds} {incr round} {
         read_open_extraction open_extraction_$round
@@ -55,6 +56,7 @@ proc repair_on_open_extraction {rounds setup_margin hold_margin route_args} {
         detailed_placement
         global_route -end_incremental
         detailed_route {*}$route_args
+        reroute_marked_nets $::env(REPORTS)/open_round_${round}_drc.rpt $route_args
         set markers [router_markers $::env(REPORTS)/open_round_${round}_drc.rpt]
         if {$markers} {
             end_try 0

@@ -49,6 +49,13 @@ if {[failing]} {
     puts "ECO: every corner meets setup, hold and the limits; nothing changed"
 }
 
+# Nets in a knot of markers are routed again on their own.
+source flow/common/reroute.tcl
+set route_args [list -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER)]
+if {[reroute_marked_nets $::env(REPORTS)/11_reroute_drc.rpt $route_args]} {
+    extract_for_timing $::env(RCX_RULES)
+}
+
 report_corners $::env(REPORTS)/11_final.rpt "final, extracted"
 
 # ------------------------------------------------------------------------------

@@ -341,7 +341,7 @@ slice-final: slice-fill
 	  --set DB_OUT=$(SLICE_BUILD)/11_final \
 	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
-	  --input flow/rpl_slice/eco.tcl --input flow/common/via_resistance.tcl --input $(SLICE_BUILD)/10_fill.odb \
+	  --input flow/rpl_slice/eco.tcl --input flow/common/via_resistance.tcl --input flow/common/reroute.tcl --input $(SLICE_BUILD)/10_fill.odb \
 	  --output $(SLICE_BUILD)/11_final.odb --output $(SLICE_BUILD)/11_final.def \
 	  --output $(SLICE_BUILD)/11_final.v \
 	  -- $(PNR) flow/rpl_slice/eco.tcl
