@@ -49,9 +49,11 @@ if {[failing]} {
     puts "ECO: every corner meets setup, hold and the limits; nothing changed"
 }
 
-# Nets in a knot of markers are routed again on their own.
+# Nets in a knot of markers are routed again on their own. They may take M1,
+# which the slice's routes otherwise leave to the cell pins: on M2 and up the
+# 19 shorts of the one-pick scheduler's first route stayed where they were.
 source flow/common/reroute.tcl
-set route_args [list -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER)]
+set route_args [list -bottom_routing_layer M1 -top_routing_layer $::env(ROUTE_TOP_LAYER)]
 if {[reroute_marked_nets $::env(REPORTS)/11_reroute_drc.rpt $route_args]} {
     extract_for_timing $::env(RCX_RULES)
 }
