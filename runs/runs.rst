@@ -23,9 +23,12 @@ narooma_rpl_route_3 top   ECO             -16.3  -97.5   +5.3   0        0     n
 narooma_rpl_route_4 top   global route    -195.6 -24279  +10.0  0        n/a   n/a    793acd1
 narooma_rpl_route_5 top   ECO, GDS        +7.9   0       +8.7   0        0     7,975  34af8c1
 rpl_slice_route_4   slice GDS             +30.0  0       +11.7  2,897    0     6,849  c9ad1b0
+rpl_slice_route_5   slice GDS             +22.8  0       +10.0  26,380   0     n/a    1201268
+narooma_rpl_route_6 top   ECO, GDS        +3.8   0       +7.5   1        0     n/a    1201268
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
-The routed figures are the flow's own. Sign-off gave setup +44.9 ps and hold
+The routed figures are the flow's own; from narooma_rpl route 6 on, the top's
+ECO line is on OpenROAD's extraction, as sign-off's is. Sign-off gave setup +44.9 ps and hold
 +3.6 ps on the layout of rpl_slice route 1, and +38.2 ps and +9.1 ps on that of
 route 3, whose whole sign-off passed (``rpl_slice_signoff_1.rst`` records the
 runs before it). Top routes 3 and 4 ran on working copies whose changes landed
