@@ -99,20 +99,19 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
 # ------------------------------------------------------------------------------
 
 # The tester ignores the scan ports while scan_en is low and times them in
-# shift mode. Here they are held to the clock of their chain at the mean, so
-# that every port is constrained in both modes and the cycle outside each slice
-# goes to the top's scan route (specification, section 7.2.1).
+# shift mode. Here they are held to the clock of their chain with a nominal
+# 100 ps outside, so that every port is constrained in both modes.
 set core_scan_inputs  {}
 set core_scan_outputs {}
 for {set bit 0} {$bit < 35} {incr bit} {
     lappend core_scan_inputs  [get_ports "scan_in\[$bit\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay  {*}$core_outside -max 0   $core_scan_inputs
+set_input_delay  {*}$core_outside -max 100 $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0   $core_scan_inputs
-set_output_delay {*}$core_outside -max 0   $core_scan_outputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0   $core_scan_outputs
-set_input_delay  {*}$ctrl_outside -max 0   [get_ports {scan_in[35]}]
+set_input_delay  {*}$ctrl_outside -max 100 [get_ports {scan_in[35]}]
 set_input_delay  {*}$ctrl_outside -min 0   [get_ports {scan_in[35]}]
-set_output_delay {*}$ctrl_outside -max 0   [get_ports {scan_out[35]}]
+set_output_delay {*}$ctrl_outside -max 100 [get_ports {scan_out[35]}]
 set_output_delay {*}$ctrl_outside -min 0   [get_ports {scan_out[35]}]

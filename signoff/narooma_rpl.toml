@@ -46,14 +46,13 @@ lib  = { SS = "build/narooma_rpl/views/rpl_slice_SS.lib", TT = "build/narooma_rp
 # Port budgets beyond the specification's
 # ------------------------------------------------------------------------------
 
-# Scan ports carry no functional data. A budget at the mean of their chain's
-# clock keeps them constrained in functional mode and leaves the cycle outside
-# each slice to the top's scan route (specification, section 7.2.1).
+# Scan ports carry no functional data; a nominal budget on their chain's
+# clock keeps them constrained in functional mode.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
