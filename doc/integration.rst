@@ -206,8 +206,8 @@ Band       both                both    shift    as func min,  as func min,  Hold
                                                 max 4300      max 4300
 Reset      ``core_rst_n``      input   both     -30 / 400,    unchanged     None
                                                 4300 shift
-Scan       ``scan_in``         input   func     -30 / 400     -30 / 470     Top's scan route of up to 520 ps, with the
-                                                                            top's scan ports at 0 ps
+Scan       ``scan_in``         input   func     -30 / 400     -30 / 470     Top's scan route of up to 520 ps; the top
+                                                                            keeps 100 ps on its own scan ports
 Scan       ``scan_out``        output  func     0 / 455       0 / 507       As ``scan_in``
 Scan       ``scan_in``         input   shift    -30 / 4300    -30 / 4561    Top's scan route, 160 ps short of 300 ps
 Scan       ``scan_out``        output  shift    0 / 4300      0 / 4598      Top's scan route, 198 ps short of 300 ps

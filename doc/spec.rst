@@ -922,9 +922,9 @@ They must be fixed in the top, and no budget absorbs them:
 
 The top's port buffers and launch reference on ingress, the clock arrival of
 the channel registers on the band outputs' hold and the scan routes belong to
-the budget. The scan ports carry no data in functional mode, so the top holds
-its own scan ports at the mean of their chain's clock there (0 ps), and the
-cycle outside each slice goes to the top's scan route. The rule gives one set
+the budget. The top keeps its own nominal 100 ps on its scan ports in functional
+mode, because sign-off asks a positive external delay there, so the scan
+groups' split below leaves the top short in functional mode. The rule gives one set
 for all eight instances in both orientations, with no per-instance constraint
 or exception.
 
@@ -956,8 +956,10 @@ band out        hold          34.7     -39.8    38    -38 ps min         -3.3, -
 Every move is towards the top. The ingress inputs and the band outputs' hold
 cannot keep M on either side, because the worst slice bit and the worst top
 bit of each group differ, so both levels must gain a few picoseconds there at
-reclosure. The T of the functional scan ports counts the top's scan ports at
-0 ps.
+reclosure. The T of the functional scan ports was taken with the top's scan
+ports at 0 ps, which sign-off refused (it asks a delay above 0), so with the
+top's 100 ps that T is about 100 ps shorter and the functional scan groups do
+not close. The scan ports carry no data in functional mode.
 
 7.3 Power, IR drop and cells
 ----------------------------
