@@ -16,17 +16,17 @@ narooma_rpl,synth_cells,30623
 narooma_rpl,timed_endpoints,45653
 narooma_rpl,wire_length_um,936215
 rpl_slice,bench_copy_latency_cycles,10
-rpl_slice,bench_copy_rate_permille,508
+rpl_slice,bench_copy_rate_permille,500
 rpl_slice,bench_line_rate_permille,1000
-rpl_slice,cell_area_um2,6592.81
+rpl_slice,cell_area_um2,7387.18
 rpl_slice,core_area_um2,27408.4
 rpl_slice,die_area_um2,28204.4
 rpl_slice,excepted_endpoints,0
-rpl_slice,exceptions,4
-rpl_slice,hold_slack_ns,0.009113
+rpl_slice,exceptions,2
+rpl_slice,hold_slack_ns,0.004158
 rpl_slice,period_ns,0.901
-rpl_slice,power_mw,46.9454
-rpl_slice,setup_slack_ns,0.038152
-rpl_slice,synth_cells,32311
-rpl_slice,timed_endpoints,39092
-rpl_slice,wire_length_um,589517
+rpl_slice,power_mw,47.6355
+rpl_slice,setup_slack_ns,0.018879
+rpl_slice,synth_cells,37916
+rpl_slice,timed_endpoints,38020
+rpl_slice,wire_length_um,724371
