@@ -25,6 +25,7 @@ narooma_rpl_route_5 top   ECO, GDS        +7.9   0       +8.7   0        0     7
 rpl_slice_route_4   slice GDS             +30.0  0       +11.7  2,897    0     6,849  c9ad1b0
 rpl_slice_route_5   slice GDS             +22.8  0       +10.0  26,380   0     n/a    1201268
 narooma_rpl_route_6 top   ECO, GDS        +3.8   0       +7.5   1        0     n/a    1201268
+narooma_rpl_route_7 top   ECO, GDS        -4.6   -11.9   +7.6   n/a      0     n/a    ab1e239
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own; from narooma_rpl route 6 on, the top's
