@@ -35,7 +35,22 @@ failing ends are slice pins of ``u_slice_5`` on the ingress path
 ``egr_ready``), the top's part of a port-to-slice path under budget set 2.
 Shift-mode hold reads +7.6 ps at FF.
 
-2 Not done
+2 Sign-off timing
+-----------------
+
+``signoff run --only corners,parasitics,slack,clocks,electrical`` on this
+layout agreed with the flow within a few ps:
+
+.. code-block:: text
+
+   FAIL  slack   fail setup/func/SS: -0.003627 ns (at least 0),
+                 ing_data[1414] to u_slice_5/ing_data[134]; 3 of 20793 endpoints miss
+   FAIL  electrical  fail slew/func/SS: 61 pins over; worst rebuffer19289/A 0.3814 ns
+
+Corners, parasitics and clocks passed. The slew misses lie on nets that the
+ECO's design repair judged on the layout tool's own extraction.
+
+3 Not done
 ----------
 
 The repair's area price was not raised for the rounds on OpenROAD's
