@@ -38,7 +38,10 @@ set slice_halo_x 1.08
 set slice_halo_y 0.54
 
 # Tap cells
-set tap_cell     TAPCELL_ASAP7_75t_R
+# The slice's own master. LVS knows the taps of the merged GDS by the top's
+# tap master, and with TAPCELL_ASAP7_75t_R here none of the slices' taps
+# counted, so their n-wells read as untapped.
+set tap_cell     TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # ------------------------------------------------------------------------------
