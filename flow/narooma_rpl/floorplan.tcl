@@ -69,6 +69,13 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
+# The rows on the south and north die edges go. Their outer rails, and the
+# vias on them, would stand 9 to 23 nm past the edge.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == [to_dbu $die_height]} { odb::dbRow_destroy $row }
+}
+
 # ------------------------------------------------------------------------------
 # Slices
 # ------------------------------------------------------------------------------
