@@ -807,9 +807,9 @@ channel               822.7 to 834.7   ``u_channel_3``
 Each slice's ``ing_`` and ``egr_`` ports sit on the die edge beside the
 slice, at the slice's own pin pitch. The channel of ``u_slice_3`` lies about
 360 um from the middle of the band,
-which sets the longest leg of the occupancy loop. Top signals use M1 to M7.
-Vertical top nets cross the slices on M7, which the slices leave free, and M8
-and M9 carry the supply mesh.
+which sets the longest leg of the occupancy loop. Top signals use M2 to M7.
+Vertical top nets cross the slices on M7, which the slices leave free, between
+the supply straps of section 7.3, and M8 and M9 carry the supply mesh.
 
 6.5 Clock tree and skew
 -----------------------
@@ -989,6 +989,56 @@ only a short way. The top carries the current of the whole die from bump
 points on M9 over the M8 and M9 mesh, and gets the larger share. The top's
 supply sources are those bump points at the pitch that the power-grid settings
 state, not the whole strap mesh.
+
+Each slice draws 47.0 mW at 0.70 V, 67 mA on each rail. The static analysis
+takes a hardened block's current at the middle of its supply pins, so each
+slice draws it from the middle of its ten M6 pins of each rail, 6.7 mA a pin,
+on the die's centre line (x = 137.943 um). The top grid above M6 is set by
+that current, and its layers are derived below. The M1 and M2 rails and the
+M5 and M6 straps below it serve the rows of the band and channels alone.
+
+=====  ========  =================  =======================  ==========================================
+Layer  Width     Pitch of one rail  Vias on the layer below  Derivation
+=====  ========  =================  =======================  ==========================================
+M7     0.544 um  21.6 um, VDD and   28 V6 cuts (4 x 7 at     Widest M7 of the kit. One pair stands
+                 VSS 0.072 um       0.078 um) on each slice  astride the centre line, so a pin's
+                 apart              pin                      current crosses 0.308 um of the pin to
+                                                             its strap. The pairs take 6% of the M7
+                                                             tracks.
+M8     2.0 um    6.0 um, 1.0 um     182 V7 cuts (7 x 26 at   Widest M8 of the kit, at the spacing of
+                 spacing            0.078 um) at each        long wide M8. A third of M8 for each rail
+                                    crossing                 carries the current across to the centre
+                                                             line, and no slice pin lies more than
+                                                             2.0 um of M7 from an M8 strap of its rail.
+M9     2.0 um    6.0 um, 1.0 um     306 V8 cuts (17 x 18 at  As M8. Two or three straps of a rail pass
+                 spacing            0.114 um) at each        under each 16 um bump pad.
+                                    crossing
+=====  ========  =================  =======================  ==========================================
+
+The middle pair is cut where it crosses a slice's band-facing edge, so that
+the slice's clock pin, which sits on the centre line there, keeps M7 tracks
+for the clock tree. The slice's first M6 pins lie 5.4 um inside that edge, so
+the cut costs no connection.
+
+The bumps stand in a checkerboard at 32.4 um, so a bump of each rail lies
+16.2 um from the centre line in every row. The drop of one rail at the worst
+slice pin adds up as follows (sheet resistance 0.38 ohm on M6 and 0.40 ohm on
+M7 to M9, 8.2 ohm a V6 or V7 cut).
+
+=========================================  ============  ==============  =======  =====
+Stage                                      Resistance    Current         Drop     Share
+=========================================  ============  ==============  =======  =====
+Slice pin, 0.308 um of 0.288 um M6         0.41 ohm      6.7 mA          2.7 mV   0.39%
+V6, 28 cuts                                0.29 ohm      6.7 mA          2.0 mV   0.28%
+M7 strap, 2.0 um to an M8 strap each way   0.74 ohm      6.7 mA          5.0 mV   0.71%
+M8 and M9 mesh, 16.2 um from the bumps to  1.2 ohm a     0.28 mA a um    5.4 mV   0.78%
+the centre line                            square        from each side
+Sum                                                                      15.1 mV  2.2%
+=========================================  ============  ==============  =======  =====
+
+The sum stays inside the top's 17.5 mV. The top's own cells draw about 22 mW
+in the band and channels, away from the centre line, and the VSS rail is built
+alike.
 
 SLVT cells are at most 35% of the cells at each level, and LVT is unrestricted.
 

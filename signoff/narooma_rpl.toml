@@ -98,100 +98,169 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # ------------------------------------------------------------------------------
 
 # Bump points on M9: a checkerboard of VDD and VSS bumps at 32.4 um, each
-# feeding the M9 straps of its net under its 16 um pad. The power grid step
-# writes the same list for the floorplan it builds (power_sources.toml).
+# feeding the M9 straps of its net under its 16 um pad (two or three at the
+# 6 um strap pitch). The power grid step writes the same list for the
+# floorplan it builds (power_sources.toml).
 [power]
 sources.VDD = [
-    ["M9", 23.600, 17.685], ["M9", 88.400, 17.685], ["M9", 153.200, 17.685], ["M9", 218.000, 17.685],
-    ["M9", 56.000, 50.085], ["M9", 120.800, 50.085], ["M9", 185.600, 50.085], ["M9", 250.400, 50.085],
-    ["M9", 23.600, 82.485], ["M9", 88.400, 82.485], ["M9", 153.200, 82.485], ["M9", 218.000, 82.485],
-    ["M9", 56.000, 114.885], ["M9", 120.800, 114.885], ["M9", 185.600, 114.885], ["M9", 250.400, 114.885],
-    ["M9", 23.600, 147.285], ["M9", 88.400, 147.285], ["M9", 153.200, 147.285], ["M9", 218.000, 147.285],
-    ["M9", 56.000, 179.685], ["M9", 120.800, 179.685], ["M9", 185.600, 179.685], ["M9", 250.400, 179.685],
-    ["M9", 23.600, 212.085], ["M9", 88.400, 212.085], ["M9", 153.200, 212.085], ["M9", 218.000, 212.085],
-    ["M9", 56.000, 244.485], ["M9", 120.800, 244.485], ["M9", 185.600, 244.485], ["M9", 250.400, 244.485],
-    ["M9", 23.600, 276.885], ["M9", 88.400, 276.885], ["M9", 153.200, 276.885], ["M9", 218.000, 276.885],
-    ["M9", 56.000, 309.285], ["M9", 120.800, 309.285], ["M9", 185.600, 309.285], ["M9", 250.400, 309.285],
-    ["M9", 23.600, 341.685], ["M9", 88.400, 341.685], ["M9", 153.200, 341.685], ["M9", 218.000, 341.685],
-    ["M9", 56.000, 374.085], ["M9", 120.800, 374.085], ["M9", 185.600, 374.085], ["M9", 250.400, 374.085],
-    ["M9", 23.600, 406.485], ["M9", 88.400, 406.485], ["M9", 153.200, 406.485], ["M9", 218.000, 406.485],
-    ["M9", 56.000, 438.885], ["M9", 120.800, 438.885], ["M9", 185.600, 438.885], ["M9", 250.400, 438.885],
-    ["M9", 23.600, 471.285], ["M9", 88.400, 471.285], ["M9", 153.200, 471.285], ["M9", 218.000, 471.285],
-    ["M9", 56.000, 503.685], ["M9", 120.800, 503.685], ["M9", 185.600, 503.685], ["M9", 250.400, 503.685],
-    ["M9", 23.600, 536.085], ["M9", 88.400, 536.085], ["M9", 153.200, 536.085], ["M9", 218.000, 536.085],
-    ["M9", 56.000, 568.485], ["M9", 120.800, 568.485], ["M9", 185.600, 568.485], ["M9", 250.400, 568.485],
-    ["M9", 23.600, 600.885], ["M9", 88.400, 600.885], ["M9", 153.200, 600.885], ["M9", 218.000, 600.885],
-    ["M9", 56.000, 633.285], ["M9", 120.800, 633.285], ["M9", 185.600, 633.285], ["M9", 250.400, 633.285],
-    ["M9", 23.600, 665.685], ["M9", 88.400, 665.685], ["M9", 153.200, 665.685], ["M9", 218.000, 665.685],
-    ["M9", 56.000, 698.085], ["M9", 120.800, 698.085], ["M9", 185.600, 698.085], ["M9", 250.400, 698.085],
-    ["M9", 23.600, 730.485], ["M9", 88.400, 730.485], ["M9", 153.200, 730.485], ["M9", 218.000, 730.485],
-    ["M9", 56.000, 762.885], ["M9", 120.800, 762.885], ["M9", 185.600, 762.885], ["M9", 250.400, 762.885],
-    ["M9", 23.600, 795.285], ["M9", 88.400, 795.285], ["M9", 153.200, 795.285], ["M9", 218.000, 795.285],
-    ["M9", 56.000, 827.685], ["M9", 120.800, 827.685], ["M9", 185.600, 827.685], ["M9", 250.400, 827.685],
-    ["M9", 23.600, 860.085], ["M9", 88.400, 860.085], ["M9", 153.200, 860.085], ["M9", 218.000, 860.085],
-    ["M9", 56.000, 892.485], ["M9", 120.800, 892.485], ["M9", 185.600, 892.485], ["M9", 250.400, 892.485],
-    ["M9", 23.600, 924.885], ["M9", 88.400, 924.885], ["M9", 153.200, 924.885], ["M9", 218.000, 924.885],
-    ["M9", 56.000, 957.285], ["M9", 120.800, 957.285], ["M9", 185.600, 957.285], ["M9", 250.400, 957.285],
+    ["M9", 32.000, 17.685], ["M9", 26.000, 17.685], ["M9", 20.000, 17.685], ["M9", 92.000, 17.685],
+    ["M9", 86.000, 17.685], ["M9", 158.000, 17.685], ["M9", 152.000, 17.685], ["M9", 224.000, 17.685],
+    ["M9", 218.000, 17.685], ["M9", 212.000, 17.685], ["M9", 62.000, 50.085], ["M9", 56.000, 50.085],
+    ["M9", 50.000, 50.085], ["M9", 128.000, 50.085], ["M9", 122.000, 50.085], ["M9", 116.000, 50.085],
+    ["M9", 194.000, 50.085], ["M9", 188.000, 50.085], ["M9", 182.000, 50.085], ["M9", 254.000, 50.085],
+    ["M9", 248.000, 50.085], ["M9", 32.000, 82.485], ["M9", 26.000, 82.485], ["M9", 20.000, 82.485],
+    ["M9", 92.000, 82.485], ["M9", 86.000, 82.485], ["M9", 158.000, 82.485], ["M9", 152.000, 82.485],
+    ["M9", 224.000, 82.485], ["M9", 218.000, 82.485], ["M9", 212.000, 82.485], ["M9", 62.000, 114.885],
+    ["M9", 56.000, 114.885], ["M9", 50.000, 114.885], ["M9", 128.000, 114.885], ["M9", 122.000, 114.885],
+    ["M9", 116.000, 114.885], ["M9", 194.000, 114.885], ["M9", 188.000, 114.885], ["M9", 182.000, 114.885],
+    ["M9", 254.000, 114.885], ["M9", 248.000, 114.885], ["M9", 32.000, 147.285], ["M9", 26.000, 147.285],
+    ["M9", 20.000, 147.285], ["M9", 92.000, 147.285], ["M9", 86.000, 147.285], ["M9", 158.000, 147.285],
+    ["M9", 152.000, 147.285], ["M9", 224.000, 147.285], ["M9", 218.000, 147.285], ["M9", 212.000, 147.285],
+    ["M9", 62.000, 179.685], ["M9", 56.000, 179.685], ["M9", 50.000, 179.685], ["M9", 128.000, 179.685],
+    ["M9", 122.000, 179.685], ["M9", 116.000, 179.685], ["M9", 194.000, 179.685], ["M9", 188.000, 179.685],
+    ["M9", 182.000, 179.685], ["M9", 254.000, 179.685], ["M9", 248.000, 179.685], ["M9", 32.000, 212.085],
+    ["M9", 26.000, 212.085], ["M9", 20.000, 212.085], ["M9", 92.000, 212.085], ["M9", 86.000, 212.085],
+    ["M9", 158.000, 212.085], ["M9", 152.000, 212.085], ["M9", 224.000, 212.085], ["M9", 218.000, 212.085],
+    ["M9", 212.000, 212.085], ["M9", 62.000, 244.485], ["M9", 56.000, 244.485], ["M9", 50.000, 244.485],
+    ["M9", 128.000, 244.485], ["M9", 122.000, 244.485], ["M9", 116.000, 244.485], ["M9", 194.000, 244.485],
+    ["M9", 188.000, 244.485], ["M9", 182.000, 244.485], ["M9", 254.000, 244.485], ["M9", 248.000, 244.485],
+    ["M9", 32.000, 276.885], ["M9", 26.000, 276.885], ["M9", 20.000, 276.885], ["M9", 92.000, 276.885],
+    ["M9", 86.000, 276.885], ["M9", 158.000, 276.885], ["M9", 152.000, 276.885], ["M9", 224.000, 276.885],
+    ["M9", 218.000, 276.885], ["M9", 212.000, 276.885], ["M9", 62.000, 309.285], ["M9", 56.000, 309.285],
+    ["M9", 50.000, 309.285], ["M9", 128.000, 309.285], ["M9", 122.000, 309.285], ["M9", 116.000, 309.285],
+    ["M9", 194.000, 309.285], ["M9", 188.000, 309.285], ["M9", 182.000, 309.285], ["M9", 254.000, 309.285],
+    ["M9", 248.000, 309.285], ["M9", 32.000, 341.685], ["M9", 26.000, 341.685], ["M9", 20.000, 341.685],
+    ["M9", 92.000, 341.685], ["M9", 86.000, 341.685], ["M9", 158.000, 341.685], ["M9", 152.000, 341.685],
+    ["M9", 224.000, 341.685], ["M9", 218.000, 341.685], ["M9", 212.000, 341.685], ["M9", 62.000, 374.085],
+    ["M9", 56.000, 374.085], ["M9", 50.000, 374.085], ["M9", 128.000, 374.085], ["M9", 122.000, 374.085],
+    ["M9", 116.000, 374.085], ["M9", 194.000, 374.085], ["M9", 188.000, 374.085], ["M9", 182.000, 374.085],
+    ["M9", 254.000, 374.085], ["M9", 248.000, 374.085], ["M9", 32.000, 406.485], ["M9", 26.000, 406.485],
+    ["M9", 20.000, 406.485], ["M9", 92.000, 406.485], ["M9", 86.000, 406.485], ["M9", 158.000, 406.485],
+    ["M9", 152.000, 406.485], ["M9", 224.000, 406.485], ["M9", 218.000, 406.485], ["M9", 212.000, 406.485],
+    ["M9", 62.000, 438.885], ["M9", 56.000, 438.885], ["M9", 50.000, 438.885], ["M9", 128.000, 438.885],
+    ["M9", 122.000, 438.885], ["M9", 116.000, 438.885], ["M9", 194.000, 438.885], ["M9", 188.000, 438.885],
+    ["M9", 182.000, 438.885], ["M9", 254.000, 438.885], ["M9", 248.000, 438.885], ["M9", 32.000, 471.285],
+    ["M9", 26.000, 471.285], ["M9", 20.000, 471.285], ["M9", 92.000, 471.285], ["M9", 86.000, 471.285],
+    ["M9", 158.000, 471.285], ["M9", 152.000, 471.285], ["M9", 224.000, 471.285], ["M9", 218.000, 471.285],
+    ["M9", 212.000, 471.285], ["M9", 62.000, 503.685], ["M9", 56.000, 503.685], ["M9", 50.000, 503.685],
+    ["M9", 128.000, 503.685], ["M9", 122.000, 503.685], ["M9", 116.000, 503.685], ["M9", 194.000, 503.685],
+    ["M9", 188.000, 503.685], ["M9", 182.000, 503.685], ["M9", 254.000, 503.685], ["M9", 248.000, 503.685],
+    ["M9", 32.000, 536.085], ["M9", 26.000, 536.085], ["M9", 20.000, 536.085], ["M9", 92.000, 536.085],
+    ["M9", 86.000, 536.085], ["M9", 158.000, 536.085], ["M9", 152.000, 536.085], ["M9", 224.000, 536.085],
+    ["M9", 218.000, 536.085], ["M9", 212.000, 536.085], ["M9", 62.000, 568.485], ["M9", 56.000, 568.485],
+    ["M9", 50.000, 568.485], ["M9", 128.000, 568.485], ["M9", 122.000, 568.485], ["M9", 116.000, 568.485],
+    ["M9", 194.000, 568.485], ["M9", 188.000, 568.485], ["M9", 182.000, 568.485], ["M9", 254.000, 568.485],
+    ["M9", 248.000, 568.485], ["M9", 32.000, 600.885], ["M9", 26.000, 600.885], ["M9", 20.000, 600.885],
+    ["M9", 92.000, 600.885], ["M9", 86.000, 600.885], ["M9", 158.000, 600.885], ["M9", 152.000, 600.885],
+    ["M9", 224.000, 600.885], ["M9", 218.000, 600.885], ["M9", 212.000, 600.885], ["M9", 62.000, 633.285],
+    ["M9", 56.000, 633.285], ["M9", 50.000, 633.285], ["M9", 128.000, 633.285], ["M9", 122.000, 633.285],
+    ["M9", 116.000, 633.285], ["M9", 194.000, 633.285], ["M9", 188.000, 633.285], ["M9", 182.000, 633.285],
+    ["M9", 254.000, 633.285], ["M9", 248.000, 633.285], ["M9", 32.000, 665.685], ["M9", 26.000, 665.685],
+    ["M9", 20.000, 665.685], ["M9", 92.000, 665.685], ["M9", 86.000, 665.685], ["M9", 158.000, 665.685],
+    ["M9", 152.000, 665.685], ["M9", 224.000, 665.685], ["M9", 218.000, 665.685], ["M9", 212.000, 665.685],
+    ["M9", 62.000, 698.085], ["M9", 56.000, 698.085], ["M9", 50.000, 698.085], ["M9", 128.000, 698.085],
+    ["M9", 122.000, 698.085], ["M9", 116.000, 698.085], ["M9", 194.000, 698.085], ["M9", 188.000, 698.085],
+    ["M9", 182.000, 698.085], ["M9", 254.000, 698.085], ["M9", 248.000, 698.085], ["M9", 32.000, 730.485],
+    ["M9", 26.000, 730.485], ["M9", 20.000, 730.485], ["M9", 92.000, 730.485], ["M9", 86.000, 730.485],
+    ["M9", 158.000, 730.485], ["M9", 152.000, 730.485], ["M9", 224.000, 730.485], ["M9", 218.000, 730.485],
+    ["M9", 212.000, 730.485], ["M9", 62.000, 762.885], ["M9", 56.000, 762.885], ["M9", 50.000, 762.885],
+    ["M9", 128.000, 762.885], ["M9", 122.000, 762.885], ["M9", 116.000, 762.885], ["M9", 194.000, 762.885],
+    ["M9", 188.000, 762.885], ["M9", 182.000, 762.885], ["M9", 254.000, 762.885], ["M9", 248.000, 762.885],
+    ["M9", 32.000, 795.285], ["M9", 26.000, 795.285], ["M9", 20.000, 795.285], ["M9", 92.000, 795.285],
+    ["M9", 86.000, 795.285], ["M9", 158.000, 795.285], ["M9", 152.000, 795.285], ["M9", 224.000, 795.285],
+    ["M9", 218.000, 795.285], ["M9", 212.000, 795.285], ["M9", 62.000, 827.685], ["M9", 56.000, 827.685],
+    ["M9", 50.000, 827.685], ["M9", 128.000, 827.685], ["M9", 122.000, 827.685], ["M9", 116.000, 827.685],
+    ["M9", 194.000, 827.685], ["M9", 188.000, 827.685], ["M9", 182.000, 827.685], ["M9", 254.000, 827.685],
+    ["M9", 248.000, 827.685], ["M9", 32.000, 860.085], ["M9", 26.000, 860.085], ["M9", 20.000, 860.085],
+    ["M9", 92.000, 860.085], ["M9", 86.000, 860.085], ["M9", 158.000, 860.085], ["M9", 152.000, 860.085],
+    ["M9", 224.000, 860.085], ["M9", 218.000, 860.085], ["M9", 212.000, 860.085], ["M9", 62.000, 892.485],
+    ["M9", 56.000, 892.485], ["M9", 50.000, 892.485], ["M9", 128.000, 892.485], ["M9", 122.000, 892.485],
+    ["M9", 116.000, 892.485], ["M9", 194.000, 892.485], ["M9", 188.000, 892.485], ["M9", 182.000, 892.485],
+    ["M9", 254.000, 892.485], ["M9", 248.000, 892.485], ["M9", 32.000, 924.885], ["M9", 26.000, 924.885],
+    ["M9", 20.000, 924.885], ["M9", 92.000, 924.885], ["M9", 86.000, 924.885], ["M9", 158.000, 924.885],
+    ["M9", 152.000, 924.885], ["M9", 224.000, 924.885], ["M9", 218.000, 924.885], ["M9", 212.000, 924.885],
+    ["M9", 62.000, 957.285], ["M9", 56.000, 957.285], ["M9", 50.000, 957.285], ["M9", 128.000, 957.285],
+    ["M9", 122.000, 957.285], ["M9", 116.000, 957.285], ["M9", 194.000, 957.285], ["M9", 188.000, 957.285],
+    ["M9", 182.000, 957.285], ["M9", 254.000, 957.285], ["M9", 248.000, 957.285],
 ]
 sources.VSS = [
-    ["M9", 61.400, 17.685], ["M9", 50.600, 17.685], ["M9", 126.200, 17.685], ["M9", 115.400, 17.685],
-    ["M9", 191.000, 17.685], ["M9", 180.200, 17.685], ["M9", 255.800, 17.685], ["M9", 245.000, 17.685],
-    ["M9", 29.000, 50.085], ["M9", 18.200, 50.085], ["M9", 93.800, 50.085], ["M9", 83.000, 50.085],
-    ["M9", 158.600, 50.085], ["M9", 147.800, 50.085], ["M9", 223.400, 50.085], ["M9", 212.600, 50.085],
-    ["M9", 61.400, 82.485], ["M9", 50.600, 82.485], ["M9", 126.200, 82.485], ["M9", 115.400, 82.485],
-    ["M9", 191.000, 82.485], ["M9", 180.200, 82.485], ["M9", 255.800, 82.485], ["M9", 245.000, 82.485],
-    ["M9", 29.000, 114.885], ["M9", 18.200, 114.885], ["M9", 93.800, 114.885], ["M9", 83.000, 114.885],
-    ["M9", 158.600, 114.885], ["M9", 147.800, 114.885], ["M9", 223.400, 114.885], ["M9", 212.600, 114.885],
-    ["M9", 61.400, 147.285], ["M9", 50.600, 147.285], ["M9", 126.200, 147.285], ["M9", 115.400, 147.285],
-    ["M9", 191.000, 147.285], ["M9", 180.200, 147.285], ["M9", 255.800, 147.285], ["M9", 245.000, 147.285],
-    ["M9", 29.000, 179.685], ["M9", 18.200, 179.685], ["M9", 93.800, 179.685], ["M9", 83.000, 179.685],
-    ["M9", 158.600, 179.685], ["M9", 147.800, 179.685], ["M9", 223.400, 179.685], ["M9", 212.600, 179.685],
-    ["M9", 61.400, 212.085], ["M9", 50.600, 212.085], ["M9", 126.200, 212.085], ["M9", 115.400, 212.085],
-    ["M9", 191.000, 212.085], ["M9", 180.200, 212.085], ["M9", 255.800, 212.085], ["M9", 245.000, 212.085],
-    ["M9", 29.000, 244.485], ["M9", 18.200, 244.485], ["M9", 93.800, 244.485], ["M9", 83.000, 244.485],
-    ["M9", 158.600, 244.485], ["M9", 147.800, 244.485], ["M9", 223.400, 244.485], ["M9", 212.600, 244.485],
-    ["M9", 61.400, 276.885], ["M9", 50.600, 276.885], ["M9", 126.200, 276.885], ["M9", 115.400, 276.885],
-    ["M9", 191.000, 276.885], ["M9", 180.200, 276.885], ["M9", 255.800, 276.885], ["M9", 245.000, 276.885],
-    ["M9", 29.000, 309.285], ["M9", 18.200, 309.285], ["M9", 93.800, 309.285], ["M9", 83.000, 309.285],
-    ["M9", 158.600, 309.285], ["M9", 147.800, 309.285], ["M9", 223.400, 309.285], ["M9", 212.600, 309.285],
-    ["M9", 61.400, 341.685], ["M9", 50.600, 341.685], ["M9", 126.200, 341.685], ["M9", 115.400, 341.685],
-    ["M9", 191.000, 341.685], ["M9", 180.200, 341.685], ["M9", 255.800, 341.685], ["M9", 245.000, 341.685],
-    ["M9", 29.000, 374.085], ["M9", 18.200, 374.085], ["M9", 93.800, 374.085], ["M9", 83.000, 374.085],
-    ["M9", 158.600, 374.085], ["M9", 147.800, 374.085], ["M9", 223.400, 374.085], ["M9", 212.600, 374.085],
-    ["M9", 61.400, 406.485], ["M9", 50.600, 406.485], ["M9", 126.200, 406.485], ["M9", 115.400, 406.485],
-    ["M9", 191.000, 406.485], ["M9", 180.200, 406.485], ["M9", 255.800, 406.485], ["M9", 245.000, 406.485],
-    ["M9", 29.000, 438.885], ["M9", 18.200, 438.885], ["M9", 93.800, 438.885], ["M9", 83.000, 438.885],
-    ["M9", 158.600, 438.885], ["M9", 147.800, 438.885], ["M9", 223.400, 438.885], ["M9", 212.600, 438.885],
-    ["M9", 61.400, 471.285], ["M9", 50.600, 471.285], ["M9", 126.200, 471.285], ["M9", 115.400, 471.285],
-    ["M9", 191.000, 471.285], ["M9", 180.200, 471.285], ["M9", 255.800, 471.285], ["M9", 245.000, 471.285],
-    ["M9", 29.000, 503.685], ["M9", 18.200, 503.685], ["M9", 93.800, 503.685], ["M9", 83.000, 503.685],
-    ["M9", 158.600, 503.685], ["M9", 147.800, 503.685], ["M9", 223.400, 503.685], ["M9", 212.600, 503.685],
-    ["M9", 61.400, 536.085], ["M9", 50.600, 536.085], ["M9", 126.200, 536.085], ["M9", 115.400, 536.085],
-    ["M9", 191.000, 536.085], ["M9", 180.200, 536.085], ["M9", 255.800, 536.085], ["M9", 245.000, 536.085],
-    ["M9", 29.000, 568.485], ["M9", 18.200, 568.485], ["M9", 93.800, 568.485], ["M9", 83.000, 568.485],
-    ["M9", 158.600, 568.485], ["M9", 147.800, 568.485], ["M9", 223.400, 568.485], ["M9", 212.600, 568.485],
-    ["M9", 61.400, 600.885], ["M9", 50.600, 600.885], ["M9", 126.200, 600.885], ["M9", 115.400, 600.885],
-    ["M9", 191.000, 600.885], ["M9", 180.200, 600.885], ["M9", 255.800, 600.885], ["M9", 245.000, 600.885],
-    ["M9", 29.000, 633.285], ["M9", 18.200, 633.285], ["M9", 93.800, 633.285], ["M9", 83.000, 633.285],
-    ["M9", 158.600, 633.285], ["M9", 147.800, 633.285], ["M9", 223.400, 633.285], ["M9", 212.600, 633.285],
-    ["M9", 61.400, 665.685], ["M9", 50.600, 665.685], ["M9", 126.200, 665.685], ["M9", 115.400, 665.685],
-    ["M9", 191.000, 665.685], ["M9", 180.200, 665.685], ["M9", 255.800, 665.685], ["M9", 245.000, 665.685],
-    ["M9", 29.000, 698.085], ["M9", 18.200, 698.085], ["M9", 93.800, 698.085], ["M9", 83.000, 698.085],
-    ["M9", 158.600, 698.085], ["M9", 147.800, 698.085], ["M9", 223.400, 698.085], ["M9", 212.600, 698.085],
-    ["M9", 61.400, 730.485], ["M9", 50.600, 730.485], ["M9", 126.200, 730.485], ["M9", 115.400, 730.485],
-    ["M9", 191.000, 730.485], ["M9", 180.200, 730.485], ["M9", 255.800, 730.485], ["M9", 245.000, 730.485],
-    ["M9", 29.000, 762.885], ["M9", 18.200, 762.885], ["M9", 93.800, 762.885], ["M9", 83.000, 762.885],
-    ["M9", 158.600, 762.885], ["M9", 147.800, 762.885], ["M9", 223.400, 762.885], ["M9", 212.600, 762.885],
-    ["M9", 61.400, 795.285], ["M9", 50.600, 795.285], ["M9", 126.200, 795.285], ["M9", 115.400, 795.285],
-    ["M9", 191.000, 795.285], ["M9", 180.200, 795.285], ["M9", 255.800, 795.285], ["M9", 245.000, 795.285],
-    ["M9", 29.000, 827.685], ["M9", 18.200, 827.685], ["M9", 93.800, 827.685], ["M9", 83.000, 827.685],
-    ["M9", 158.600, 827.685], ["M9", 147.800, 827.685], ["M9", 223.400, 827.685], ["M9", 212.600, 827.685],
-    ["M9", 61.400, 860.085], ["M9", 50.600, 860.085], ["M9", 126.200, 860.085], ["M9", 115.400, 860.085],
-    ["M9", 191.000, 860.085], ["M9", 180.200, 860.085], ["M9", 255.800, 860.085], ["M9", 245.000, 860.085],
-    ["M9", 29.000, 892.485], ["M9", 18.200, 892.485], ["M9", 93.800, 892.485], ["M9", 83.000, 892.485],
-    ["M9", 158.600, 892.485], ["M9", 147.800, 892.485], ["M9", 223.400, 892.485], ["M9", 212.600, 892.485],
-    ["M9", 61.400, 924.885], ["M9", 50.600, 924.885], ["M9", 126.200, 924.885], ["M9", 115.400, 924.885],
-    ["M9", 191.000, 924.885], ["M9", 180.200, 924.885], ["M9", 255.800, 924.885], ["M9", 245.000, 924.885],
-    ["M9", 29.000, 957.285], ["M9", 18.200, 957.285], ["M9", 93.800, 957.285], ["M9", 83.000, 957.285],
-    ["M9", 158.600, 957.285], ["M9", 147.800, 957.285], ["M9", 223.400, 957.285], ["M9", 212.600, 957.285],
+    ["M9", 59.000, 17.685], ["M9", 53.000, 17.685], ["M9", 125.000, 17.685], ["M9", 119.000, 17.685],
+    ["M9", 191.000, 17.685], ["M9", 185.000, 17.685], ["M9", 179.000, 17.685], ["M9", 257.000, 17.685],
+    ["M9", 251.000, 17.685], ["M9", 245.000, 17.685], ["M9", 29.000, 50.085], ["M9", 23.000, 50.085],
+    ["M9", 17.000, 50.085], ["M9", 95.000, 50.085], ["M9", 89.000, 50.085], ["M9", 83.000, 50.085],
+    ["M9", 161.000, 50.085], ["M9", 155.000, 50.085], ["M9", 149.000, 50.085], ["M9", 221.000, 50.085],
+    ["M9", 215.000, 50.085], ["M9", 59.000, 82.485], ["M9", 53.000, 82.485], ["M9", 125.000, 82.485],
+    ["M9", 119.000, 82.485], ["M9", 191.000, 82.485], ["M9", 185.000, 82.485], ["M9", 179.000, 82.485],
+    ["M9", 257.000, 82.485], ["M9", 251.000, 82.485], ["M9", 245.000, 82.485], ["M9", 29.000, 114.885],
+    ["M9", 23.000, 114.885], ["M9", 17.000, 114.885], ["M9", 95.000, 114.885], ["M9", 89.000, 114.885],
+    ["M9", 83.000, 114.885], ["M9", 161.000, 114.885], ["M9", 155.000, 114.885], ["M9", 149.000, 114.885],
+    ["M9", 221.000, 114.885], ["M9", 215.000, 114.885], ["M9", 59.000, 147.285], ["M9", 53.000, 147.285],
+    ["M9", 125.000, 147.285], ["M9", 119.000, 147.285], ["M9", 191.000, 147.285], ["M9", 185.000, 147.285],
+    ["M9", 179.000, 147.285], ["M9", 257.000, 147.285], ["M9", 251.000, 147.285], ["M9", 245.000, 147.285],
+    ["M9", 29.000, 179.685], ["M9", 23.000, 179.685], ["M9", 17.000, 179.685], ["M9", 95.000, 179.685],
+    ["M9", 89.000, 179.685], ["M9", 83.000, 179.685], ["M9", 161.000, 179.685], ["M9", 155.000, 179.685],
+    ["M9", 149.000, 179.685], ["M9", 221.000, 179.685], ["M9", 215.000, 179.685], ["M9", 59.000, 212.085],
+    ["M9", 53.000, 212.085], ["M9", 125.000, 212.085], ["M9", 119.000, 212.085], ["M9", 191.000, 212.085],
+    ["M9", 185.000, 212.085], ["M9", 179.000, 212.085], ["M9", 257.000, 212.085], ["M9", 251.000, 212.085],
+    ["M9", 245.000, 212.085], ["M9", 29.000, 244.485], ["M9", 23.000, 244.485], ["M9", 17.000, 244.485],
+    ["M9", 95.000, 244.485], ["M9", 89.000, 244.485], ["M9", 83.000, 244.485], ["M9", 161.000, 244.485],
+    ["M9", 155.000, 244.485], ["M9", 149.000, 244.485], ["M9", 221.000, 244.485], ["M9", 215.000, 244.485],
+    ["M9", 59.000, 276.885], ["M9", 53.000, 276.885], ["M9", 125.000, 276.885], ["M9", 119.000, 276.885],
+    ["M9", 191.000, 276.885], ["M9", 185.000, 276.885], ["M9", 179.000, 276.885], ["M9", 257.000, 276.885],
+    ["M9", 251.000, 276.885], ["M9", 245.000, 276.885], ["M9", 29.000, 309.285], ["M9", 23.000, 309.285],
+    ["M9", 17.000, 309.285], ["M9", 95.000, 309.285], ["M9", 89.000, 309.285], ["M9", 83.000, 309.285],
+    ["M9", 161.000, 309.285], ["M9", 155.000, 309.285], ["M9", 149.000, 309.285], ["M9", 221.000, 309.285],
+    ["M9", 215.000, 309.285], ["M9", 59.000, 341.685], ["M9", 53.000, 341.685], ["M9", 125.000, 341.685],
+    ["M9", 119.000, 341.685], ["M9", 191.000, 341.685], ["M9", 185.000, 341.685], ["M9", 179.000, 341.685],
+    ["M9", 257.000, 341.685], ["M9", 251.000, 341.685], ["M9", 245.000, 341.685], ["M9", 29.000, 374.085],
+    ["M9", 23.000, 374.085], ["M9", 17.000, 374.085], ["M9", 95.000, 374.085], ["M9", 89.000, 374.085],
+    ["M9", 83.000, 374.085], ["M9", 161.000, 374.085], ["M9", 155.000, 374.085], ["M9", 149.000, 374.085],
+    ["M9", 221.000, 374.085], ["M9", 215.000, 374.085], ["M9", 59.000, 406.485], ["M9", 53.000, 406.485],
+    ["M9", 125.000, 406.485], ["M9", 119.000, 406.485], ["M9", 191.000, 406.485], ["M9", 185.000, 406.485],
+    ["M9", 179.000, 406.485], ["M9", 257.000, 406.485], ["M9", 251.000, 406.485], ["M9", 245.000, 406.485],
+    ["M9", 29.000, 438.885], ["M9", 23.000, 438.885], ["M9", 17.000, 438.885], ["M9", 95.000, 438.885],
+    ["M9", 89.000, 438.885], ["M9", 83.000, 438.885], ["M9", 161.000, 438.885], ["M9", 155.000, 438.885],
+    ["M9", 149.000, 438.885], ["M9", 221.000, 438.885], ["M9", 215.000, 438.885], ["M9", 59.000, 471.285],
+    ["M9", 53.000, 471.285], ["M9", 125.000, 471.285], ["M9", 119.000, 471.285], ["M9", 191.000, 471.285],
+    ["M9", 185.000, 471.285], ["M9", 179.000, 471.285], ["M9", 257.000, 471.285], ["M9", 251.000, 471.285],
+    ["M9", 245.000, 471.285], ["M9", 29.000, 503.685], ["M9", 23.000, 503.685], ["M9", 17.000, 503.685],
+    ["M9", 95.000, 503.685], ["M9", 89.000, 503.685], ["M9", 83.000, 503.685], ["M9", 161.000, 503.685],
+    ["M9", 155.000, 503.685], ["M9", 149.000, 503.685], ["M9", 221.000, 503.685], ["M9", 215.000, 503.685],
+    ["M9", 59.000, 536.085], ["M9", 53.000, 536.085], ["M9", 125.000, 536.085], ["M9", 119.000, 536.085],
+    ["M9", 191.000, 536.085], ["M9", 185.000, 536.085], ["M9", 179.000, 536.085], ["M9", 257.000, 536.085],
+    ["M9", 251.000, 536.085], ["M9", 245.000, 536.085], ["M9", 29.000, 568.485], ["M9", 23.000, 568.485],
+    ["M9", 17.000, 568.485], ["M9", 95.000, 568.485], ["M9", 89.000, 568.485], ["M9", 83.000, 568.485],
+    ["M9", 161.000, 568.485], ["M9", 155.000, 568.485], ["M9", 149.000, 568.485], ["M9", 221.000, 568.485],
+    ["M9", 215.000, 568.485], ["M9", 59.000, 600.885], ["M9", 53.000, 600.885], ["M9", 125.000, 600.885],
+    ["M9", 119.000, 600.885], ["M9", 191.000, 600.885], ["M9", 185.000, 600.885], ["M9", 179.000, 600.885],
+    ["M9", 257.000, 600.885], ["M9", 251.000, 600.885], ["M9", 245.000, 600.885], ["M9", 29.000, 633.285],
+    ["M9", 23.000, 633.285], ["M9", 17.000, 633.285], ["M9", 95.000, 633.285], ["M9", 89.000, 633.285],
+    ["M9", 83.000, 633.285], ["M9", 161.000, 633.285], ["M9", 155.000, 633.285], ["M9", 149.000, 633.285],
+    ["M9", 221.000, 633.285], ["M9", 215.000, 633.285], ["M9", 59.000, 665.685], ["M9", 53.000, 665.685],
+    ["M9", 125.000, 665.685], ["M9", 119.000, 665.685], ["M9", 191.000, 665.685], ["M9", 185.000, 665.685],
+    ["M9", 179.000, 665.685], ["M9", 257.000, 665.685], ["M9", 251.000, 665.685], ["M9", 245.000, 665.685],
+    ["M9", 29.000, 698.085], ["M9", 23.000, 698.085], ["M9", 17.000, 698.085], ["M9", 95.000, 698.085],
+    ["M9", 89.000, 698.085], ["M9", 83.000, 698.085], ["M9", 161.000, 698.085], ["M9", 155.000, 698.085],
+    ["M9", 149.000, 698.085], ["M9", 221.000, 698.085], ["M9", 215.000, 698.085], ["M9", 59.000, 730.485],
+    ["M9", 53.000, 730.485], ["M9", 125.000, 730.485], ["M9", 119.000, 730.485], ["M9", 191.000, 730.485],
+    ["M9", 185.000, 730.485], ["M9", 179.000, 730.485], ["M9", 257.000, 730.485], ["M9", 251.000, 730.485],
+    ["M9", 245.000, 730.485], ["M9", 29.000, 762.885], ["M9", 23.000, 762.885], ["M9", 17.000, 762.885],
+    ["M9", 95.000, 762.885], ["M9", 89.000, 762.885], ["M9", 83.000, 762.885], ["M9", 161.000, 762.885],
+    ["M9", 155.000, 762.885], ["M9", 149.000, 762.885], ["M9", 221.000, 762.885], ["M9", 215.000, 762.885],
+    ["M9", 59.000, 795.285], ["M9", 53.000, 795.285], ["M9", 125.000, 795.285], ["M9", 119.000, 795.285],
+    ["M9", 191.000, 795.285], ["M9", 185.000, 795.285], ["M9", 179.000, 795.285], ["M9", 257.000, 795.285],
+    ["M9", 251.000, 795.285], ["M9", 245.000, 795.285], ["M9", 29.000, 827.685], ["M9", 23.000, 827.685],
+    ["M9", 17.000, 827.685], ["M9", 95.000, 827.685], ["M9", 89.000, 827.685], ["M9", 83.000, 827.685],
+    ["M9", 161.000, 827.685], ["M9", 155.000, 827.685], ["M9", 149.000, 827.685], ["M9", 221.000, 827.685],
+    ["M9", 215.000, 827.685], ["M9", 59.000, 860.085], ["M9", 53.000, 860.085], ["M9", 125.000, 860.085],
+    ["M9", 119.000, 860.085], ["M9", 191.000, 860.085], ["M9", 185.000, 860.085], ["M9", 179.000, 860.085],
+    ["M9", 257.000, 860.085], ["M9", 251.000, 860.085], ["M9", 245.000, 860.085], ["M9", 29.000, 892.485],
+    ["M9", 23.000, 892.485], ["M9", 17.000, 892.485], ["M9", 95.000, 892.485], ["M9", 89.000, 892.485],
+    ["M9", 83.000, 892.485], ["M9", 161.000, 892.485], ["M9", 155.000, 892.485], ["M9", 149.000, 892.485],
+    ["M9", 221.000, 892.485], ["M9", 215.000, 892.485], ["M9", 59.000, 924.885], ["M9", 53.000, 924.885],
+    ["M9", 125.000, 924.885], ["M9", 119.000, 924.885], ["M9", 191.000, 924.885], ["M9", 185.000, 924.885],
+    ["M9", 179.000, 924.885], ["M9", 257.000, 924.885], ["M9", 251.000, 924.885], ["M9", 245.000, 924.885],
+    ["M9", 29.000, 957.285], ["M9", 23.000, 957.285], ["M9", 17.000, 957.285], ["M9", 95.000, 957.285],
+    ["M9", 89.000, 957.285], ["M9", 83.000, 957.285], ["M9", 161.000, 957.285], ["M9", 155.000, 957.285],
+    ["M9", 149.000, 957.285], ["M9", 221.000, 957.285], ["M9", 215.000, 957.285],
 ]

@@ -17,9 +17,13 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width $m6_width -pitch $m6_pitch -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset 2.000
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset 2.000
+
+# Sign-off draws each slice's current at the middle of its M6 pins, on the
+# die's centre line, so one M7 pair stands astride that line.
+set m7_offset [expr {fmod($die_width / 2 - ($m7_width + $m7_spacing) / 2, $m7_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.000
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.000
 
 # The cut pitches keep the vias above M6 within the kit's via spacing.
 add_pdn_connect -grid top -layers {M1 M2}
@@ -37,7 +41,25 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells rpl_slice -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
+# The middle M7 pair stops short of each slice's band-facing edge, where the
+# slice's clock pin sits on the centre line. Across the edge the pair left the
+# clock nets no M7 track, and global routing overflowed there. An M7 blockage
+# holds the straps off while the grid is built.
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [[$inst findITerm core_clk] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lappend keepouts [odb::dbObstruction_create $block $m7_layer \
+        [expr {$x - [to_dbu $m7_keepout_x]}] [expr {$y - [to_dbu $m7_keepout_y]}] \
+        [expr {$x + [to_dbu $m7_keepout_x]}] [expr {$y + [to_dbu $m7_keepout_y]}]]
+}
+
 pdngen
+
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
 # ------------------------------------------------------------------------------
 # Bump sources

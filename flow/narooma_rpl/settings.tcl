@@ -64,13 +64,22 @@ set m5_pitch       5.400
 set m6_width       0.288
 set m6_pitch       5.400
 
-# Mesh over the whole die; M7 straps cross the slices and join their M6 pins
+# Mesh over the whole die (specification, section 7.3). The M7 straps stand
+# in VDD and VSS pairs, one of them astride the middle of the slices' M6 pins.
+# M8 and M9 are as wide as the kit allows, at the spacing of long wide metal.
 set m7_width       0.544
+set m7_spacing     0.072
 set m7_pitch       21.600
-set m8_width       1.600
-set m8_pitch       10.800
-set m9_width       1.600
-set m9_pitch       10.800
+set m8_width       2.000
+set m8_spacing     1.000
+set m8_pitch       6.000
+set m9_width       2.000
+set m9_spacing     1.000
+set m9_pitch       6.000
+
+# Half sizes of the M7 gap at each slice clock pin
+set m7_keepout_x   1.000
+set m7_keepout_y   2.000
 
 # Bumps stand in a checkerboard of VDD and VSS. Each feeds the M9 straps of its
 # net under its 16 um pad, and the M9 pitch puts at least one there.
