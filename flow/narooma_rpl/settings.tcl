@@ -129,9 +129,9 @@ set cts_hold_margin  10
 # Routing
 # ------------------------------------------------------------------------------
 
-# Signals use M1 to M7 in detail; global routes and guides start on M2, since
-# M1 only reaches the cell pins.
-set route_bottom_layer M1
+# Signals use M2 to M7, as in the slice. Router wires on M1 widened the cells'
+# own M1 over their V0 contacts, which the kit's deck fails (V0.M1.AUX.3).
+set route_bottom_layer M2
 set route_top_layer    M7
 set grt_setup_margin   10
 set grt_congestion_iterations 100
