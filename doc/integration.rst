@@ -120,7 +120,8 @@ on which the IR analysis rests, is an estimate of 3.5 mW for each of the 64
 frame-buffer macros and 1.5 mW for each of the 16 other macros, 248 mW in all,
 at full rate.
 
-The block uses M1 to M7 for signals and M8 and M9 for its supply. The chip
+The block uses M2 to M7 for signals (M1 inside the cells) and M8 and M9 for
+its supply. The chip
 must route nothing over the block.
 
 6 Scan

@@ -39,4 +39,7 @@ rpl_slice route 4, whose SRAM clock attach and insertion delay are recorded in
 ``rpl_slice_sram_clock_1.rst`` and ``rpl_slice_insertion_1.rst``. The
 testbench runs that decided something are recorded beside these in
 ``bench_weights_1.rst``, and the choice of the window depth in
-``rpl_slice_sizing_1.rst``.
+``rpl_slice_sizing_1.rst``. A grid trial of the top (commit 045b8a2 with the
+supply grid of the specification, section 7.3, the slice's tap master, no edge
+rows and signal routing from M2) is recorded in ``narooma_rpl_lvs_1.rst``,
+``narooma_rpl_ir_1.rst`` and ``narooma_rpl_drc_1.rst``.
