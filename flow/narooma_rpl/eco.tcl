@@ -44,6 +44,7 @@ keep_port_buffers_in_margins
 set timing_scenes {ss ff}
 source flow/common/reroute.tcl
 source flow/common/signoff_extraction.tcl
+set open_design_repair repair_design_with_case_ports
 repair_on_open_extraction $open_rounds $open_setup_margin $eco_hold_margin \
     [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 keep_port_buffers_in_margins
@@ -74,7 +75,9 @@ report_checks -path_delay min -scenes ff -group_path_count 1 -fields {slew cap f
     >> $reports_dir/8_eco_paths.rpt
 report_checks -path_delay max -scenes ss -group_path_count 30 -format end -digits 1 >> $reports_dir/8_eco_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 30 -format end -digits 1 >> $reports_dir/8_eco_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_limits.rpt
+with_case_ports_released {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_limits.rpt
+}
 write_timing_summary 8_eco
 report_design_area
 

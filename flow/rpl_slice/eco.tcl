@@ -35,16 +35,10 @@ proc failing {} {
     return [regexp {VIOLATED} $text]
 }
 
+remove_fillers
 if {[failing]} {
-    remove_fillers
     repair_routed $::env(ECO_ROUNDS) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $extract_args \
         [list -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER)]
-    filler_placement [split $::env(FILL_CELLS) ,]
-    check_placement -verbose
-    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-    global_connect
-    extract_for_timing $::env(RCX_RULES)
 } else {
     puts "ECO: every corner meets setup, hold and the limits; nothing changed"
 }
@@ -53,10 +47,29 @@ if {[failing]} {
 # which the slice's routes otherwise leave to the cell pins: on M2 and up the
 # 19 shorts of the one-pick scheduler's first route stayed where they were.
 source flow/common/reroute.tcl
-set route_args [list -bottom_routing_layer M1 -top_routing_layer $::env(ROUTE_TOP_LAYER)]
-if {[reroute_marked_nets $::env(REPORTS)/11_reroute_drc.rpt $route_args]} {
-    extract_for_timing $::env(RCX_RULES)
-}
+set route_args [list -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER)]
+set reroute_args [list -bottom_routing_layer M1 -top_routing_layer $::env(ROUTE_TOP_LAYER)]
+reroute_marked_nets $::env(REPORTS)/11_reroute_drc.rpt $reroute_args
+
+# ------------------------------------------------------------------------------
+# Repair on sign-off's extraction
+# ------------------------------------------------------------------------------
+
+# The rounds above time on the layout tool's own extraction, on which route 5
+# met every limit while sign-off found one pin 7.8 ps over the slew limit.
+# The last rounds time, and repair the limits, on OpenROAD's extraction.
+set timing_scenes $::env(CORNERS)
+set shift_scenes {}
+source flow/common/signoff_extraction.tcl
+repair_on_open_extraction $::env(OPEN_ROUNDS) $::env(OPEN_SETUP_MARGIN) $::env(OPEN_HOLD_MARGIN) \
+    $route_args $reroute_args
+
+filler_placement [split $::env(FILL_CELLS) ,]
+check_placement -verbose
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+extract_for_timing $::env(RCX_RULES)
 
 report_corners $::env(REPORTS)/11_final.rpt "final, extracted"
 

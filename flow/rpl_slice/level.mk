@@ -140,7 +140,10 @@ SLICE_ECO := \
   FILL_CELLS=$(SLICE_FILL_CELLS) \
   SETUP_MARGIN=10 \
   HOLD_MARGIN=10 \
-  ECO_ROUNDS=3
+  ECO_ROUNDS=3 \
+  OPEN_ROUNDS=3 \
+  OPEN_SETUP_MARGIN=5 \
+  OPEN_HOLD_MARGIN=8
 
 # GDS: the kit's cell layouts; the SRAMs have none and stay empty cells
 SLICE_CELL_GDS := $(foreach vt,$(SLICE_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -342,6 +345,8 @@ slice-final: slice-fill
 	  $(slice_common_inputs) --input flow/common/open_corners.tcl --input flow/common/corner_report.tcl \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  --input flow/rpl_slice/eco.tcl --input flow/common/via_resistance.tcl --input flow/common/reroute.tcl --input $(SLICE_BUILD)/10_fill.odb \
+	  --set OPENROAD_EXE=$(OPENROAD) \
+	  --input flow/common/open_extract.tcl --input flow/common/signoff_extraction.tcl \
 	  --output $(SLICE_BUILD)/11_final.odb --output $(SLICE_BUILD)/11_final.def \
 	  --output $(SLICE_BUILD)/11_final.v \
 	  -- $(PNR) flow/rpl_slice/eco.tcl
