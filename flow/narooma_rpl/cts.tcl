@@ -53,6 +53,54 @@ set_propagated_clock [all_clocks]
 source flow/narooma_rpl/shift_mode.tcl
 
 # ------------------------------------------------------------------------------
+# Slice clock pins in line
+# ------------------------------------------------------------------------------
+
+# The builder balances each slice pin, with the slice's insertion, against
+# the top's registers within its skew bound. On route 7 it left u_slice_5's
+# pin 20 to 35 ps before the other seven (160.0 ps at SS against 180.3 to
+# 194.8), and that slice's ingress ports missed setup by 4.6 ps, since the
+# port budgets count from one mean arrival for all eight. A slice pin that
+# arrives more than slice_clock_window ps before the median of the eight at
+# SS gets a clock buffer ahead of it, up to three, each placed at the pin.
+estimate_parasitics -placement
+proc slice_clock_arrivals {} {
+    set times {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        lappend times $name [rise_arrival [get_pins $name/core_clk] ss core_clk]
+    }
+    return $times
+}
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set arrivals [slice_clock_arrivals]
+    set middle [median [dict values $arrivals]]
+    set early {}
+    dict for {name time} $arrivals {
+        puts [format "slice clock pass %d: %s at %.1f ps, median %.1f ps" $pass $name $time $middle]
+        if {$time < $middle - $slice_clock_window} { lappend early $name }
+    }
+    if {![llength $early]} break
+    foreach name $early {
+        set iterm [[$block findInst $name] findITerm core_clk]
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $name/core_clk] \
+            -location [list $x $y] -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        [[[$block findInst $name] findITerm core_clk] getNet] setSigType CLOCK
+        puts "slice clock: delay buffer ahead of $name/core_clk"
+    }
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Repair at both corners
 # ------------------------------------------------------------------------------
 

@@ -120,6 +120,11 @@ set tree_max_skew  40
 set tree_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set tree_root_buffer BUFx24_ASAP7_75t_SL
 
+# Slice clock pins that arrive more than this before the median of the eight
+# at SS get a delay buffer (one of about 15 to 20 ps at SS)
+set slice_clock_window 10
+set slice_clock_buffer BUFx4f_ASAP7_75t_SL
+
 
 # Repair after the tree aims past zero for the routed wires to come.
 set cts_setup_margin 20
