@@ -134,10 +134,10 @@ only on a segment with sop.
 reasons:
 
 * during core reset and during the lookup clear that follows it,
-* while the write buffer is full,
+* while the write buffer is full (testbench run ``extra_copies``),
 * when a head segment would find no room. A head needs room for 288 segments
   in the ring and a free descriptor slot, that is fewer than 128 +
-  ``WINDOW_FRAMES`` frames held.
+  ``WINDOW_FRAMES`` frames held (``backpressure`` and ``jumbo``).
 
 A sender must hold ``ing_valid`` and the segment stable until the transfer.
 ``ing_valid`` may be raised at any time.
@@ -145,15 +145,15 @@ A sender must hold ``ing_valid`` and the segment stable until the transfer.
 The following cases change how segments are taken:
 
 * A segment with sop inside an open frame is an ordinary segment of that frame
-  (sop ignored).
+  (sop ignored, ``extra_copies``).
 * A frame that reaches 288 segments without eop is closed there. Its 288th
   segment is stored as its last, with empty 0, so its length is 9,216 bytes.
   Every later segment up to and including the next eop is accepted and
-  discarded, and counts in CNT_DISCARDS, sop or not.
+  discarded, and counts in CNT_DISCARDS, sop or not (``extra_copies``).
 * After every core reset and its lookup clear, segments are accepted and
   discarded up to the first segment with sop, which starts a frame. The
   discarded segments move no write pointer, make no descriptor and count in
-  CNT_DISCARDS.
+  CNT_DISCARDS (``core_reset``).
 
 With egress always ready a slice sustains one ingress segment per cycle for
 normal copies only, and one ingress segment every two cycles with one extra
@@ -165,7 +165,7 @@ copy of every 1,514-byte frame.
 A segment is transferred when ``egr_valid`` and ``egr_ready`` are both 1.
 While ``egr_valid`` is 1 and ``egr_ready`` is 0, every ``egr_`` output holds.
 ``egr_ready`` may be held at 0 for any time, and no data is lost, because the
-backpressure reaches ingress.
+backpressure reaches ingress (``backpressure``).
 
 Each copy is one burst of consecutive transfers, with sop on the first segment,
 eop and the empty count on the last, ``egr_func`` equal to the copy's target
@@ -202,8 +202,12 @@ The copy order rules are these:
 * Within a frame the normal copy is picked before the frame's extra copies.
 * Copies to different targets interleave in any order, at copy granularity.
 
+The reference model of the testbench holds every copy of every run to these
+rules and to the copy contents above.
+
 Without contention and with ``egr_ready`` held at 1, the head segment of a
-normal copy is transferred at most 12 cycles after its ingress transfer edge.
+normal copy is transferred at most 12 cycles after its ingress transfer edge
+(``latency``).
 Every later segment of that copy follows at one per cycle when the frame
 arrives at one segment per cycle.
 
@@ -257,7 +261,8 @@ all slices in 14 bits, and from the top registers of section 8.1:
 The token bucket of target t holds signed tokens with 8 fraction bits. After a
 reset and while RATE[t] is 0 it is full (256 x BURST[t]). Every cycle
 tokens = min(tokens + RATE[t] - 256 x n, 256 x BURST[t]), where n is the number
-of read events for t from all slices in that cycle.
+of read events for t from all slices in that cycle. With BURST[t] at 0 and
+RATE[t] above 0 the bucket never holds a token, so no copy to t is picked.
 
 From a slice's occupancy event to a pick of that slice that uses the result
 there are at most 8 register stages (7 as designed), the same for every slice.
@@ -352,64 +357,162 @@ Address        Name          Access  Reset               Bits
 0x102          CNT_DROPS     RW      0                   [31:0] extra copies dropped at admission
 0x103          CNT_DISCARDS  RW      0                   [31:0] ingress segments discarded
 0x104          SLICE_STATUS  RO      0                   [0] lookup clear done, [15:8] frames
-                                                         held (0 to 140)
+                                                         held (0 to 134)
 =============  ============  ======  ==================  ==========================================
 
 9 Where requests meet
 =====================
 
 The outcomes wherever two requests can meet on one address or resource are
-listed below. These outcomes are part of the specification and the testbench
-checks them.
+listed below, with the testbench run that covers each (section 11). A case
+marked not covered is part of the specification all the same, but no run
+makes the requests meet, or no run checks the outcome.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 26 36 22
 
    * - Resource
      - Requests
      - Outcome
-   * - Lookup entry
-     - Head lookup and register write of that entry in one cycle
-     - The head lookup is served first and the write is applied afterwards.
+     - Testbench run
+   * - Lookup port
+     - Head lookup and a register write of the same entry in one cycle
+     - The head lookup is served first, so the frame gets the entry as it
+       stood before the write. The write is applied in a later cycle.
+     - Not covered. No run makes a register access meet a head lookup in one
+       cycle.
+   * - Lookup port
+     - Head lookup and a register read in one cycle
+     - The head lookup is served first. The read waits and returns the entry
+       as it stands when it is served.
+     - Not covered. No run makes a register access meet a head lookup in one
+       cycle.
+   * - Lookup port
+     - Head lookup and the tag word read of a window slot in one cycle
+     - The head lookup is served first. The slot stays not ready, and every
+       copy of its frame waits until its tag word returns.
+     - ``extra_copies`` (tag words under busy head lookups), ``weights``
+   * - Lookup port
+     - Tag word read and a register access in one cycle
+     - The tag word read is served first, and the access waits for a cycle
+       with neither a head lookup nor a tag word read.
+     - ``extra_copies``
    * - Lookup entry
      - Register write between a frame's head lookup and its window entry
-     - The frame gets the old mask with the new tag word. At the ports, a frame
-       whose head came before the write carries the old mask and either tag
-       word, and a frame whose head came after it carries the new mask and tag
-       word.
-   * - Lookup entry
-     - Head lookup and register read in one cycle
-     - The head lookup is served first. The read returns the entry as it stands
-       when it is served.
+     - The frame gets the old mask with the new tag word. At the ports, a
+       frame whose head came before the write carries the old mask and either
+       tag word, and a frame whose head came after it carries the new mask
+       and tag word.
+     - ``registers``, which fails unless at least one frame shows the old mask
+       with the new tag word
    * - Lookup table
      - Register access during the lookup clear
-     - ``cfg_ready`` is 0, so the access waits and is performed after the
-       clear. A read then returns 0.
+     - ``cfg_ready`` is 0, so the access waits in the channel stage and is
+       performed after the clear. A read then returns 0.
+     - ``core_reset``
    * - Frame-buffer bank
-     - Write and read of one bank in one cycle
-     - The read goes first. The write waits in the write buffer, and a read of
-       a segment still there is served from it. This is not visible at the
-       ports.
+     - Read and a buffered write of one bank in one cycle
+     - The read goes first. The write waits in the write buffer until a cycle
+       in which its bank is not read. This is not visible at the ports.
+     - Every run. ``extra_copies`` fills both entries of a bank.
+   * - Write buffer
+     - Read of a segment that still waits in the write buffer
+     - The segment is served from the write buffer. This is not visible at
+       the ports.
+     - Not covered. No run reads a segment while it waits in the write buffer.
+   * - Write buffer
+     - Ingress segment while a bank's two entries are full
+     - ``ing_ready`` is 0 until an entry drains.
+     - ``extra_copies``
+   * - Ring and descriptor slots
+     - Head segment without room for 288 segments or a free descriptor slot
+     - The head is held with ``ing_ready`` at 0 until the oldest frame
+       releases its room.
+     - ``backpressure`` (134 frames of 64 bytes, 16 frames of 1,514 bytes),
+       ``jumbo``
+   * - Descriptor memory
+     - Descriptor written at eop and a descriptor moved into the window in one
+       cycle
+     - The write goes first, and the move waits one cycle. This is not visible
+       at the ports.
+     - ``backpressure``, ``rate_limit``, ``weights``, ``refill``
+   * - Command queue
+     - Eligible copy and a command queue without room
+     - No copy is picked in that cycle, and the next pick is made on the
+       allowed copies alone. Every copy leaves exactly once and in frame
+       order.
+     - ``backpressure`` (queue room toggled around picks)
+   * - Turn of the scheduler
+     - Target picked in the previous cycle with no next copy in view, a second
+       pending copy and a positive deficit
+     - No copy is picked in that cycle (held turn), and the target keeps the
+       turn.
+     - ``weights`` (a heavy target through late tag words, against the
+       scheduler model)
+   * - Deficit of a target
+     - Read charge of an open frame with a pick charge or a refill of the
+       same target in one cycle
+     - The read charge is applied first. The pick then subtracts its charge,
+       or the refill gives min(deficit + q, q).
+     - Reached in ``workload``, ``drops``, ``backpressure``, ``jumbo`` and
+       ``rate_limit``. Only the weight bound of ``weights`` checks the result,
+       and no run checks a deficit cycle by cycle.
+   * - Copies held per target
+     - Admission of a copy and a pick of the same target in one cycle
+     - Both are counted, so the target is not taken as idle and keeps its
+       deficit.
+     - Reached in ``backpressure``, ``refill`` and ``weights``, and checked
+       through their copy order
    * - Occupancy of a target
-     - Increments and decrements from several slices in one cycle
+     - Write and read events from one or several slices in one cycle
      - All are applied in that cycle (the net change).
+     - ``backpressure`` (occupancy with frames held), and every run that reads
+       OCCUPANCY back as 0 at its end
    * - Token bucket
      - Refill and charge in one cycle
      - Both are applied, and the result is then capped at the burst.
+     - ``rate_limit``
+   * - Token bucket
+     - BURST written below the tokens held
+     - The tokens are cut to the new depth in the next cycle.
+     - ``rate_limit`` (BURST lowered after RATE, then a flood from idle)
+   * - Token bucket
+     - RATE written to 0 while the bucket is empty
+     - The bucket is full and ``wgt_rate_ok`` is 1 from the next cycle, so the
+       copies held by the limit leave.
+     - ``weights`` (a target held by RATE 1 and BURST 0 released in traffic)
    * - Counter
      - Read in a cycle in which it counts
      - The read returns the value before that cycle's event.
+     - Not covered exactly. ``registers`` reads CNT_FRAMES twice in traffic
+       and checks only that the second value is neither below the first nor
+       above the frames accepted.
    * - Counter
      - Write in a cycle in which it counts
      - The counter takes the written value plus that cycle's event.
+     - Not covered. Counters are written only while the slices are idle.
+   * - SLICE_DATA_HI, SLICE_DATA_LO
+     - Slice read after a write of SLICE_DATA_HI or SLICE_DATA_LO
+     - The read data replaces both.
+     - ``registers``
    * - RATE, BURST, SHARE, WEIGHT
      - Write during traffic
-     - The new value is used from the cycle after the write is performed in the
-       core. Its effect reaches the slices within the 8-cycle loop.
+     - The new value is used from the cycle after the write is performed in
+       the core. Its effect reaches the slices within the 8-cycle loop.
+     - ``registers`` writes WEIGHT and SHARE in traffic and reads them back,
+       and ``weights`` writes RATE. No run checks the cycle in which a slice
+       first uses a new value.
+   * - Channel stage
+     - A second configuration request while the first waits at the slice
+     - The second request waits in the stage's skid register and reaches the
+       slice once. The top keeps one request outstanding, so this does not
+       occur at the ports.
+     - Not covered. No run uses the skid register.
    * - Register port
      - Access across a reset of either domain
      - Section 10.
+     - ``core_reset``, ``ctrl_reset``
 
 The following orders are free, and a testbench must accept any of them:
 
@@ -423,7 +526,7 @@ The following orders are free, and a testbench must accept any of them:
 * The latency of a slice access on the ``cfg_`` port, and therefore of
   ``reg_ack``.
 * Whether an extra copy is dropped when its target's share status changes
-  within 8 cycles of the frame's head.
+  within 8 cycles of the frame's head (``drops`` accepts both).
 
 10 Resets at the ports
 ======================
@@ -468,3 +571,70 @@ outcomes of each reset, alone or with the other, are listed below.
    * - First cycle after a reset
      - A register access or an ingress segment presented in the first cycle
        after a reset (for the core, after the lookup clear) is taken normally.
+
+11 Testbench runs
+=================
+
+The top testbench (``tb/narooma_rpl_tb.sv``) checks every copy at egress
+against its reference model (``model/rpl_model_pkg.sv``), which holds the
+copy contents, the copy order rules and the counters. Its twelve runs are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Traffic and accesses
+     - Checks beside the model
+   * - ``workload``
+     - Normal copies of mixed lengths on all slices, then one extra copy of
+       every 1,514-byte frame
+     - ``line_rate_permille``, ``copy_rate_permille``, counters, occupancy
+   * - ``latency``
+     - One frame at a time per slice, 32 to 9,216 bytes, with and without
+       extra copies, after idle spells and after a core reset
+     - ``copy_latency_cycles``, and the head latency of every frame equal to
+       that of the first frame after reset
+   * - ``extra_copies``
+     - Masks of several targets, frames of one segment and past 288 segments,
+       sop inside a frame, tag words under busy head lookups, reads of one
+       bank in bursts
+     - Tag words, counters, occupancy
+   * - ``drops``
+     - Jumbo extra copies from all slices into one target near its share
+     - Occupancy within SHARE + 2,368, drops above the share and none below it
+   * - ``rate_limit``
+     - Extra copies to rate-limited targets, normal copies behind a slow
+       target, BURST lowered after RATE
+     - Segments per target within the bucket bounds, ingress rate behind a
+       slow target
+   * - ``backpressure``
+     - Egress held with 64-byte and 1,514-byte frames, slow and bursty egress,
+       command queue room toggled around picks
+     - Frames held at each limit, occupancy, each copy once and in frame order
+   * - ``jumbo``
+     - 9,216-byte frames with the ring near full, extra copies to a slow
+       target, a light target against a weight of 15
+     - Every frame completes, counters, occupancy
+   * - ``weights``
+     - Two weighted targets per slice under congested egress, the turn kept,
+       passed and held, late tag words
+     - Shares against the deficit bound, copy order against a scheduler model,
+       copies back to back
+   * - ``registers``
+     - Reset values, field widths, read-only and unlisted addresses, slice
+       addresses, counters written and wrapped, accesses in traffic, a lookup
+       write in traffic
+     - Read values against the model, the lookup outcome of section 9
+   * - ``core_reset``
+     - Core resets in traffic, swept over an access, with copies held and in
+       test mode, accesses right after the reset
+     - Section 10
+   * - ``ctrl_reset``
+     - Control resets in traffic and swept over an access, both resets
+       together
+     - Section 10
+   * - ``refill``
+     - Deficit ladders and the refill cases of the scheduler rules
+     - Copies between two refills exactly as the deficits allow
