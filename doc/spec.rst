@@ -775,10 +775,35 @@ Height  936.8 um      8 x 102.1 (slices) + 6 x 12 (channels) + 48 (band)
 Area    0.250 mm2     about 267 x 937 um
 ======  ============  =====================================================
 
+The band and the channels are sized as derived below.
+
+==================  ================  ==============================================
+Quantity            Value             Derivation
+==================  ================  ==============================================
+Top's own logic     about 3,900 um2   30,000 cells (section 1) at the slice
+                                      estimate's 0.13 um2 a cell (4,200 / 32,000)
+Band                48 um             3,900 um2 fill 32% of 48 x 255.3 um, as the
+                                      slice's logic fills 30% of its strip
+                                      (section 6.1)
+Channel stage       476 registers     64 occupancy event bits up, 192 weight and
+                                      status bits down, the 75-bit request and its
+                                      skid copy, 67 response bits, 3 control bits
+Channel             12 um             the requirement's bound for a plain channel
+==================  ================  ==============================================
+
+A channel stage stands in a strip of 22 rows along its slice's band-facing
+edge. The other rows of each channel and the middle 36 um of the band take
+the band logic and the repair buffers of the long legs. The placed top used
+7,368 um2 of cells, 17% of the area beside the slices (run record narooma_rpl
+placement 1).
+
 With the slice as built (263.79 x 106.92 um) and channels and band snapped to
-whole rows (11.88 um and 48.06 um), the die is 275.886 x 974.700 um, 0.269 mm2
-(run record narooma_rpl placement 1). The row table below keeps the planned
-figures, and every row grows in proportion.
+whole rows (44 rows of 11.88 um and 178 rows of 48.06 um), the die is
+275.886 x 974.700 um, 0.269 mm2 (run record narooma_rpl placement 1). Each
+slice is later raised by a few nanometres, so that its west and east pins land
+on the top's M4 tracks, and the die height is rounded up to whole rows above
+the top slice. This gives the 974.970 um of section 10. The row table below
+keeps the planned figures, and every row grows in proportion.
 
 The rows of the die, counted from its south edge, are listed below. Each
 channel belongs to the slice on its far side from the band.
