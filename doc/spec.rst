@@ -840,13 +840,59 @@ the supply straps of section 7.3, and M8 and M9 carry the supply mesh.
 -----------------------
 
 ``core_clk`` enters at the west end of the band, and its tree runs up and down
-the stacks in the channels to the clock pin of each slice. The top tree reaches
-each slice pin earlier than the top registers by the slice's own insertion
-delay, so the registers of both levels arrive together. The target is a core
-skew of at most 120 ps across the hierarchy, which must hold the slice's own
-skew, the spread of the eight slice pin arrivals and the skew of the top's
-registers together. ``ctrl_clk`` and the register port sit at the west end of
-the band, next to ``rpl_control_port``.
+the stacks in the channels to the clock pin of each slice, at the middle of the
+slice's band-facing edge. ``ctrl_clk`` and the register port sit at the west end
+of the band, next to ``rpl_control_port``. The two trees are built as listed
+below.
+
+=======  =====================  ========  ==========  ==========================================
+Level    Buffers                Layers    Skew bound  Sinks
+=======  =====================  ========  ==========  ==========================================
+Slice    LVT BUFx8 to BUFx24,   M4 to M6  30 ps       the slice's registers, and each SRAM
+         BUFx24 root                                  through a BUFx12 of its own
+Top      SLVT BUFx12f to        M4 to M7  40 ps       the top's registers and the eight slice
+         BUFx24, BUFx24 root                          clock pins
+=======  =====================  ========  ==========  ==========================================
+
+The port budgets of both levels count from the mean clock arrival at the
+registers (section 7.1), so the slice's registers must arrive at the mean of
+the top's. The slice's insertion delay I is the mean arrival at its registers
+from its clock pin. The top's timing views of the slice carry it, and the top's
+tree builder balances each slice pin, with I added, against the top's own
+registers. With T the mean arrival at the top's registers, a slice pin is
+therefore due at T - I. Each SRAM clock is attached where it moves I least,
+and the SRAM pins lie inside the register spread (run record rpl_slice SRAM
+clock 1).
+
+The core skew is the spread of every register and SRAM clock arrival of both
+levels together. It is at most the sum of four parts: the spread of the top's
+registers, the spread inside a slice, the spread of the eight slice pins and
+the offset of the slice registers' mean from the top's. The two tree bounds
+take 70 ps of the 120 ps target, which leaves 50 ps for the pin spread and the
+offset together. One set of port budgets serves all eight instances and counts
+from one mean, so a slice pin that arrives more than 10 ps before the median of
+the eight at SS gets a delay buffer at the pin, up to three. No run record yet
+holds a layout built with this rule.
+
+The latest figures of each part in the run records are listed below. All rest
+on the SRAMs' typical-only views, so they are estimates.
+
+=========================================  =================  ============  ============================
+Figure                                     SS                 FF            Run record
+=========================================  =================  ============  ============================
+Slice insertion I                          252.5 ps           156.1 ps      rpl_slice insertion 1
+Spread inside a slice, with the SRAMs      38.6 ps            33.7 ps       rpl_slice SRAM clock 1
+Top registers                              443.2 to 493.6 ps  n/a           narooma_rpl route 5
+Slice registers after the top's mean       10 to 25 ps        -4 to +12 ps  narooma_rpl flat 1
+Core skew, registers and SRAM clock pins   65.6 ps            55.1 ps       rpl_slice SRAM clock 1
+=========================================  =================  ============  ============================
+
+The spread inside the slice and that of the top's registers both exceed their
+tree bounds, because repair and routing move the leaves after the tree is
+built. The top's own timing reports count a slice's registers at the pin
+arrival plus the view's latest register path, which stands about 25 ps above
+the mean, so those reports overstate the offset by that much (run record
+narooma_rpl flat 1).
 
 7 Budgets
 =========
