@@ -510,19 +510,19 @@ register count. The headroom of section 2.8 is sized for the full 8 cycles.
 The register port is a four-phase handshake on ``ctrl_clk``.
 ``rpl_control_port`` registers ``reg_req``, ``reg_write``, ``reg_addr`` and
 ``reg_wdata``, and its request register is cleared by the control reset. It
-captures the access into hold registers and raises a level request ``xreq``,
-which is synchronized into the core domain. The address and data are sampled
-under it, since they are stable while ``xreq`` is high. The core performs the
-access once and holds its acknowledge ``xack`` and read data until it sees
-``xreq`` low. ``xack`` returns through a synchronizer, and ``reg_ack`` and
-``reg_rdata`` are launched from ``ctrl_clk`` registers.
+captures the access into hold registers and raises a level request
+(``cross_request``), which is synchronized into the core domain. The address
+and data are sampled under it, since they are stable while ``cross_request`` is
+high. The core performs the access once and holds its acknowledge
+(``cross_ack``) and read data until it sees ``cross_request`` low.
+``cross_ack`` returns through a synchronizer, and ``reg_ack`` and ``reg_rdata``
+are launched from ``ctrl_clk`` registers.
 
-The control port drops ``xreq`` itself as soon as it sees ``xack``, and then
-raises ``reg_ack``. The crossed request therefore never depends on the user,
-and a core reset of the minimum length (section 5) cannot make the core see
-an old request again. A new
-access is started only after ``reg_req`` has been seen low and ``xack`` has
-been seen low.
+The control port drops ``cross_request`` itself as soon as it sees
+``cross_ack``, and then raises ``reg_ack``. The crossed request therefore never
+depends on the user, and a core reset of the minimum length (section 5) cannot
+make the core see an old request again. A new access is started only after
+``reg_req`` has been seen low and ``cross_ack`` has been seen low.
 
 ``rpl_registers`` holds the top registers and reaches the slices over their
 ``cfg_`` ports, one access at a time. The response of a slice (``cfg_wdone``
@@ -559,9 +559,10 @@ both, shift    10 ns       27 ps               8 ps                 all
 =============  ==========  ==================  ===================  ===========================================
 
 ``ctrl_clk`` is asynchronous to ``core_clk``. Every path between the two clocks
-passes through the handshake of the control port, with ``xreq`` and ``xack`` on
-two-flop synchronizers (``rpl_sync``) and the address and data held stable under
-the handshake. The constraints bound these paths rather than cutting them.
+passes through the handshake of the control port, with ``cross_request`` and
+``cross_ack`` on two-flop synchronizers (``rpl_sync``) and the address and data
+held stable under the handshake. The constraints bound these paths rather than
+cutting them.
 
 The ``func`` mode has ``scan_en`` and ``test_mode`` at 0. In the ``shift`` mode
 both are 1, and both clocks run at 10 ns. Setup and hold are met in both modes
@@ -610,18 +611,15 @@ Reset             Release                       Minimum length            Clears
 ================  ============================  ========================  ==========================================
 
 Both clocks must run while their reset is asserted, since the logic resets
-synchronously. Each reset can be asserted alone, at any time, and its outcomes
-are these:
-
-* A core reset alone discards every frame and copy in the slices, sets the
-  occupancy to zero, fills the token buckets and returns the top registers to
-  their reset values. A copy in progress at egress ends without ``egr_eop``.
-  An access pending at the control port is not acknowledged while the core is
-  in reset. It is performed after the reset ends and then acknowledged exactly
-  once. An access whose ``reg_ack`` has already risen is not repeated.
-* A control reset alone leaves the core running. ``reg_ack`` is 0 and no new
-  access is taken during the reset. An access already passed to the core is
-  performed there once, but it is not acknowledged.
+synchronously. The core reset passes the two stages of its synchronizer, one
+band register and the slice's channel stage, and each slice registers it once
+more at its pin, so every slice leaves reset in the same cycle. Each reset can
+be asserted alone, at any time. A core reset alone discards every frame and
+copy, sets the occupancy to zero, fills the token buckets and returns the top
+registers to their reset values. A control reset alone leaves the core running.
+The outcomes at the ports, alone and with the other reset, are given with the
+testbench runs that cover them in the Narooma-RPL Interface Specification,
+section 10.
 
 After every core reset each slice writes zero to all 128 lookup entries, one a
 cycle, which takes about 130 cycles. ``ing_ready`` and ``cfg_ready`` stay 0
@@ -635,10 +633,6 @@ no write pointer, make no descriptor and count in CNT_DISCARDS. The sender may
 still be sending the rest of a frame that the reset cut, and those headless
 segments would otherwise misalign every later frame in the ring.
 
-No port accepts a transfer while the logic behind it is in reset:
-``ing_ready`` is 0, ``egr_valid`` is 0, ``cfg_ready`` is 0 and ``reg_ack`` is
-not raised.
-
 The minimum lengths cover every clock, pipeline and handshake that a reset must
 clear. The derivation below assumes two-flop synchronizers, so that a level is
 seen at most three periods of the receiving clock after it changes.
@@ -650,14 +644,14 @@ seen at most three periods of the receiving clock after it changes.
    * - Step
      - Time
      - Reset
-   * - ``xack``, raised just before the reset, seen by the control port
+   * - ``cross_ack``, raised just before the reset, seen by the control port
        (3 ctrl periods)
      - 12.0 ns
      - core
-   * - Control port drops ``xreq`` (1 ctrl period)
+   * - Control port drops ``cross_request`` (1 ctrl period)
      - 4.0 ns
      - core
-   * - ``xreq`` low seen by the core (3 core periods)
+   * - ``cross_request`` low seen by the core (3 core periods)
      - 2.7 ns
      - core
    * - Release through the synchronizer and the slice stages (4 core periods)
@@ -669,10 +663,10 @@ seen at most three periods of the receiving clock after it changes.
    * - Control synchronizer, request register cleared (2 ctrl periods)
      - 8.0 ns
      - control
-   * - ``xreq`` low seen by the core, ``xack`` dropped (4 core periods)
+   * - ``cross_request`` low seen by the core, ``cross_ack`` dropped (4 core periods)
      - 3.6 ns
      - control
-   * - ``xack`` low seen by the control port (3 ctrl periods)
+   * - ``cross_ack`` low seen by the control port (3 ctrl periods)
      - 12.0 ns
      - control
    * - Sum for the control reset
@@ -680,8 +674,8 @@ seen at most three periods of the receiving clock after it changes.
      - control, 8 cycles = 32 ns
 
 A core reset of the 32-cycle minimum thus ends only after the core sees the
-true level of ``xreq``, so an acknowledged access is never performed a second
-time. A control reset of the 8-cycle minimum ends with both sides of the
+true level of ``cross_request``, so an acknowledged access is never performed a
+second time. A control reset of the 8-cycle minimum ends with both sides of the
 handshake idle, so an access can start in the first cycle after it.
 
 6 Floorplan
