@@ -939,7 +939,7 @@ for the skew between the levels. The top's tree reaches the slice registers
 so in set 1 the slice's outputs are due 55 ps sooner than the split above
 gives, and the slice meets hold for inputs that change 30 ps before its own
 mean. The hold delay then sits inside the slice rather than in the top's 6 um
-margin (run record narooma_rpl route 3).
+margin (run record narooma_rpl route 3, estimates).
 
 After both levels are routed, the design is timed flat with the parasitics of
 both levels, and the set is revised once from that run by the rule of section
@@ -996,10 +996,10 @@ or exception.
 7.2.2 Budget set 2
 ~~~~~~~~~~~~~~~~~~
 
-Set 2 follows from the flat run of both routed levels on OpenROAD's
-extraction (run record narooma_rpl flat 1, later build). The groups that move
-are listed below with S and T before the move (ps), the move, the new delay
-and the margins that it leaves on that build. Every other group and check keeps
+Set 2 follows from the flat run of both routed levels on OpenROAD's extraction
+(run record narooma_rpl flat 1, later build, estimates). The groups that move
+are listed below with S and T before the move (ps), the move, the new delay and
+the margins that it leaves on that build. Every other group and check keeps
 set 1.
 
 ==============  ============  =======  =======  ====  =================  ================
@@ -1055,7 +1055,8 @@ points on M9 over the M8 and M9 mesh, and gets the larger share. The top's
 supply sources are those bump points at the pitch that the power-grid settings
 state, not the whole strap mesh.
 
-Each slice draws 47.0 mW at 0.70 V, 67 mA on each rail. The static analysis
+Each slice draws 47.0 mW at 0.70 V, 67 mA on each rail (the slice's own power
+run, an estimate, run record narooma_rpl IR 1). The static analysis
 takes a hardened block's current at the middle of its supply pins, so each
 slice draws it from the middle of its ten M6 pins of each rail, 6.7 mA a pin,
 on the die's centre line (x = 137.943 um). The top grid above M6 is set by
@@ -1103,7 +1104,9 @@ Sum                                                                      15.1 mV
 
 The sum stays inside the top's 17.5 mV. The top's own cells draw about 22 mW
 in the band and channels, away from the centre line, and the VSS rail is built
-alike.
+alike. The grid trial of run record narooma_rpl IR 1 read 12.5 mV (1.78%) on
+VDD and 11.7 mV (1.67%) on VSS, both in the middle of ``u_slice_7``
+(estimates). It is the only layout of the top on this grid so far.
 
 SLVT cells are at most 35% of the cells at each level, and LVT is unrestricted.
 
@@ -1166,43 +1169,51 @@ No run called for a change of the logic itself. The top's setup misses after
 routing lie on paths inside the band (register decode, occupancy counts and
 weights), which placement meets, so they are taken as layout work.
 
-The RTL changes made after the freeze are listed below with their reasons.
+The RTL changes made after the freeze are listed below in order, with their
+reasons and the commits that made them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 60 12
 
    * - Change
      - Reason
+     - Commit
    * - ``test_mode`` removed from the slice
      - The slice has no load on it, and the top's sign-off found its slowest
        slew (2.17 ns at SS on 201 pins) on the net that took it from the band
        to the eight slices.
+     - 50c991a
    * - Write decode of the register file registered at the start of an access
      - The top's sign-off missed setup by 34.7 ps at SS from
        ``u_control_port.access_addr`` to ``u_registers.data_low`` (7
        endpoints). The address is held from the cycle before the access
        starts, so the decode takes a cycle of its own with no change of the
        access timing.
+     - 06be32a
    * - Slice response registered in the band
      - With the decode registered, the top's ECO on sign-off's extraction
        missed setup by 41.7 ps at SS from ``u_channel_3.cfg_rvalid`` to
        ``u_registers.data_high`` (29 endpoints), a path from the channel
        beside the farthest slice. A slice access now takes one cycle more.
+     - 4674a71
    * - Next copy and held turn of the copy scheduler
      - Section 2.5 allows one pick per cycle, but the scheduler held a target
        off in the cycle after its pick, so a target was picked at most every
        second cycle. The picked target now takes its registered next copy in
        that cycle, and a held turn replaces the held-off cycle.
+     - 58d8403
    * - Forwarded write-buffer data carried east one stage a bank
      - The forwarded data was one OR over all eight write-buffer entries and
        joined the read bus at bank 0, so its register sat mid-row and pulled
-       the read chain there; the slice's first global route overflowed by
+       the read chain there. The slice's first global route overflowed by
        12,184 tracks over the macro row. The forward data now runs east like
        the read bus and joins it at its register. Function is unchanged.
+     - a7a6c6f
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
 port slack per instance and the testbench figures) are recorded in runs/ and
-summarized in the README against the targets above. No figure in this document
-is a measured result. The tools that run each step, and their versions, are
-listed in tools/README.rst.
+summarized in the README against the targets above. A measured figure quoted in
+this document names its run record, and one that rests on the SRAMs'
+typical-only views is marked as an estimate. The tools that run each step, and
+their versions, are listed in tools/README.rst.
