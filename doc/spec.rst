@@ -115,11 +115,11 @@ back at zero when the slice is empty. The extra segment that a mirror tag can
 add is not counted.
 
 A segment with ``ing_sop`` that arrives while a frame is open is taken as an
-ordinary segment of that frame. A frame that reaches 288 segments without ``ing_eop`` is closed
-there, with its 288th segment stored as the last and an empty count of 0. The
-segments that follow, up to and including the next ``ing_eop``, are accepted
-and discarded, and each counts in CNT_DISCARDS. One-segment frames are handled
-even though they lie below the supported length.
+ordinary segment of that frame. A frame that reaches 288 segments without
+``ing_eop`` is closed there, with its 288th segment stored as the last and an
+empty count of 0. The segments that follow, up to and including the next
+``ing_eop``, are accepted and discarded, and each counts in CNT_DISCARDS.
+One-segment frames are handled even though they lie below the supported length.
 
 2.3 Frame buffer and ring
 -------------------------
@@ -273,18 +273,18 @@ paper (section Preliminaries, Graph Model, case 2), where a unit's result is
 bypassed into its own next operation.
 
 The pick's effect on the order rules is forwarded in the same way. Each
-target's allowed copy and next copy (slot, charge and kind) are formed from
-the window. The allowed copies are registered, and the next copy of the
-target being picked is registered with the pick, since no other target's next
-copy is ever used. A register holds the pick made in the previous cycle. That
-register is clear after a cycle without a pick, and it is separate from the
-turn. It selects the registered next copy for the picked target and the
-allowed copy for every other target, so a target that holds the turn is picked in
-consecutive cycles while it stays eligible, and the pick rate is one copy per
-cycle. The select is driven by registers and sits beside them, so the loop
-keeps its depth: the registered terms, the round-robin select over 32 targets,
-and the choice of each target's next deficit and positive bit, both formed
-from registers while the pick is made.
+target's allowed copy and next copy (slot, charge and kind) are formed from the
+window. The allowed copies are registered, and the next copy of the target
+being picked is registered with the pick, since no other target's next copy is
+ever used. A register holds the pick made in the previous cycle. That register
+is clear after a cycle without a pick, and it is separate from the turn. It
+selects the registered next copy for the picked target and the allowed copy for
+every other target, so a target that holds the turn is picked in consecutive
+cycles while it stays eligible, and the pick rate is one copy per cycle. The
+select is driven by registers and sits beside them, so the loop keeps its
+depth: the registered terms, the round-robin select over 32 targets, and the
+choice of each target's next deficit and positive bit, both formed from
+registers while the pick is made.
 
 The effect of a pick on the other targets is not forwarded, and every window
 change reaches the view one cycle late. Each such change can only add allowed
@@ -447,9 +447,9 @@ bucket is updated as
    tokens = min(tokens + RATE[t] - 256 x n, 256 x BURST[t])
 
 where n is the number of read events for t from all slices in that cycle (0 to
-8). ``wgt_rate_ok[t]`` is set when RATE[t] is 0 or tokens > 0. After a reset and
-while RATE[t] is 0 the bucket is full and the target is not limited. Segments
-added by a mirror tag are not read events and are not charged.
+8). ``wgt_rate_ok[t]`` is set when RATE[t] is 0 or tokens > 0. After a reset
+and while RATE[t] is 0 the bucket is full and the target is not limited.
+Segments added by a mirror tag are not read events and are not charged.
 
 3.3 Occupancy and weights
 -------------------------
@@ -498,11 +498,11 @@ The longest legs are those between the band and the channels of ``u_slice_3``
 and ``u_slice_7``, about 360 um apart (section 6.4). The leg from the channel
 register to the event count register was estimated at 770 ps of the 874 ps
 available. If it needs more, the spare eighth stage is placed at the band
-input. Retiming
-keeps a loop's register count (SHARP paper, section Optimization Phase in SHARP,
-Property 2), so these registers can be moved along the loop to where the wires
-need them, here into the channels, but the loop cannot be made shorter than its
-register count. The headroom of section 2.8 is sized for the full 8 cycles.
+input. Retiming keeps a loop's register count (SHARP paper, section
+Optimization Phase in SHARP, Property 2), so these registers can be moved along
+the loop to where the wires need them, here into the channels, but the loop
+cannot be made shorter than its register count. The headroom of section 2.8 is
+sized for the full 8 cycles.
 
 3.5 Registers and control port
 ------------------------------
@@ -580,12 +580,11 @@ synchronizers use the asynchronous assertion.
 Scan is full. Every register is on a chain except the stages of the reset
 synchronizers. No chain mixes clocks and no chain ends on a synchronizer's
 first stage. In ``test_mode`` the reset synchronizers pass their reset pins
-through, so the resets are controlled from the pins. These synchronizers sit
-in the band, so ``test_mode`` stays in the band and the slice has no such pin.
-The chains are assigned to
-the 36 top scan ports as listed below. In the RTL the slice ``scan_out`` pins
-and top ``scan_out[35:32]`` are tied to 0, and the chains are stitched in
-layout.
+through, so the resets are controlled from the pins. These synchronizers sit in
+the band, so ``test_mode`` stays in the band and the slice has no such pin. The
+chains are assigned to the 36 top scan ports as listed below. In the RTL the
+slice ``scan_out`` pins and top ``scan_out[35:32]`` are tied to 0, and the
+chains are stitched in layout.
 
 ==================  ======  ============  =================================  ===============
 Chains              Count   Clock         Slice pins                         Top ports
@@ -835,9 +834,9 @@ the supply straps of section 7.3, and M8 and M9 carry the supply mesh.
 
 ``core_clk`` enters at the west end of the band, and its tree runs up and down
 the stacks in the channels to the clock pin of each slice, at the middle of the
-slice's band-facing edge. ``ctrl_clk`` and the register port sit at the west end
-of the band, next to ``rpl_control_port``. The two trees are built as listed
-below.
+slice's band-facing edge. ``ctrl_clk`` and the register port sit at the west
+end of the band, next to ``rpl_control_port``. The two trees are built as
+listed below.
 
 =======  =====================  ========  ==========  ==========================================
 Level    Buffers                Layers    Skew bound  Sinks
@@ -987,11 +986,11 @@ They must be fixed in the top, and no budget absorbs them:
 
 The top's port buffers and launch reference on ingress, the clock arrival of
 the channel registers on the band outputs' hold and the scan routes belong to
-the budget. The top keeps its own nominal 100 ps on its scan ports in functional
-mode, because sign-off asks a positive external delay there, so the scan
-groups' split below leaves the top short in functional mode. The rule gives one set
-for all eight instances in both orientations, with no per-instance constraint
-or exception.
+the budget. The top keeps its own nominal 100 ps on its scan ports in
+functional mode, because sign-off asks a positive external delay there, so the
+scan groups' split below leaves the top short in functional mode. The rule
+gives one set for all eight instances in both orientations, with no
+per-instance constraint or exception.
 
 7.2.2 Budget set 2
 ~~~~~~~~~~~~~~~~~~
@@ -1141,8 +1140,8 @@ The window depth ``WINDOW_FRAMES`` is the sizing parameter of ``rpl_slice``. It
 was planned at 8 and is accepted from 2 to 12, and the top instantiates the
 slices without overriding it. It is set from synthesis to bring the slice
 nearest to 32,000 cells. Synthesis of the slice gave 31,167 cells at 5, 32,427
-at 6, 33,916 at 7 and 34,961 at 8 (run record rpl_slice sizing 1), so the window
-is 6 frames deep. A shallower window loses copy throughput behind
+at 6, 33,916 at 7 and 34,961 at 8 (run record rpl_slice sizing 1), so the
+window is 6 frames deep. A shallower window loses copy throughput behind
 rate-limited targets, because fewer frames are open to the scheduler while the
 oldest copies wait for tokens. The descriptor bound moves with it (128 +
 ``WINDOW_FRAMES`` frames held, 130 to 140).
