@@ -11,10 +11,11 @@ plan step by step and recomputed its budgets, and each finding below was shown
 with a failing case. Findings DR-1 to DR-12 come from that review. R2-1 to R2-4
 come from the same kind of review of later changes, and R3-1 to R3-4 from the
 review of the one-pick-per-cycle scheduler (specification, section 2.5), made
-before its RTL. Every fix is carried by the
-Narooma-RPL Specification and the Narooma-RPL Interface Specification. The last
-column names the testbench run, or the run record in runs/, that covers the
-finding.
+before its RTL. Every fix is carried by the Narooma-RPL Specification and the
+Narooma-RPL Interface Specification. The findings are listed below, and the
+last column names the testbench run (Narooma-RPL Interface Specification,
+section 11), or the run record in runs/, that covers each. A part that no run
+covers is named there.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +34,8 @@ finding.
      - serious
      - A head is accepted only when the ring has room for 288 segments, which
        it reserves, so an open frame always completes.
-     - ``jumbo``
+     - ``jumbo`` (9,216-byte frames with the ring near full and extra copies
+       to a slow target, every frame completes)
    * - DR-2
      - 64-byte frames with egress held not ready. 136 frames fill the window
        and the descriptor queue while the ring holds 272 segments. Frame 137
@@ -42,7 +44,8 @@ finding.
      - serious
      - A head is accepted only when a descriptor slot is free (fewer than
        128 + ``WINDOW_FRAMES`` frames held), which it reserves.
-     - ``backpressure``
+     - ``backpressure`` (134 frames of 64 bytes held with egress stopped, none
+       lost)
    * - DR-3
      - A rate-limited target keeps a positive deficit while the normal target
        has spent its own. The refill waited for every pending target to reach
@@ -52,7 +55,9 @@ finding.
      - Refill judged on targets with ``wgt_rate_ok`` set, deficits capped at
        the quantum, weights 1 to 15 (0 counts as 1). The rule was corrected
        again by R2-1.
-     - ``rate_limit``
+     - ``rate_limit`` (normal copies keep their rate behind a slow target),
+       ``refill``. No run gives a weight of 0 to a target with traffic, so
+       that part is not covered.
    * - DR-4
      - A cut-through copy is picked at cycle 4, but a 1,514-byte frame's
        length is known only at cycle 47. The pick's charge cannot feed the
@@ -71,7 +76,9 @@ finding.
      - ``reg_`` inputs and outputs registered on ``ctrl_clk``, request
        register cleared by the control reset, acknowledge and read data held
        by the core until the request is seen low, minimum reset lengths.
-     - ``core_reset``, ``ctrl_reset``, ``registers``
+     - ``core_reset``, ``ctrl_reset``, ``registers`` (Narooma-RPL Interface
+       Specification, section 10.2, which also lists the reset cases that no
+       run covers)
    * - DR-6
      - The cycle table counted the egress register edge as the transfer, so
        the plan had 11 cycles with one spare, and a target at zero deficit
@@ -118,7 +125,11 @@ finding.
      - Split 0.5% slice and 2.5% top. SRAM power from the specification's
        estimates on a run-time view without internal power. Top fed at bump
        points on M9.
-     - Sign-off power and IR runs at both levels (not run yet)
+     - Slice: the IR drop and power of its sign-off runs (run records rpl_slice
+       sign-off 1 and rpl_slice route 3, 0.36% and 0.33% on route 3). Top: run
+       record narooma_rpl IR 1 (1.78% and 1.67%) on a trial layout of the
+       current grid. All are estimates, and no later layout of the top has
+       been judged for IR drop.
    * - DR-12
      - The plan cited the SHARP paper's retiming for the one-cycle pick loop,
        but retiming keeps a loop's register count (Property 2) and cannot
@@ -170,7 +181,7 @@ finding.
        frame order.
      - serious
      - The select register holds only the pick made in the previous cycle and
-       is clear after a cycle without a pick; no pick is made without room in
+       is clear after a cycle without a pick. No pick is made without room in
        the command queue.
      - ``backpressure`` (queue room toggled around picks), scheduler
        assertions at every pick
@@ -193,27 +204,64 @@ finding.
      - The rules are stated once on the registered view, with its delays
        listed (extra copies from the second cycle, new frames and ready slots
        seen a cycle later, the pending set of a refill).
-     - ``weights`` and ``refill`` against the model's order; no cycle-exact
+     - ``weights`` and ``refill``, against the model's order. No cycle-exact
        model of the scheduler was built, so the refill and the two-cycle delay
-       are not checked cycle by cycle
+       are not checked cycle by cycle.
    * - R3-4
      - Slot readiness was a pick condition but was never defined. Built from
        the table, an extra copy of a frame from the descriptor queue could be
        read before its tag word arrived and leave with the previous frame's
        tag.
      - serious
-     - Section 2.4 defines a ready slot; every copy, the normal copy too,
+     - Section 2.4 defines a ready slot, and every copy, the normal copy too,
        waits for it.
      - ``extra_copies`` (tag words checked under busy head lookups),
        scheduler assertion that every pick is in a ready slot
 
-2 Not examined
+2 Later changes of the architecture
+===================================
+
+The RTL changes made after the freeze (Narooma-RPL Specification, section 10)
+are listed below with the review that each had and the runs that cover it.
+Only the scheduler change had a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Change
+     - Own review
+     - Covered by
+   * - ``test_mode`` removed from the slice (50c991a)
+     - None. The change was not reviewed.
+     - Run record narooma_rpl route 6 (slew of the test nets), ``core_reset``
+       (reset release in test mode)
+   * - Write decode of the register file registered at the start of an access
+       (06be32a)
+     - None. The change was not reviewed.
+     - ``registers``, the access sweeps of ``core_reset`` and ``ctrl_reset``,
+       run record narooma_rpl route 6
+   * - Slice response registered in the band (4674a71)
+     - None. The change was not reviewed.
+     - ``registers``, ``core_reset`` and ``ctrl_reset`` (accesses to every
+       slice), run record narooma_rpl route 6
+   * - Next copy and held turn of the copy scheduler (58d8403)
+     - R3-1 to R3-4, before its RTL
+     - ``weights``, ``backpressure``, ``extra_copies``, ``refill``, run record
+       rpl_slice route 5
+   * - Forwarded write-buffer data carried east one stage a bank (a7a6c6f)
+     - None. The change was not reviewed.
+     - Run record rpl_slice route 5 (global route). No testbench run reads a
+       segment from the write buffer, so the forward path is not exercised in
+       simulation. Its commit states that the previous routed netlist was
+       proved equivalent to the new RTL, but no run record holds that proof.
+
+3 Not examined
 ==============
 
 The review did not examine shift-mode timing, the scan chain plans, the
 ``cfg_`` handshake through the channel stage, or the depth of the egress skid
-buffer under backpressure. These are covered by the designers' own checks,
-as listed below.
+buffer under backpressure. The checks that cover them are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -222,15 +270,21 @@ as listed below.
    * - Item
      - Check
    * - Shift-mode timing
-     - Sign-off timing in the ``shift`` mode at both corners, at both levels
-       (not run yet; placement timing in shift mode only)
+     - Slice: its whole sign-off runs, which time both modes at both corners
+       (run record rpl_slice route 3, and route 5 in ``runs/signoff.csv``).
+       Top: the flow's shift-mode hold (run records narooma_rpl route 6 and 7)
+       and the flat run of both levels (``flat_timing`` row of
+       ``signoff/pending``). No whole sign-off of the top is recorded after
+       route 5.
    * - Scan chain plans
-     - Scan shift simulation through every chain, and the floorplan and scan
-       check run in CI
+     - Scan shift simulation through every chain (``make check-scan``), and
+       the floorplan and scan check run in CI
    * - ``cfg_`` handshake through the channel stage
-     - ``registers``, ``core_reset`` and ``ctrl_reset``, with accesses to every slice
+     - ``registers``, ``core_reset`` and ``ctrl_reset``, with accesses to every
+       slice. The stage's skid register is used by no run, because the top
+       keeps one request outstanding.
    * - Egress skid-buffer depth
      - ``backpressure``
 
-Any later change of the architecture gets the same review, and its findings
-are added to the table above.
+Any later change of the architecture must get the same review, and its
+findings are added to the table of section 1.
