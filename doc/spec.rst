@@ -822,12 +822,12 @@ channel               822.7 to 834.7   ``u_channel_3``
 ``u_slice_3``         834.7 to 936.8   slice, R0
 ====================  ===============  ============================
 
-Each slice's ``ing_`` and ``egr_`` ports sit on the die edge beside the
-slice, at the slice's own pin pitch. The channel of ``u_slice_3`` lies about
-360 um from the middle of the band,
-which sets the longest leg of the occupancy loop. Top signals use M2 to M7.
-Vertical top nets cross the slices on M7, which the slices leave free, between
-the supply straps of section 7.3, and M8 and M9 carry the supply mesh.
+Each slice's ``ing_`` and ``egr_`` ports sit on the die edge beside the slice,
+at the slice's own pin pitch. The channel of ``u_slice_3`` lies about 360 um
+from the middle of the band, which sets the longest leg of the occupancy loop.
+Top signals use M2 to M7. Vertical top nets cross the slices on M7, which the
+slices leave free, between the supply straps of section 7.3, and M8 and M9
+carry the supply mesh.
 
 6.5 Clock tree and skew
 -----------------------
@@ -881,11 +881,12 @@ Core skew, registers and SRAM clock pins   65.6 ps            55.1 ps       rpl_
 =========================================  =================  ============  ============================
 
 The spread inside the slice and that of the top's registers both exceed their
-tree bounds, because repair and routing move the leaves after the tree is
-built. The top's own timing reports count a slice's registers at the pin
-arrival plus the view's latest register path, which stands about 25 ps above
-the mean, so those reports overstate the offset by that much (run record
-narooma_rpl flat 1).
+tree bounds. A bound holds for the tree as the builder leaves it, and the
+stages after it (the SRAM clock attach in the slice, repair and routing at both
+levels) are held only to the 120 ps of the whole. The top's own timing reports
+count a slice's registers at the pin arrival plus the view's latest register
+path, which stands about 25 ps above the mean, so those reports overstate the
+offset by that much (run record narooma_rpl flat 1).
 
 7 Budgets
 =========
