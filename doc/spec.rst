@@ -610,11 +610,12 @@ Reset             Release                       Minimum length            Clears
 ================  ============================  ========================  ==========================================
 
 Both clocks must run while their reset is asserted, since the logic resets
-synchronously. The core reset passes the two stages of its synchronizer, one
-band register and the slice's channel stage, and each slice registers it once
-more at its pin, so every slice leaves reset in the same cycle. Each reset can
-be asserted alone, at any time. A core reset alone discards every frame and
-copy, sets the occupancy to zero, fills the token buckets and returns the top
+synchronously. The core reset is released through the two stages of its
+synchronizer. Asserted or released, it then passes one band register and the
+slice's channel stage, and each slice registers it once more at its pin, so
+every slice enters and leaves reset in the same cycle. Each reset can be
+asserted alone, at any time. A core reset alone discards every frame and copy,
+sets the occupancy to zero, fills the token buckets and returns the top
 registers to their reset values. A control reset alone leaves the core running.
 The outcomes at the ports, alone and with the other reset, are given with the
 testbench runs that cover them in the Narooma-RPL Interface Specification,
