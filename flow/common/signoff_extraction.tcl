@@ -3,6 +3,8 @@
 # Timing on OpenROAD's extraction, and repair rounds on it
 # ------------------------------------------------------------------------------
 
+source flow/common/case_ports.tcl
+
 # The layout tool's own extraction read the top's worst path 98 ps better than
 # OpenROAD's extractor, which sign-off uses, mostly on long wires over the
 # slices. The last rounds therefore time and repair on a SPEF written by
@@ -35,55 +37,14 @@ proc worst_scene_slack {check} {
     return $worst
 }
 
-# Ports that the functional constraints hold by case analysis, with their
-# values, read from the constraints file
-proc case_ports {} {
-    set in [open $::env(SDC)]
-    set text [read $in]
-    close $in
-    set ports {}
-    foreach {all value port} [regexp -all -inline -line \
-            {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} $text] {
-        lappend ports $port $value
-    }
-    return $ports
-}
-
-# The layout tool's timer gives the nets behind a port under case analysis
-# (the scan enable, the test mode) no real slew: on route 7 of the top it read
-# 151 ps where sign-off's timer, and this one with the ports released, read
-# 381 ps on the same parasitics. Limits are therefore counted and repaired
-# with those ports released, and the case analysis is set again after.
-proc with_case_ports_released {body} {
-    set ports [case_ports]
-    foreach {port value} $ports { unset_case_analysis [get_ports $port] }
-    set failed [catch {uplevel 1 $body} result options]
-    foreach {port value} $ports { set_case_analysis $value [get_ports $port] }
-    return -options $options $result
-}
-
-# Pins over the slew or load limits on the parasitics now read
-proc limit_violations {} {
-    with_case_ports_released {
-        with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
-    }
-    return [regexp -all {VIOLATED} $text]
-}
-
-# Design repair of the rounds: the top names a command that takes the nets of
-# ports under case analysis too. The slew and load margins (per cent) keep
-# the repaired pins under the limits as the rerouted wires shift a little.
-if {![info exists ::open_design_repair]} { set ::open_design_repair repair_design }
-if {![info exists ::open_limit_margin]} { set ::open_limit_margin 5 }
-
 # Repair on the open extraction until setup and hold meet their margins and no
 # pin is over the slew or load limit, or the rounds run out. Each round
 # repairs, routes the changed nets again and counts the router's markers,
 # routing their nets again where it can; a round that still leaves any is
 # taken back whole, wiring included, and ends the repair. The design repair
 # comes first in each round: the layout tool's own extraction, on which the
-# earlier stages repaired, read some slews 3 to 19% below sign-off's, and
-# the timing repair of an earlier round may leave new buffers with slow edges.
+# earlier stages repaired, read some slews below sign-off's, and the timing
+# repair of an earlier round may leave new buffers with slow edges.
 proc repair_on_open_extraction {rounds setup_margin hold_margin route_args {reroute_args ""}} {
     if {$reroute_args eq ""} { set reroute_args $route_args }
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -101,9 +62,7 @@ proc repair_on_open_extraction {rounds setup_margin hold_margin route_args {rero
         }
         begin_try
         global_route -start_incremental
-        with_case_ports_released {
-            $::open_design_repair -slew_margin $::open_limit_margin -cap_margin $::open_limit_margin
-        }
+        if {$limits} { repair_limit_pins }
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
         repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
         detailed_placement

@@ -44,7 +44,6 @@ keep_port_buffers_in_margins
 set timing_scenes {ss ff}
 source flow/common/reroute.tcl
 source flow/common/signoff_extraction.tcl
-set open_design_repair repair_design_with_case_ports
 repair_on_open_extraction $open_rounds $open_setup_margin $eco_hold_margin \
     [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 keep_port_buffers_in_margins

@@ -316,7 +316,7 @@ top-eco: top-final
 	  --set DB_OUT=$(TOP_BUILD)/8_eco \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  --set OPENROAD_EXE=$(OPENROAD) \
-	  --input flow/common/open_extract.tcl --input flow/common/signoff_extraction.tcl \
+	  --input flow/common/open_extract.tcl --input flow/common/signoff_extraction.tcl --input flow/common/case_ports.tcl \
 	  --input flow/common/reroute.tcl \
 	  $(top_route_inputs) --input flow/narooma_rpl/eco.tcl --input $(TOP_BUILD)/7_final.odb \
 	  --output $(TOP_BUILD)/8_eco.odb --output $(TOP_BUILD)/8_eco.def \

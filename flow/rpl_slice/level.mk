@@ -346,7 +346,7 @@ slice-final: slice-fill
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  --input flow/rpl_slice/eco.tcl --input flow/common/via_resistance.tcl --input flow/common/reroute.tcl --input $(SLICE_BUILD)/10_fill.odb \
 	  --set OPENROAD_EXE=$(OPENROAD) \
-	  --input flow/common/open_extract.tcl --input flow/common/signoff_extraction.tcl \
+	  --input flow/common/open_extract.tcl --input flow/common/signoff_extraction.tcl --input flow/common/case_ports.tcl \
 	  --output $(SLICE_BUILD)/11_final.odb --output $(SLICE_BUILD)/11_final.def \
 	  --output $(SLICE_BUILD)/11_final.v \
 	  -- $(PNR) flow/rpl_slice/eco.tcl
