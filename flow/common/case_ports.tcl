@@ -70,6 +70,9 @@ proc stronger_master {master} {
     return $best
 }
 
+# Buffer that takes the failing loads of a driver of the largest size
+set limit_split_buffer BUFx12f_ASAP7_75t_SL
+
 # Instance pin of a timer pin name
 proc find_iterm {block pin} {
     set cut [string last / $pin]
@@ -91,8 +94,10 @@ proc repair_limit_pins {} {
     set changed 0
     for {set step 1} {$step <= 3} {incr step} {
         set drivers {}
+        set failing {}
         set unknown 0
         foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} [limit_report]] {
+            lappend failing $pin
             set iterm [find_iterm $block $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 incr unknown
@@ -108,14 +113,40 @@ proc repair_limit_pins {} {
         set stronger_now 0
         foreach inst $drivers {
             set stronger [stronger_master [$inst getMaster]]
-            if {$stronger eq ""} {
+            if {$stronger ne ""} {
+                $inst swapMaster [[ord::get_db] findMaster $stronger]
+                incr stronger_now
+                continue
+            }
+            # A driver of the largest size loses its failing loads to a
+            # buffer placed at their middle, since the wire itself is slow.
+            set loads {}
+            set x 0
+            set y 0
+            foreach pin $failing {
+                set iterm [find_iterm $block $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} continue
+                set driver_found 0
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal] && [$other getInst] eq $inst} { set driver_found 1 }
+                }
+                if {!$driver_found} continue
+                lappend loads [get_pins [string map {[ \\[ ] \\]} $pin]]
+                set box [$iterm getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            if {![llength $loads]} {
                 puts "limit repair: [$inst getName] ([[$inst getMaster] getName]) has no stronger cell"
                 continue
             }
-            $inst swapMaster [[ord::get_db] findMaster $stronger]
+            set count [llength $loads]
+            insert_buffer -buffer_cell $::limit_split_buffer -load_pins $loads \
+                -location [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]] \
+                -buffer_name limit_split -net_name limit_split
             incr stronger_now
         }
-        puts "limit repair step $step: $stronger_now of [llength $drivers] drivers made stronger, $unknown pins not found"
+        puts "limit repair step $step: $stronger_now of [llength $drivers] drivers made stronger or split, $unknown pins not found"
         incr changed $stronger_now
         if {$stronger_now == 0} break
     }

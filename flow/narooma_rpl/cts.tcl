@@ -8,6 +8,7 @@ source flow/narooma_rpl/settings.tcl
 source flow/narooma_rpl/timing_summary.tcl
 source flow/narooma_rpl/port_margins.tcl
 source $::env(PNR_HOOKS)
+source flow/common/case_ports.tcl
 
 read_db $::env(DB_IN)
 read_sdc $::env(SDC)
@@ -105,12 +106,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # ------------------------------------------------------------------------------
 
 # The test ports are under case analysis, which plain repair passes over,
-# while sign-off holds their nets to the slew limit. A bound on wire length
+# while sign-off holds their nets to the slew limit; they are released for it. A bound on wire length
 # here cut the data wires that placement had buffered for timing, and left
 # setup 1.15 ns short before repair (run narooma_rpl route 4), so the repair
 # goes by slew and load alone.
 estimate_parasitics -placement
-repair_design_with_case_ports
+with_case_ports_released { repair_design_with_case_ports }
 estimate_parasitics -placement
 # A second pass starts from the ends that the first judged out of reach.
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -161,7 +161,7 @@ top-place-stage: top-floorplan
 	  --set DB_OUT=$(TOP_BUILD)/3_place \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  $(top_common_inputs) \
-	  --input flow/narooma_rpl/place.tcl --input flow/narooma_rpl/scan_stitch.tcl --input flow/narooma_rpl/test_nets.tcl \
+	  --input flow/narooma_rpl/place.tcl --input flow/common/case_ports.tcl --input flow/narooma_rpl/scan_stitch.tcl --input flow/narooma_rpl/test_nets.tcl \
 	  --input flow/narooma_rpl/port_margins.tcl \
 	  --input $(TOP_BUILD)/2_floorplan.odb \
 	  --output $(TOP_BUILD)/3_place.odb --output $(TOP_BUILD)/3_place.def \
@@ -241,7 +241,7 @@ top-cts: top-place-stage
 	  --set DB_IN=$(TOP_BUILD)/3_place.odb \
 	  --set DB_OUT=$(TOP_BUILD)/4_cts \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
-	  $(top_route_inputs) --input flow/narooma_rpl/cts.tcl --input $(TOP_BUILD)/3_place.odb \
+	  $(top_route_inputs) --input flow/narooma_rpl/cts.tcl --input flow/common/case_ports.tcl --input $(TOP_BUILD)/3_place.odb \
 	  --output $(TOP_BUILD)/4_cts.odb --output $(TOP_BUILD)/4_cts.def \
 	  --output $(TOP_REPORTS)/4_cts_summary.rpt \
 	  -- $(PNR) flow/narooma_rpl/cts.tcl

@@ -29,6 +29,7 @@ foreach port {scan_en test_mode} {
 
 source flow/narooma_rpl/port_margins.tcl
 source $::env(PNR_HOOKS)
+source flow/common/case_ports.tcl
 keep_port_buffers_in_margins
 
 # ------------------------------------------------------------------------------
@@ -49,8 +50,8 @@ estimate_parasitics -placement
 
 # The scan enable and test mode nets are constant under case analysis, and
 # plain repair leaves them as they are, while sign-off holds them to the slew
-# limit.
-repair_design_with_case_ports
+# limit. The timer gives them real slews only with the ports released.
+with_case_ports_released { repair_design_with_case_ports }
 detailed_placement
 # Repair aims 30 ps past the clock, because the accumulator paths moved by
 # some 80 ps from one placement draw to the next.
