@@ -116,7 +116,9 @@ estimate_parasitics -placement
 # A second pass starts from the ends that the first judged out of reach.
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -setup -setup_margin $cts_setup_margin
+set fenced [fence_egress_ports $cts_hold_margin]
 repair_timing -hold -hold_margin $cts_hold_margin
+release_egress_ports $fenced
 keep_port_buffers_in_margins
 
 detailed_placement

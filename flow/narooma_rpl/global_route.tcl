@@ -39,7 +39,9 @@ write_timing_summary 5_grt_before_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -setup -setup_margin $grt_setup_margin
+set fenced [fence_egress_ports $grt_hold_margin]
 repair_timing -hold -hold_margin $grt_hold_margin
+release_egress_ports $fenced
 keep_port_buffers_in_margins
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_grt_congestion.rpt
