@@ -38,6 +38,7 @@ help:
 	@echo "make equiv-selftest the slice check on a netlist with one gate changed, which must fail"
 	@echo "make ci             function and layout checks of both levels, as CI runs them"
 	@echo "make signoff        both levels to GDS, whole sign-off of each, own checks, equivalence"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 bench:
 	$(SIGNOFF) run signoff/narooma_rpl.toml --only lock,design,bench
@@ -56,3 +57,4 @@ include scripts/checks.mk
 
 # The routed netlist of each level against the RTL
 include tools/equiv.mk
+include flow/handoff/handoff.mk
