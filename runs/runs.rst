@@ -26,6 +26,8 @@ rpl_slice_route_4   slice GDS             +30.0  0       +11.7  2,897    0     6
 rpl_slice_route_5   slice GDS             +22.8  0       +10.0  26,380   0     n/a    1201268
 narooma_rpl_route_6 top   ECO, GDS        +3.8   0       +7.5   1        0     n/a    1201268
 narooma_rpl_route_7 top   ECO, GDS        -4.6   -11.9   +7.6   n/a      0     n/a    ab1e239
+rpl_slice_route_6   slice GDS             +23.3  0       +7.9   26,380   0     7,636  667888b
+narooma_rpl_route_8 top   ECO, GDS        +5.1   0       +10.1  0        0     n/a    667888b
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own; from narooma_rpl route 6 on, the top's
@@ -42,4 +44,7 @@ testbench runs that decided something are recorded beside these in
 ``rpl_slice_sizing_1.rst``. A grid trial of the top (commit 045b8a2 with the
 supply grid of the specification, section 7.3, the slice's tap master, no edge
 rows and signal routing from M2) is recorded in ``narooma_rpl_lvs_1.rst``,
-``narooma_rpl_ir_1.rst`` and ``narooma_rpl_drc_1.rst``.
+``narooma_rpl_ir_1.rst`` and ``narooma_rpl_drc_1.rst``. Slice route 6 and top route 8 are the
+first pair whose ECO line (setup, hold and the slew and load limits) is timed
+on OpenROAD's extraction at both levels; sign-off's slack and electrical
+checks pass on both.
