@@ -214,10 +214,12 @@ Scan       ``scan_in``         input   shift    -30 / 4300    -30 / 4561    Top'
 Scan       ``scan_out``        output  shift    0 / 4300      0 / 4598      Top's scan route, 198 ps short of 300 ps
 =========  ==================  ======  =======  ============  ============  ==============================================
 
-The surplus hold buffers on the ``egr_data`` paths of ``u_slice_2`` and
-``u_slice_4`` and the far channel registers of ``occ_read_target`` and
-``occ_read_valid`` of ``u_slice_0`` and ``u_slice_4`` are defects of the top.
-Set 2 does not absorb them, and they must be removed in the top.
+The surplus hold buffers on the ``egr_data`` paths and the far channel
+registers of ``occ_read_target`` and ``occ_read_valid`` were found to be
+defects of the top, and set 2 does not absorb them. The top's hold repair no
+longer pads egress ports that meet the hold margin (run narooma_rpl route 8),
+and no hold buffer stands on the worst egress path of any instance since. The
+far channel registers remain (16.2 ps short on ``u_slice_4``).
 
 The slice's own worst slack on the changed groups, timed alone on its routed
 database and OpenROAD's extraction, is listed below under both sets.
@@ -238,5 +240,50 @@ Band outputs        hold, FF      40.9      2.9
 ``scan_out``        shift, SS     5,330.9   5,032.9
 ==================  ============  ========  ========
 
-The ``ing_`` inputs miss hold by 2.8 ps at FF under set 2 (``ing_eop``), so
-the slice must add hold delay on them at its reclosure.
+The ``ing_`` inputs missed hold by 2.8 ps at FF under set 2 (``ing_eop``)
+before the slice was closed again. Closed with set 2 (run rpl_slice route 6),
+the slice meets hold by +10.7 ps at FF and setup by +18.8 ps at SS in
+sign-off, these inputs included.
+
+9 Flat port timing per instance
+===============================
+
+Both sets were checked by flat timing of the two levels on OpenROAD's
+extraction, in both modes at SS and FF: set 1 on the routed pair of run
+narooma_rpl flat 1, set 2 on rpl_slice route 6 and narooma_rpl route 8 (run
+narooma_rpl flat 2). The run records give each instance's worst slack and
+margin per interface (``ing_``, ``egr_``, band, reset and test) in setup and
+hold, in both modes and at both corners. The margin is the flat slack less
+the slice's own slack through the same pins, so a negative margin is time
+that the top takes beyond the budget. The table below gives each instance's
+worst over all interfaces but the scan ports, in ps.
+
+=========  =====  ===========  ==========  ============  ===========
+Instance   Set    Setup slack  Hold slack  Setup margin  Hold margin
+=========  =====  ===========  ==========  ============  ===========
+u_slice_0  1      +18.9        +31.6       -82.7         -39.8
+           2      +20.9        +34.6       -17.1         -14.7
+u_slice_1  1      +29.0        +38.3       -8.2          -17.8
+           2      +30.4        +34.4       -2.6          -10.2
+u_slice_2  1      +19.1        +29.1       -20.3         -34.6
+           2      +17.6        +28.4       -11.2         -8.5
+u_slice_3  1      +31.1        +37.7       -6.0          -15.2
+           2      +31.0        +33.8       +0.5          -11.2
+u_slice_4  1      +17.9        +32.1       -94.0         -34.4
+           2      +17.3        +30.4       -17.2         -12.0
+u_slice_5  1      +29.5        +39.4       -8.2          -23.9
+           2      +32.6        +34.6       -0.6          -13.8
+u_slice_6  1      +17.0        +28.9       -20.8         -20.9
+           2      +14.4        +33.5       -13.9         -4.4
+u_slice_7  1      +27.6        +38.8       -9.8          -25.5
+           2      +28.3        +37.0       -0.9          -12.8
+=========  =====  ===========  ==========  ============  ===========
+
+Set 2 is one set of constraints for all eight instances in both
+orientations, with no per-instance constraint or exception. With it every
+flat path of all eight instances meets in both modes at SS and FF, but 102
+port groups still take more than the budget gives them, by up to 17.2 ps
+outside the scan ports and by up to 81.7 ps on the functional scan ports,
+where the top keeps a nominal 100 ps outside. Set 2 is the one revision
+allowed, so the shortfall is listed as open.
+

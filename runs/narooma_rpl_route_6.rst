@@ -94,4 +94,5 @@ routed again is now taken back whole.
 ---------------
 
 The top's static IR drop and its DRC on the mended GDS were not judged in this
-run; the whole sign-off run of this layout is recorded in ``signoff.csv``.
+run, and no whole sign-off run of this layout was made; the top's figures in
+``signoff.csv`` are those of route 5.

@@ -47,4 +47,5 @@ rows and signal routing from M2) is recorded in ``narooma_rpl_lvs_1.rst``,
 ``narooma_rpl_ir_1.rst`` and ``narooma_rpl_drc_1.rst``. Slice route 6 and top route 8 are the
 first pair whose ECO line (setup, hold and the slew and load limits) is timed
 on OpenROAD's extraction at both levels; sign-off's slack and electrical
-checks pass on both.
+checks pass on both. Their flat timing under budget set 2 is
+``narooma_rpl_flat_2.rst``, beside set 1's in ``narooma_rpl_flat_1.rst``.
