@@ -142,8 +142,8 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The README's small picture is made from the run record's picture.
-README_PICTURE_SOURCE := runs/rpl_slice_route_3.png
+README_PICTURE_SOURCE := runs/narooma_rpl_route_8.png
 
 .PHONY: readme-picture
 readme-picture:
-	convert $(README_PICTURE_SOURCE) -resize 480x doc/layout_small.png
+	convert $(README_PICTURE_SOURCE) -resize 480x480 doc/layout_small.png
