@@ -865,8 +865,9 @@ the offset of the slice registers' mean from the top's. The two tree bounds
 take 70 ps of the 120 ps target, which leaves 50 ps for the pin spread and the
 offset together. One set of port budgets serves all eight instances and counts
 from one mean, so a slice pin that arrives more than 10 ps before the median of
-the eight at SS gets a delay buffer at the pin, up to three. No run record yet
-holds a layout built with this rule.
+the eight at SS gets a delay buffer at the pin, up to three. In run
+narooma_rpl route 8 no pin was early, so the rule added no buffer; on route 7's
+tree it took ``u_slice_5`` from 175.7 to 203.4 ps at SS with two buffers.
 
 The latest figures of each part in the run records are listed below. All rest
 on the SRAMs' typical-only views, so they are estimates.
@@ -876,9 +877,10 @@ Figure                                     SS                 FF            Run 
 =========================================  =================  ============  ============================
 Slice insertion I                          252.5 ps           156.1 ps      rpl_slice insertion 1
 Spread inside a slice, with the SRAMs      38.6 ps            33.7 ps       rpl_slice SRAM clock 1
-Top registers                              443.2 to 493.6 ps  n/a           narooma_rpl route 5
+Top registers                              412.0 to 472.6 ps  282.8 to      narooma_rpl route 8
+                                                              338.9 ps
 Slice registers after the top's mean       10 to 25 ps        -4 to +12 ps  narooma_rpl flat 1
-Core skew, registers and SRAM clock pins   65.6 ps            55.1 ps       rpl_slice SRAM clock 1
+Core skew, registers and SRAM clock pins   71.8 ps            67.9 ps       narooma_rpl route 8
 =========================================  =================  ============  ============================
 
 The spread inside the slice and that of the top's registers both exceed their
