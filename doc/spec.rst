@@ -1108,8 +1108,9 @@ Sum                                                                      15.1 mV
 The sum stays inside the top's 17.5 mV. The top's own cells draw about 22 mW
 in the band and channels, away from the centre line, and the VSS rail is built
 alike. The grid trial of run record narooma_rpl IR 1 read 12.5 mV (1.78%) on
-VDD and 11.7 mV (1.67%) on VSS, both in the middle of ``u_slice_7``
-(estimates). It is the only layout of the top on this grid so far.
+VDD and 11.7 mV (1.67%) on VSS, both in the middle of ``u_slice_7``, and
+the release 1.0 run read 1.81% on route 8's layout, with each slice drawing its
+own signed-off 47.7 mW (estimates, run record release 1.0).
 
 SLVT cells are at most 35% of the cells at each level, and LVT is unrestricted.
 
