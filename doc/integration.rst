@@ -21,7 +21,8 @@ View            Contents
 GDS             Merged layout of the top with the eight slices and all SRAMs
 LEF             Abstract with pins, obstructions on M1 to M9, supply pins
 Liberty         Timing views of the block at the slow corner (SS, 0.63 V,
-                100 C) and the fast corner (FF, 0.77 V, 0 C)
+                100 C), the typical corner (TT) and the fast corner (FF,
+                0.77 V, 0 C), each written in a session of its own
 Netlist         Routed Verilog netlist of the top, with the slice netlist
 SPEF            Extracted parasitics of the top and the slice, one file per
                 corner
@@ -138,7 +139,47 @@ reset synchronizers pass the reset pins straight through, so the resets are
 controlled by the tester. In functional use ``scan_en`` and ``test_mode`` must
 be tied or driven to 0.
 
-7 Register port
+7 Slices inside the block
+=========================
+
+The eight ``rpl_slice`` partitions are placed as listed below (Narooma-RPL
+Specification, sections 6.2 to 6.4). The figures are those of the release
+1.0 layout.
+
+=====================  ======================================================
+Item                   Placement
+=====================  ======================================================
+Stacks                 ``u_slice_0`` to ``u_slice_3`` above the band in R0,
+                       ``u_slice_0`` next to it; ``u_slice_4`` to
+                       ``u_slice_7`` below it, flipped about the horizontal
+                       axis (MX), ``u_slice_4`` next to it
+Channels               11.88 um between slices, each holding its slice's
+                       channel stage on the band-facing side; ``u_slice_0``
+                       and ``u_slice_4`` have theirs in the band
+Pin sides              ``ing_`` on the west edge, ``egr_`` on the east edge,
+                       band ports, clock, reset and test on the band-facing
+                       edge, the clock pin at its middle; pins on M4 and M5
+Halos                  1.08 um at the sides and 0.54 um at the ends; no row
+                       enters a slice
+=====================  ======================================================
+
+Each slice needs its ``core_clk`` pin at T - I, where T is the mean clock
+arrival at the top's registers and I the slice's mean insertion delay from
+its pin (252.0 ps at SS in the slice's sign-off), so that its registers
+arrive at the same mean as the top's and one set of port budgets serves all
+eight. In the release layout the slice pins arrive at 186.1 to 204.9 ps at SS
+and the core skew over both levels, SRAM clock pins included, is 71.8 ps at
+SS. The top's tree gives a slice pin that arrives more than 10 ps before the
+median of the eight a delay buffer.
+
+Each slice has ten VDD and ten VSS pins on M6 across its whole width. The top
+feeds them through pairs of M7 straps at a 21.6 um pitch, one pair astride the
+die's centre line where sign-off takes each slice's current, with M8 and M9
+at 2.0 um on a 6.0 um pitch above (specification, section 7.3). Each slice
+draws 47.7 mW at TT on the workload, and the top's static drop was 1.81% with
+all eight in the release run (estimates).
+
+8 Register port
 ===============
 
 The chip drives the register port on ``ctrl_clk``, with the 2.0 ns budgets of
@@ -175,7 +216,7 @@ After a core reset, configure the block in this order:
 The register map, the handshake and every reset outcome are given in the
 Narooma-RPL Interface Specification.
 
-8 Slice port budgets
+9 Slice port budgets
 ====================
 
 Each ``rpl_slice`` is signed off alone against port budgets that split the
@@ -245,8 +286,8 @@ before the slice was closed again. Closed with set 2 (run rpl_slice route 6),
 the slice meets hold by +10.7 ps at FF and setup by +18.8 ps at SS in
 sign-off, these inputs included.
 
-9 Flat port timing per instance
-===============================
+10 Flat port timing per instance
+================================
 
 Both sets were checked by flat timing of the two levels on OpenROAD's
 extraction, in both modes at SS and FF: set 1 on the routed pair of run
