@@ -292,14 +292,22 @@ def port_table(port_rows, alone_rows, side_rows, budgets, mode, references):
                                          "budget_ps": entry[f"{direction}_ns"][1] * 1000, "short_bits": 0})
         current["bits"] += 1
         short = False
+        margins = []
         for check in ("setup", "hold"):
             flat, own = number(row[f"{check}_ps"]), number(alone[port][f"{check}_ps"])
             margin = None if flat is None or own is None else flat - own
             short |= margin is not None and margin < 0
+            margins.append(margin)
             for name, value in ((f"{check}_ps", flat), (f"{check}_slice_ps", own), (f"{check}_margin_ps", margin)):
                 if value is not None and (current.get(name) is None or value < current[name]):
                     current[name] = value
                 current.setdefault(name, None)
+        # A bit's setup and hold margins together bound how far a delay on
+        # the top's side can move it: a positive sum leaves room for both.
+        window = None if None in margins else sum(margins)
+        if window is not None and (current.get("window_ps") is None or window < current["window_ps"]):
+            current["window_ps"] = window
+        current.setdefault("window_ps", None)
         current["short_bits"] += short
     for (instance, group), current in table.items():
         for check in ("setup", "hold"):
@@ -509,6 +517,17 @@ def main():
              + " ".join(f"{part:>6}" for part in SPLIT) + f" {'holds':>5} {'short':>5}  start"]
     for name, result in results.items():
         lines += split_lines(name, result)
+    window_lines = [f"{'run':<9} {'instance':<10} {'port':<18} {'setup':>8} {'hold':>8} {'window':>8} {'short':>5}"]
+    for name, result in results.items():
+        for row in sorted(result["ports"], key=lambda row: (row["instance"], row["port"])):
+            if not row["short_bits"]:
+                continue
+            window_lines.append(f"{name:<9} {row['instance']:<10} {row['port']:<18} "
+                                f"{show(row['setup_margin_ps']):>8} {show(row['hold_margin_ps']):>8} "
+                                f"{show(row['window_ps']):>8} {row['short_bits']:>5}")
+    with open(os.path.join(args.out, "windows.txt"), "w") as handle:
+        handle.write("Short port groups: least margin of any bit, and least setup plus hold margin of one bit (ps)\n")
+        handle.write("\n".join(window_lines) + "\n")
     with open(os.path.join(args.out, "shortfall.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -543,7 +562,7 @@ def main():
                 value, run = worst.get(column, (None, "-"))
                 cells.append(f"{show(value):>8}" + (f" {run:<9}" if not column.endswith("margin_ps") else ""))
             print(f"{instance:<10} {interface:<10} " + " ".join(cells))
-    print(f"Tables: {os.path.join(args.out, 'interfaces.txt')}, ports.txt, shortfall.txt")
+    print(f"Tables: {os.path.join(args.out, 'interfaces.txt')}, ports.txt, shortfall.txt, windows.txt")
     with open(os.path.join(args.out, "result.json"), "w") as handle:
         json.dump({"stages": stages, "layouts": layouts,
                    "parasitics": {level: kind for level, (_, kind, _) in spefs.items()},
