@@ -22,7 +22,8 @@ if {$flat} {
     link_design -hier narooma_rpl
     read_spef $::env(CHECK_TOP_SPEF)
     set slices {}
-    foreach inst [get_cells u_slice_*] {
+    # Clock delay buffers ahead of a slice pin share the instance's prefix.
+    foreach inst [get_cells -filter "ref_name == rpl_slice" u_slice_*] {
         lappend slices [get_full_name $inst]
     }
     set slices [lsort $slices]
