@@ -2340,7 +2340,8 @@ module narooma_rpl_tb;
       drain(40000);
 
       run_lookup_in_traffic();
-      check_occupancy_zero(32'h0FFF_0000);
+      lookups_under_heads();
+      check_occupancy_zero(32'h0FFF_0040);
       finish_run();
    endtask
 
@@ -2456,6 +2457,135 @@ module narooma_rpl_tb;
       end
       keep_heads = 0;
       check_counters(8'hFF);
+   endtask
+
+   // Lookup accesses that meet head lookups. Frames of one segment at one a
+   // cycle put a head lookup on the lookup port in every cycle of a stream, so
+   // an access to the table can be served only after the stream's last head.
+   // A read raised early in a stream must be answered after its last head. A
+   // write taken early in a stream must leave every frame of the stream with
+   // the old mask, and the read behind it, held while the slice is busy with
+   // the write, must be answered after the last head with the new entry.
+   task automatic lookups_under_heads();
+      localparam int SOURCE = 14;
+      localparam int CLASS  = 3;
+      localparam int ENTRY  = SOURCE * 4 + CLASS;
+      localparam int DEST   = 6;
+      localparam int EXTRA  = 25;
+      localparam int FRAMES = 160;
+      int        slices[2] = '{0, 7};
+      bit [63:0] old_entry;
+      bit [63:0] new_entry;
+      int        idle_cycles;
+      longint    raised;
+      longint    taken;
+      longint    answered;
+      longint    last_head;
+      int        met;
+      int        changed;
+      bit [31:0] rdata;
+      bit        aborted;
+
+      // The old mask names only the normal destination, which is ignored, so
+      // the stream has no extra copy and no tag word read.
+      old_entry = {32'h0A1D_0A1D, 32'h0000_0001 << DEST};
+      new_entry = {32'h0B2E_0B2E, 32'h0000_0001 << EXTRA};
+      set_ready(1000);
+      set_valid(1000);
+      program_lookup(8'h81, ENTRY, old_entry[31:0], old_entry[63:32]);
+      reg_check(slice_address(0, ENTRY));
+      idle_cycles = int'(cmd_ack_cycle - cmd_req_cycle);
+      $display("lookup read of an idle slice answered after %0d core cycles", idle_cycles);
+
+      foreach (slices[i]) begin
+         int s;
+         s = slices[i];
+         keep_heads = 1;
+
+         // Read
+         heads[s].delete();
+         head_stream(s, SOURCE, CLASS, DEST, FRAMES);
+         reg_check(slice_address(s, ENTRY));
+         raised   = cmd_req_cycle;
+         answered = cmd_ack_cycle;
+         reg_check(ADDR_DATA_HI);
+         drain(4000);
+         last_head = heads[s][$].head_cycle;
+         $display("slice %0d lookup read raised at cycle %0d, answered at %0d, last head at %0d", s, raised,
+                  answered, last_head);
+         if (last_head - raised < 2 * idle_cycles) begin
+            fail($sformatf("bench error: slice %0d head stream ended %0d cycles after the read was raised", s,
+                           last_head - raised));
+         end
+         if (answered <= last_head) begin
+            fail($sformatf("slice %0d: lookup read raised at cycle %0d answered at %0d, before the last head of the stream at %0d",
+                           s, raised, answered, last_head));
+         end
+
+         // Write, then a read behind it
+         reg_write_model(ADDR_DATA_LO, new_entry[31:0]);
+         reg_write_model(ADDR_DATA_HI, new_entry[63:32]);
+         heads[s].delete();
+         head_stream(s, SOURCE, CLASS, DEST, FRAMES);
+         top.slices[s].lookup_write_begin(ENTRY, new_entry);
+         reg_access(1, slice_address(s, ENTRY), 32'h0, rdata, aborted);
+         taken = cmd_ack_cycle;
+         reg_access(0, slice_address(s, ENTRY), 32'h0, rdata, aborted);
+         answered = cmd_ack_cycle;
+         top.slices[s].lookup_write_end();
+         top.read_done(slice_address(s, ENTRY), rdata);
+         if (rdata != new_entry[31:0]) begin
+            fail($sformatf("slice %0d: lookup read behind a held write returned %08h, expected %08h", s, rdata,
+                           new_entry[31:0]));
+         end
+         reg_check(ADDR_DATA_HI);
+         drain(4000);
+         last_head = heads[s][$].head_cycle;
+         $display("slice %0d lookup write taken by cycle %0d, read behind it answered at %0d, last head at %0d", s,
+                  taken, answered, last_head);
+         if (answered <= last_head) begin
+            fail($sformatf("slice %0d: read behind a lookup write answered at cycle %0d, before the last head of the stream at %0d",
+                           s, answered, last_head));
+         end
+         met     = 0;
+         changed = 0;
+         foreach (heads[s][f]) begin
+            if (heads[s][f].head_cycle >= taken) begin
+               met++;
+               if (heads[s][f].extras_seen != 0) begin
+                  changed++;
+                  fail($sformatf("%s: head at cycle %0d, while the lookup write waited, took the new mask",
+                                 heads[s][f].name(), heads[s][f].head_cycle));
+               end
+            end
+         end
+         $display("slice %0d frames whose head met the waiting lookup write: %0d, with the new mask: %0d", s, met,
+                  changed);
+         if (met == 0) begin
+            fail($sformatf("slice %0d: no head met the waiting lookup write", s));
+         end
+
+         // Frames after the write take the new entry
+         for (int f = 0; f < 4; f++) begin
+            queue_frame(s, SOURCE, CLASS, DEST, rng.range(64, 200));
+         end
+         drain(4000);
+         keep_heads = 0;
+         program_lookup(8'h01 << s, ENTRY, old_entry[31:0], old_entry[63:32]);
+      end
+      check_counters(8'h81);
+   endtask
+
+   // Frames of one segment on one entry, returning once the first is taken
+   task automatic head_stream(input int s, input int source, input int vlan_class, input int dest, input int frames);
+      longint first;
+      first = accepted_heads[s];
+      for (int f = 0; f < frames; f++) begin
+         queue_frame(s, source, vlan_class, dest, rng.range(1, SEG_BYTES));
+      end
+      while (accepted_heads[s] == first) begin
+         @(posedge core_clk);
+      end
    endtask
 
    // ==========================================================================
