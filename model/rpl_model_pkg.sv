@@ -141,6 +141,9 @@ package rpl_model_pkg;
       longint    head_cycle;
       longint    eop_cycle;
 
+      // Ring address of the first segment, counted from the last core reset
+      int        ring_start;
+
       // Earlier frames with a copy yet to leave, at the head
       int        frames_ahead;
 
@@ -157,6 +160,11 @@ package rpl_model_pkg;
 
       function int segments();
          return data.size();
+      endfunction
+
+      // Segment address a is held in bank a mod 4
+      function int bank();
+         return ring_start % 4;
       endfunction
 
       function int copy_length(bit mirror);
@@ -257,6 +265,7 @@ package rpl_model_pkg;
       bit        discard_to_sop;
       bit        discard_to_eop;
       int        next_seq;
+      int        ring_segs;
 
       rpl_frame  frames[$];
       rpl_copy   awaited[NUM_TARGETS][$];
@@ -286,6 +295,7 @@ package rpl_model_pkg;
          discard_to_sop = 1;
          discard_to_eop = 0;
          next_seq       = 0;
+         ring_segs      = 0;
          frames.delete();
          foreach (awaited[t]) begin
             awaited[t].delete();
@@ -373,6 +383,7 @@ package rpl_model_pkg;
             open_frame.dest_func  = dest_func;
             open_frame.index      = lookup_index(src_func, vlan_class);
             open_frame.head_cycle = cycle;
+            open_frame.ring_start = ring_segs;
             open_frame.frames_ahead = 0;
             foreach (frames[i]) begin
                if (frames[i].copies_open > 0) begin
@@ -388,6 +399,7 @@ package rpl_model_pkg;
 
          open_frame.data.push_back(data);
          open_frame.seg_cycle.push_back(cycle);
+         ring_segs++;
 
          if (eop || open_frame.data.size() == MAX_FRAME_SEGS) begin
             open_frame.length    = SEG_BYTES * open_frame.data.size() - (eop ? empty : 0);

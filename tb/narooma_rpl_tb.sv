@@ -192,6 +192,7 @@ module narooma_rpl_tb;
    int        copy_target[NUM_SLICES][$];
    bit        copy_mirror[NUM_SLICES][$];
    seg_t      copy_head[NUM_SLICES][$];
+   longint    copy_cycle[NUM_SLICES][$];
    rpl_share_check share_check[NUM_SLICES];
 
    // Resets as the bench drives them
@@ -303,6 +304,7 @@ module narooma_rpl_tb;
       copy_target[s].push_back(collect_target[s]);
       copy_mirror[s].push_back(collect_mirror[s]);
       copy_head[s].push_back(collect_segs[s][0]);
+      copy_cycle[s].push_back(collect_cycles[s][0]);
    endfunction
 
    function automatic void clear_copies();
@@ -311,6 +313,7 @@ module narooma_rpl_tb;
          copy_target[s].delete();
          copy_mirror[s].delete();
          copy_head[s].delete();
+         copy_cycle[s].delete();
       end
    endfunction
 
@@ -1063,10 +1066,129 @@ module narooma_rpl_tb;
       end
       drain(20000);
 
+      reads_from_write_buffer();
+
       check_counters(8'hFF);
       check_occupancy_zero(32'hFFFF_FFFF);
       finish_run();
    endtask
+
+   // Reads of segments that still wait in the write buffer. A frame of at
+   // most 16 bytes with 30 tagged copies keeps its bank read in every cycle
+   // while its copies leave. Two frames of one segment, four and eight ring
+   // addresses on and sent once the burst shows at egress, are pushed into
+   // both entries of that bank's write buffer and cannot drain while the
+   // burst lasts. Their normal copies go to the burst's normal destination,
+   // so they are picked back to back at the end of the burst and read from
+   // the write buffer. The three segments before each form a frame whose only
+   // copy waits on a target held by RATE 1 and BURST 0, released at the end
+   // of each round. Each round lands one bank further on.
+   //
+   // With egr_ready high every egress edge carries the segment read a fixed
+   // number of cycles earlier. A segment waited in the write buffer until its
+   // own read if every egress edge from its ingress edge to its copy carried
+   // a one-segment copy of a frame in its bank.
+   task automatic reads_from_write_buffer();
+      localparam int ROUNDS = 4;
+      localparam int DEST   = 31;
+      localparam int HOLD   = 30;
+      localparam int BURST  = lookup_index(20, 1);
+      localparam int QUIET  = lookup_index(21, 0);
+      bit        seen;
+      int        served[NUM_SLICES];
+      rpl_frame  burst_frame;
+      rpl_frame  first_frame;
+      rpl_frame  second_frame;
+
+      program_lookup(8'hFF, BURST, 32'h3FFF_FFFF, 32'h0B0F_0B0F);
+      program_lookup(8'hFF, QUIET, 32'h0, 32'h0);
+      reg_write_model(ADDR_BURST + HOLD, 0);
+      set_ready(1000);
+      set_valid(1000);
+      keep_heads    = 1;
+      record_copies = 1;
+      foreach (served[s]) served[s] = 0;
+
+      for (int round = 0; round < ROUNDS; round++) begin
+         reg_write_model(ADDR_RATE + HOLD, 1);
+         clear_copies();
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            heads[s].delete();
+            queue_frame(s, 20, 1, DEST, rng.range(1, 16));
+            queue_frame(s, 21, 0, HOLD, rng.range(2 * SEG_BYTES + 1, 3 * SEG_BYTES));
+         end
+
+         // The late frames follow the first copy of the burst
+         seen = 0;
+         while (!seen) begin
+            @(posedge core_clk);
+            seen = 1;
+            for (int s = 0; s < NUM_SLICES; s++) begin
+               if (heads[s].size() == 0 || !heads[s][0].normal_seen) seen = 0;
+            end
+         end
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            queue_frame(s, 21, 0, DEST, rng.range(1, SEG_BYTES));
+            queue_frame(s, 21, 0, HOLD, rng.range(2 * SEG_BYTES + 1, 3 * SEG_BYTES));
+            queue_frame(s, 21, 0, DEST, rng.range(1, SEG_BYTES));
+         end
+
+         seen = 0;
+         while (!seen) begin
+            @(posedge core_clk);
+            seen = 1;
+            for (int s = 0; s < NUM_SLICES; s++) begin
+               if (heads[s].size() < 5 || !heads[s][4].normal_seen) seen = 0;
+            end
+         end
+         reg_write_model(ADDR_RATE + HOLD, 0);
+         drain(4000);
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            burst_frame  = heads[s][0];
+            first_frame  = heads[s][2];
+            second_frame = heads[s][4];
+            if (first_frame.bank() != burst_frame.bank() || second_frame.bank() != burst_frame.bank()) begin
+               fail($sformatf("bench error: slice %0d frames %0d, %0d and %0d in banks %0d, %0d and %0d", s,
+                              burst_frame.seq, first_frame.seq, second_frame.seq, burst_frame.bank(),
+                              first_frame.bank(), second_frame.bank()));
+            end
+            if (bank_read_throughout(s, burst_frame.bank(), first_frame.head_cycle + 1, second_frame.normal_sop_cycle)) begin
+               served[s]++;
+            end
+         end
+      end
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (s == 0) begin
+            $display("slice %0d rounds with both write-buffer entries read: %0d of %0d", s, served[s], ROUNDS);
+         end
+         if (served[s] < ROUNDS) begin
+            fail($sformatf("slice %0d: only %0d of %0d rounds kept the bank busy from the first late frame's ingress to the second's egress",
+                           s, served[s], ROUNDS));
+         end
+      end
+      record_copies = 0;
+      keep_heads    = 0;
+      reg_write_model(ADDR_BURST + HOLD, BURST_RESET);
+   endtask
+
+   // Every edge from first to last carries a one-segment copy of a frame in the bank
+   function automatic bit bank_read_throughout(int s, int bank, longint first, longint last);
+      bit busy[longint];
+      foreach (copy_frame[s][i]) begin
+         if (copy_frame[s][i] != null && copy_frame[s][i].copy_segments(copy_mirror[s][i]) == 1 &&
+             copy_frame[s][i].bank() == bank) begin
+            busy[copy_cycle[s][i]] = 1;
+         end
+      end
+      for (longint c = first; c <= last; c++) begin
+         if (!busy.exists(c)) begin
+            return 0;
+         end
+      end
+      return 1;
+   endfunction
 
    // Tag words read while head lookups hold the lookup port. Each slice
    // takes a stream of two-segment frames at full rate, over three entries
