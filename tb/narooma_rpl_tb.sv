@@ -1823,7 +1823,9 @@ module narooma_rpl_tb;
          end
       end
       turn_passes();
-      turn_kept();
+      turn_kept(0);
+      turn_kept(1);
+      window_shuffle();
       turn_held();
       turn_through_tags();
       check_counters(8'hFF);
@@ -1920,8 +1922,10 @@ module narooma_rpl_tb;
    // slots. Every copy to the first target must leave before the first copy
    // to the second. The first target is picked in consecutive cycles, so its
    // one-segment copies must also leave back to back, with no idle egress
-   // cycle between two of them.
-   task automatic turn_kept();
+   // cycle between two of them. Round 0 gives every slice target 2 and
+   // 12 + 3s frames. Round 1 gives slice s target 4s + 1 and 40 + 3s frames,
+   // so the target still holds the turn while egress streams.
+   task automatic turn_kept(input int round);
       int  first[NUM_SLICES];
       int  second[NUM_SLICES];
       int  last_first;
@@ -1932,12 +1936,12 @@ module narooma_rpl_tb;
       set_valid(1000);
       set_ready(0);
       for (int s = 0; s < NUM_SLICES; s++) begin
-         first[s]  = 2;
-         second[s] = 10;
+         first[s]  = round == 0 ? 2 : 4 * s + 1;
+         second[s] = round == 0 ? 10 : 4 * s + 3;
          egress_order[s].delete();
          order_segs[s].delete();
          order_sop_cycle[s].delete();
-         for (int f = 0; f < 12 + 3 * s; f++) begin
+         for (int f = 0; f < (round == 0 ? 12 : 40) + 3 * s; f++) begin
             queue_frame(s, 11, 0, first[s], rng.range(1, 32));
          end
          for (int f = 0; f < 4; f++) begin
@@ -1989,6 +1993,22 @@ module narooma_rpl_tb;
                            s, idle, gaps, first[s]));
          end
       end
+   endtask
+
+   // One-segment frames to four targets of each slice while egress stalls at
+   // random, so the window and the command queue fill and drain and the
+   // copies waiting for one target sit in ever different slot orders. The
+   // model holds every copy to the order rules.
+   task automatic window_shuffle();
+      set_valid(1000);
+      set_ready(400);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 100; f++) begin
+            queue_frame(s, 11, 0, s + 8 * rng.range(0, 3), rng.range(1, SEG_BYTES));
+         end
+      end
+      drain(20000);
+      set_ready(1000);
    endtask
 
    // A heavy target holds the turn through a run of 64-byte copies while
