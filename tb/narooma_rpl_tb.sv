@@ -1825,7 +1825,8 @@ module narooma_rpl_tb;
       turn_passes();
       turn_kept(0);
       turn_kept(1);
-      window_shuffle();
+      window_shuffle(0);
+      window_shuffle(1);
       turn_held();
       turn_through_tags();
       check_counters(8'hFF);
@@ -1995,16 +1996,19 @@ module narooma_rpl_tb;
       end
    endtask
 
-   // One-segment frames to four targets of each slice while egress stalls at
-   // random, so the window and the command queue fill and drain and the
-   // copies waiting for one target sit in ever different slot orders. The
-   // model holds every copy to the order rules.
-   task automatic window_shuffle();
+   // One-segment frames while egress stalls at random, so the window and the
+   // command queue fill and drain and the waiting copies sit in ever
+   // different slot orders. In round 0 slice s sends to targets s, s + 8,
+   // s + 16 and s + 24, so several copies of one target wait together, and
+   // in round 1 to any target. The model holds every copy to the order rules.
+   task automatic window_shuffle(input int round);
+      int dest;
       set_valid(1000);
       set_ready(400);
       for (int s = 0; s < NUM_SLICES; s++) begin
          for (int f = 0; f < 100; f++) begin
-            queue_frame(s, 11, 0, s + 8 * rng.range(0, 3), rng.range(1, SEG_BYTES));
+            dest = round == 0 ? s + 8 * rng.range(0, 3) : rng.range(0, NUM_TARGETS - 1);
+            queue_frame(s, 11, 0, dest, rng.range(1, SEG_BYTES));
          end
       end
       drain(20000);
