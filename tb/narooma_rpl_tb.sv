@@ -1463,8 +1463,56 @@ module narooma_rpl_tb;
       end
       drain(60000);
       rate_burst();
+      normal_first();
       check_counters(8'hFF);
       finish_run();
+   endtask
+
+   // Extra copies wait for the normal copy of their frame. Each slice takes
+   // six short frames whose normal copy goes to a target held by RATE 1 and
+   // BURST 0. Entry k gives the extra targets t with t mod 6 = k, leaving
+   // out the rate-limited ones, and the frame in window slot k takes entry
+   // (k + round) mod 6, so that over six rounds each slot holds the oldest
+   // copy of every such target. No copy may leave while the normal copies
+   // are held, and once RATE is cleared the model holds every tagged copy
+   // behind its normal one.
+   task automatic normal_first();
+      localparam int HOLD    = 30;
+      localparam int ENTRIES = WINDOW_FRAMES;
+      bit [31:0] mask;
+      longint    sent[NUM_SLICES];
+      int        entry;
+
+      for (int k = 0; k < ENTRIES; k++) begin
+         for (int t = 0; t < NUM_TARGETS; t++) begin
+            mask[t] = t % ENTRIES == k;
+         end
+         program_lookup(8'hFF, lookup_index(5'(22 + k / 4), 2'(k % 4)), mask & ~32'h40FF_0000, 32'h0F1A_0000 + k);
+      end
+      reg_write_model(ADDR_BURST + HOLD, 0);
+      set_ready(1000);
+      set_valid(1000);
+
+      for (int round = 0; round < ENTRIES; round++) begin
+         reg_write_model(ADDR_RATE + HOLD, 1);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            sent[s] = egress_segs[s];
+            for (int k = 0; k < ENTRIES; k++) begin
+               entry = (k + round) % ENTRIES;
+               queue_frame(s, 22 + entry / 4, entry % 4, HOLD, rng.range(1, 2 * SEG_BYTES));
+            end
+         end
+         wait_cycles(60);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            if (send_queue[s].size() != 0 || egress_segs[s] != sent[s]) begin
+               fail($sformatf("slice %0d round %0d: %0d segments left and %0d unsent while every normal copy was held",
+                              s, round, egress_segs[s] - sent[s], send_queue[s].size()));
+            end
+         end
+         reg_write_model(ADDR_RATE + HOLD, 0);
+         drain(4000);
+      end
+      reg_write_model(ADDR_BURST + HOLD, BURST_RESET);
    endtask
 
    // Targets 24 to 31 get a small BURST, written after their RATE, and idle
