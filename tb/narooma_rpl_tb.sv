@@ -3372,6 +3372,86 @@ module narooma_rpl_tb;
       end
    endtask
 
+   // The charge of a pick made in the cycle after a pick of the same target.
+   // Behind held egress, each slice stores the plug of turn_held with
+   // one-segment frames behind the long one, then frames of 4, 60 and 60
+   // segments to a run target and one of 2 segments to the next target. Once
+   // egress opens, the reader ends a plug copy in each of three consecutive
+   // cycles, so the run target is picked in consecutive cycles, and its
+   // second pick must charge its own 60 segments, which spends the quantum
+   // of 64. The copies must leave in the order of the scheduler model. Over
+   // 32 rounds every slice runs every target.
+   task automatic charge_sweep();
+      localparam int PLUG_SEGS = 24;
+      int    run_segs[3] = '{4, 60, 60};
+      rpl_scheduler_model model[NUM_SLICES];
+      int    run_target;
+      int    plug_target;
+      int    next_target;
+      string seen;
+      string expected;
+
+      set_valid(1000);
+      for (int round = 0; round < NUM_TARGETS; round++) begin
+         set_ready(0);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            run_target  = (round + s) % NUM_TARGETS;
+            next_target = (run_target + 1) % NUM_TARGETS;
+            plug_target = (run_target + 16) % NUM_TARGETS;
+            model[s] = new();
+            foreach (model[s].quantum[t]) begin
+               model[s].set_weight(t, top.effective_weight(t));
+            end
+            for (int f = 0; f < 3; f++) begin
+               queue_frame(s, 18, 0, plug_target, f == 0 ? SEG_BYTES * PLUG_SEGS : rng.range(1, SEG_BYTES));
+               void'(model[s].add_frame(plug_target, '0, f == 0 ? PLUG_SEGS : 1));
+               void'(model[s].pick());
+            end
+            foreach (run_segs[f]) begin
+               queue_frame(s, 18, 0, run_target, SEG_BYTES * run_segs[f] - rng.range(0, 31));
+               void'(model[s].add_frame(run_target, '0, run_segs[f]));
+            end
+            queue_frame(s, 18, 0, next_target, 2 * SEG_BYTES);
+            void'(model[s].add_frame(next_target, '0, 2));
+            while (model[s].pick() >= 0) begin
+            end
+         end
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            while (send_queue[s].size() > 0) @(posedge core_clk);
+         end
+         wait_cycles(32);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            egress_order[s].delete();
+            order_segs[s].delete();
+            order_sop_cycle[s].delete();
+         end
+         record_order = 1;
+         set_ready(1000);
+         drain(4000);
+         record_order = 0;
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            seen     = "";
+            expected = "";
+            foreach (egress_order[s][i]) begin
+               seen = {seen, $sformatf(" %0d:%0d", egress_order[s][i], order_segs[s][i])};
+            end
+            foreach (model[s].pick_target[i]) begin
+               expected = {expected, $sformatf(" %0d:%0d", model[s].pick_target[i],
+                                               model[s].frame_segs[model[s].pick_frame[i]])};
+            end
+            if (round == 0 && s == 0) begin
+               $display("slice %0d charge round %0d:%s", s, round, seen);
+            end
+            if (seen != expected) begin
+               fail($sformatf("slice %0d charge round %0d: copies left as (target:segments)%s, the deficits give%s",
+                              s, round, seen, expected));
+            end
+         end
+      end
+   endtask
+
    // A 288-segment frame to target 3, then a frame with its normal copy to 3
    // and an extra copy to 5: the extra copy waits behind the normal one and
    // must not hold off the refill of target 3
@@ -3391,6 +3471,7 @@ module narooma_rpl_tb;
          end
          deficit_ladder(deep, light, round < 2 ? 200 : 255, $sformatf("ladder %0d", round + 1));
       end
+      charge_sweep();
 
       program_lookup(8'hFF, lookup_index(16, 1), 32'h1 << 5, 32'h2E71_0001);
       program_lookup(8'hFF, lookup_index(16, 2), 32'h0000_0068, 32'h2E71_0002);
