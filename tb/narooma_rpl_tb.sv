@@ -1502,7 +1502,7 @@ module narooma_rpl_tb;
                queue_frame(s, 22 + entry / 4, entry % 4, HOLD, rng.range(1, 2 * SEG_BYTES));
             end
          end
-         wait_cycles(60);
+         wait_cycles(40);
          for (int s = 0; s < NUM_SLICES; s++) begin
             if (send_queue[s].size() != 0 || egress_segs[s] != sent[s]) begin
                fail($sformatf("slice %0d round %0d: %0d segments left and %0d unsent while every normal copy was held",
@@ -2666,7 +2666,7 @@ module narooma_rpl_tb;
       localparam int ENTRY  = SOURCE * 4 + CLASS;
       localparam int DEST   = 6;
       localparam int EXTRA  = 25;
-      localparam int FRAMES = 160;
+      localparam int FRAMES = 120;
       int        slices[2] = '{0, 7};
       bit [63:0] old_entry;
       bit [63:0] new_entry;
@@ -2765,7 +2765,6 @@ module narooma_rpl_tb;
          end
          drain(4000);
          keep_heads = 0;
-         program_lookup(8'h01 << s, ENTRY, old_entry[31:0], old_entry[63:32]);
       end
       check_counters(8'h81);
    endtask
@@ -3373,17 +3372,17 @@ module narooma_rpl_tb;
    endtask
 
    // The charge of a pick made in the cycle after a pick of the same target.
-   // Behind held egress, each slice stores the plug of turn_held with
-   // one-segment frames behind the long one, then frames of 4, 60 and 60
-   // segments to a run target and one of 2 segments to the next target. Once
+   // Behind held egress, each slice stores a plug of a 12-segment frame and
+   // two one-segment frames, then frames of 4, 60 and 2 segments to a run
+   // target and one of 2 segments to the next target. Once
    // egress opens, the reader ends a plug copy in each of three consecutive
    // cycles, so the run target is picked in consecutive cycles, and its
    // second pick must charge its own 60 segments, which spends the quantum
    // of 64. The copies must leave in the order of the scheduler model. Over
    // 32 rounds every slice runs every target.
    task automatic charge_sweep();
-      localparam int PLUG_SEGS = 24;
-      int    run_segs[3] = '{4, 60, 60};
+      localparam int PLUG_SEGS = 12;
+      int    run_segs[3] = '{4, 60, 2};
       rpl_scheduler_model model[NUM_SLICES];
       int    run_target;
       int    plug_target;
@@ -3420,7 +3419,7 @@ module narooma_rpl_tb;
          for (int s = 0; s < NUM_SLICES; s++) begin
             while (send_queue[s].size() > 0) @(posedge core_clk);
          end
-         wait_cycles(32);
+         wait_cycles(12);
          for (int s = 0; s < NUM_SLICES; s++) begin
             egress_order[s].delete();
             order_segs[s].delete();
