@@ -1487,7 +1487,8 @@ module narooma_rpl_tb;
          for (int t = 0; t < NUM_TARGETS; t++) begin
             mask[t] = t % ENTRIES == k;
          end
-         program_lookup(8'hFF, lookup_index(5'(22 + k / 4), 2'(k % 4)), mask & ~32'h40FF_0000, 32'h0F1A_0000 + k);
+         mask &= ~(32'h00FF_0000 | 32'h1 << HOLD);
+         program_lookup(8'hFF, lookup_index(5'(22 + k / 4), 2'(k % 4)), mask, 32'h0F1A_0000 + k);
       end
       reg_write_model(ADDR_BURST + HOLD, 0);
       set_ready(1000);
