@@ -1631,6 +1631,32 @@ module narooma_rpl_tb;
       set_ready(1000);
       drain(20000);
 
+      // Descriptor limit with frames of one segment, one head a cycle
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         accepted_heads[s] = 0;
+         for (int f = 0; f < HELD_LIMIT + 14; f++) begin
+            queue_frame(s, 9, 0, s, rng.range(1, SEG_BYTES));
+         end
+      end
+      wait_stalled(400, 8000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (s == 0) begin
+            $display("slice %0d held by descriptors after %0d one-segment frames", s, accepted_heads[s]);
+         end
+         if (accepted_heads[s] < HELD_LIMIT || accepted_heads[s] > HELD_LIMIT + 8) begin
+            fail($sformatf("slice %0d stopped after %0d one-segment frames with egress held, expected %0d (and at most 8 more read out)",
+                           s, accepted_heads[s], HELD_LIMIT));
+         end
+         reg_read_raw(slice_address(s, SLICE_STATUS), data);
+         held = int'(data[15:8]);
+         if (held != HELD_LIMIT || data[0] != 1) begin
+            fail($sformatf("slice %0d SLICE_STATUS %08h, expected %0d frames held", s, data, HELD_LIMIT));
+         end
+      end
+      set_ready(1000);
+      drain(20000);
+
       // Ring limit: room for a longest frame is needed at every head
       set_ready(0);
       for (int s = 0; s < NUM_SLICES; s++) begin
