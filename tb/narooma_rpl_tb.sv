@@ -192,6 +192,7 @@ module narooma_rpl_tb;
    int        copy_target[NUM_SLICES][$];
    bit        copy_mirror[NUM_SLICES][$];
    seg_t      copy_head[NUM_SLICES][$];
+   longint    copy_cycle[NUM_SLICES][$];
    rpl_share_check share_check[NUM_SLICES];
 
    // Resets as the bench drives them
@@ -303,6 +304,7 @@ module narooma_rpl_tb;
       copy_target[s].push_back(collect_target[s]);
       copy_mirror[s].push_back(collect_mirror[s]);
       copy_head[s].push_back(collect_segs[s][0]);
+      copy_cycle[s].push_back(collect_cycles[s][0]);
    endfunction
 
    function automatic void clear_copies();
@@ -311,6 +313,7 @@ module narooma_rpl_tb;
          copy_target[s].delete();
          copy_mirror[s].delete();
          copy_head[s].delete();
+         copy_cycle[s].delete();
       end
    endfunction
 
@@ -1063,10 +1066,129 @@ module narooma_rpl_tb;
       end
       drain(20000);
 
+      reads_from_write_buffer();
+
       check_counters(8'hFF);
       check_occupancy_zero(32'hFFFF_FFFF);
       finish_run();
    endtask
+
+   // Reads of segments that still wait in the write buffer. A frame of at
+   // most 16 bytes with 30 tagged copies keeps its bank read in every cycle
+   // while its copies leave. Two frames of one segment, four and eight ring
+   // addresses on and sent once the burst shows at egress, are pushed into
+   // both entries of that bank's write buffer and cannot drain while the
+   // burst lasts. Their normal copies go to the burst's normal destination,
+   // so they are picked back to back at the end of the burst and read from
+   // the write buffer. The three segments before each form a frame whose only
+   // copy waits on a target held by RATE 1 and BURST 0, released at the end
+   // of each round. Each round lands one bank further on.
+   //
+   // With egr_ready high every egress edge carries the segment read a fixed
+   // number of cycles earlier. A segment waited in the write buffer until its
+   // own read if every egress edge from its ingress edge to its copy carried
+   // a one-segment copy of a frame in its bank.
+   task automatic reads_from_write_buffer();
+      localparam int ROUNDS = 4;
+      localparam int DEST   = 31;
+      localparam int HOLD   = 30;
+      localparam int BURST  = lookup_index(20, 1);
+      localparam int QUIET  = lookup_index(21, 0);
+      bit        seen;
+      int        served[NUM_SLICES];
+      rpl_frame  burst_frame;
+      rpl_frame  first_frame;
+      rpl_frame  second_frame;
+
+      program_lookup(8'hFF, BURST, 32'h3FFF_FFFF, 32'h0B0F_0B0F);
+      program_lookup(8'hFF, QUIET, 32'h0, 32'h0);
+      reg_write_model(ADDR_BURST + HOLD, 0);
+      set_ready(1000);
+      set_valid(1000);
+      keep_heads    = 1;
+      record_copies = 1;
+      foreach (served[s]) served[s] = 0;
+
+      for (int round = 0; round < ROUNDS; round++) begin
+         reg_write_model(ADDR_RATE + HOLD, 1);
+         clear_copies();
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            heads[s].delete();
+            queue_frame(s, 20, 1, DEST, rng.range(1, 16));
+            queue_frame(s, 21, 0, HOLD, rng.range(2 * SEG_BYTES + 1, 3 * SEG_BYTES));
+         end
+
+         // The late frames follow the first copy of the burst
+         seen = 0;
+         while (!seen) begin
+            @(posedge core_clk);
+            seen = 1;
+            for (int s = 0; s < NUM_SLICES; s++) begin
+               if (heads[s].size() == 0 || !heads[s][0].normal_seen) seen = 0;
+            end
+         end
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            queue_frame(s, 21, 0, DEST, rng.range(1, SEG_BYTES));
+            queue_frame(s, 21, 0, HOLD, rng.range(2 * SEG_BYTES + 1, 3 * SEG_BYTES));
+            queue_frame(s, 21, 0, DEST, rng.range(1, SEG_BYTES));
+         end
+
+         seen = 0;
+         while (!seen) begin
+            @(posedge core_clk);
+            seen = 1;
+            for (int s = 0; s < NUM_SLICES; s++) begin
+               if (heads[s].size() < 5 || !heads[s][4].normal_seen) seen = 0;
+            end
+         end
+         reg_write_model(ADDR_RATE + HOLD, 0);
+         drain(4000);
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            burst_frame  = heads[s][0];
+            first_frame  = heads[s][2];
+            second_frame = heads[s][4];
+            if (first_frame.bank() != burst_frame.bank() || second_frame.bank() != burst_frame.bank()) begin
+               fail($sformatf("bench error: slice %0d frames %0d, %0d and %0d in banks %0d, %0d and %0d", s,
+                              burst_frame.seq, first_frame.seq, second_frame.seq, burst_frame.bank(),
+                              first_frame.bank(), second_frame.bank()));
+            end
+            if (bank_read_throughout(s, burst_frame.bank(), first_frame.head_cycle + 1, second_frame.normal_sop_cycle)) begin
+               served[s]++;
+            end
+         end
+      end
+
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (s == 0) begin
+            $display("slice %0d rounds with both write-buffer entries read: %0d of %0d", s, served[s], ROUNDS);
+         end
+         if (served[s] < ROUNDS) begin
+            fail($sformatf("slice %0d: only %0d of %0d rounds kept the bank busy from the first late frame's ingress to the second's egress",
+                           s, served[s], ROUNDS));
+         end
+      end
+      record_copies = 0;
+      keep_heads    = 0;
+      reg_write_model(ADDR_BURST + HOLD, BURST_RESET);
+   endtask
+
+   // Every edge from first to last carries a one-segment copy of a frame in the bank
+   function automatic bit bank_read_throughout(int s, int bank, longint first, longint last);
+      bit busy[longint];
+      foreach (copy_frame[s][i]) begin
+         if (copy_frame[s][i] != null && copy_frame[s][i].copy_segments(copy_mirror[s][i]) == 1 &&
+             copy_frame[s][i].bank() == bank) begin
+            busy[copy_cycle[s][i]] = 1;
+         end
+      end
+      for (longint c = first; c <= last; c++) begin
+         if (!busy.exists(c)) begin
+            return 0;
+         end
+      end
+      return 1;
+   endfunction
 
    // Tag words read while head lookups hold the lookup port. Each slice
    // takes a stream of two-segment frames at full rate, over three entries
@@ -1341,8 +1463,57 @@ module narooma_rpl_tb;
       end
       drain(60000);
       rate_burst();
+      normal_first();
       check_counters(8'hFF);
       finish_run();
+   endtask
+
+   // Extra copies wait for the normal copy of their frame. Each slice takes
+   // six short frames whose normal copy goes to a target held by RATE 1 and
+   // BURST 0. Entry k gives the extra targets t with t mod 6 = k, leaving
+   // out the rate-limited ones, and the frame in window slot k takes entry
+   // (k + round) mod 6, so that over six rounds each slot holds the oldest
+   // copy of every such target. No copy may leave while the normal copies
+   // are held, and once RATE is cleared the model holds every tagged copy
+   // behind its normal one.
+   task automatic normal_first();
+      localparam int HOLD    = 30;
+      localparam int ENTRIES = WINDOW_FRAMES;
+      bit [31:0] mask;
+      longint    sent[NUM_SLICES];
+      int        entry;
+
+      for (int k = 0; k < ENTRIES; k++) begin
+         for (int t = 0; t < NUM_TARGETS; t++) begin
+            mask[t] = t % ENTRIES == k;
+         end
+         mask &= ~(32'h00FF_0000 | 32'h1 << HOLD);
+         program_lookup(8'hFF, lookup_index(5'(22 + k / 4), 2'(k % 4)), mask, 32'h0F1A_0000 + k);
+      end
+      reg_write_model(ADDR_BURST + HOLD, 0);
+      set_ready(1000);
+      set_valid(1000);
+
+      for (int round = 0; round < ENTRIES; round++) begin
+         reg_write_model(ADDR_RATE + HOLD, 1);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            sent[s] = egress_segs[s];
+            for (int k = 0; k < ENTRIES; k++) begin
+               entry = (k + round) % ENTRIES;
+               queue_frame(s, 22 + entry / 4, entry % 4, HOLD, rng.range(1, 2 * SEG_BYTES));
+            end
+         end
+         wait_cycles(40);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            if (send_queue[s].size() != 0 || egress_segs[s] != sent[s]) begin
+               fail($sformatf("slice %0d round %0d: %0d segments left and %0d unsent while every normal copy was held",
+                              s, round, egress_segs[s] - sent[s], send_queue[s].size()));
+            end
+         end
+         reg_write_model(ADDR_RATE + HOLD, 0);
+         drain(4000);
+      end
+      reg_write_model(ADDR_BURST + HOLD, BURST_RESET);
    endtask
 
    // Targets 24 to 31 get a small BURST, written after their RATE, and idle
@@ -1455,6 +1626,32 @@ module narooma_rpl_tb;
          reg_read_raw(ADDR_OCCUPANCY + 16'(s), data);
          if (data != 2 * held && data != 2 * held - 1) begin
             fail($sformatf("occupancy of target %0d is %0d with %0d two-segment frames held", s, data, held));
+         end
+      end
+      set_ready(1000);
+      drain(20000);
+
+      // Descriptor limit with frames of one segment, one head a cycle
+      set_ready(0);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         accepted_heads[s] = 0;
+         for (int f = 0; f < HELD_LIMIT + 14; f++) begin
+            queue_frame(s, 9, 0, s, rng.range(1, SEG_BYTES));
+         end
+      end
+      wait_stalled(400, 8000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (s == 0) begin
+            $display("slice %0d held by descriptors after %0d one-segment frames", s, accepted_heads[s]);
+         end
+         if (accepted_heads[s] < HELD_LIMIT || accepted_heads[s] > HELD_LIMIT + 8) begin
+            fail($sformatf("slice %0d stopped after %0d one-segment frames with egress held, expected %0d (and at most 8 more read out)",
+                           s, accepted_heads[s], HELD_LIMIT));
+         end
+         reg_read_raw(slice_address(s, SLICE_STATUS), data);
+         held = int'(data[15:8]);
+         if (held != HELD_LIMIT || data[0] != 1) begin
+            fail($sformatf("slice %0d SLICE_STATUS %08h, expected %0d frames held", s, data, HELD_LIMIT));
          end
       end
       set_ready(1000);
@@ -1701,7 +1898,10 @@ module narooma_rpl_tb;
          end
       end
       turn_passes();
-      turn_kept();
+      turn_kept(0);
+      turn_kept(1);
+      window_shuffle(0);
+      window_shuffle(1);
       turn_held();
       turn_through_tags();
       check_counters(8'hFF);
@@ -1798,8 +1998,10 @@ module narooma_rpl_tb;
    // slots. Every copy to the first target must leave before the first copy
    // to the second. The first target is picked in consecutive cycles, so its
    // one-segment copies must also leave back to back, with no idle egress
-   // cycle between two of them.
-   task automatic turn_kept();
+   // cycle between two of them. Round 0 gives every slice target 2 and
+   // 12 + 3s frames. Round 1 gives slice s target 4s + 1 and 40 + 3s frames,
+   // so the target still holds the turn while egress streams.
+   task automatic turn_kept(input int round);
       int  first[NUM_SLICES];
       int  second[NUM_SLICES];
       int  last_first;
@@ -1810,12 +2012,12 @@ module narooma_rpl_tb;
       set_valid(1000);
       set_ready(0);
       for (int s = 0; s < NUM_SLICES; s++) begin
-         first[s]  = 2;
-         second[s] = 10;
+         first[s]  = round == 0 ? 2 : 4 * s + 1;
+         second[s] = round == 0 ? 10 : 4 * s + 3;
          egress_order[s].delete();
          order_segs[s].delete();
          order_sop_cycle[s].delete();
-         for (int f = 0; f < 12 + 3 * s; f++) begin
+         for (int f = 0; f < (round == 0 ? 12 : 40) + 3 * s; f++) begin
             queue_frame(s, 11, 0, first[s], rng.range(1, 32));
          end
          for (int f = 0; f < 4; f++) begin
@@ -1867,6 +2069,25 @@ module narooma_rpl_tb;
                            s, idle, gaps, first[s]));
          end
       end
+   endtask
+
+   // One-segment frames while egress stalls at random, so the window and the
+   // command queue fill and drain and the waiting copies sit in ever
+   // different slot orders. In round 0 slice s sends to targets s, s + 8,
+   // s + 16 and s + 24, so several copies of one target wait together, and
+   // in round 1 to any target. The model holds every copy to the order rules.
+   task automatic window_shuffle(input int round);
+      int dest;
+      set_valid(1000);
+      set_ready(400);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         for (int f = 0; f < 100; f++) begin
+            dest = round == 0 ? s + 8 * rng.range(0, 3) : rng.range(0, NUM_TARGETS - 1);
+            queue_frame(s, 11, 0, dest, rng.range(1, SEG_BYTES));
+         end
+      end
+      drain(20000);
+      set_ready(1000);
    endtask
 
    // A heavy target holds the turn through a run of 64-byte copies while
@@ -2340,7 +2561,8 @@ module narooma_rpl_tb;
       drain(40000);
 
       run_lookup_in_traffic();
-      check_occupancy_zero(32'h0FFF_0000);
+      lookups_under_heads();
+      check_occupancy_zero(32'h0FFF_0040);
       finish_run();
    endtask
 
@@ -2456,6 +2678,134 @@ module narooma_rpl_tb;
       end
       keep_heads = 0;
       check_counters(8'hFF);
+   endtask
+
+   // Lookup accesses that meet head lookups. Frames of one segment at one a
+   // cycle put a head lookup on the lookup port in every cycle of a stream, so
+   // an access to the table can be served only after the stream's last head.
+   // A read raised early in a stream must be answered after its last head. A
+   // write taken early in a stream must leave every frame of the stream with
+   // the old mask, and the read behind it, held while the slice is busy with
+   // the write, must be answered after the last head with the new entry.
+   task automatic lookups_under_heads();
+      localparam int SOURCE = 14;
+      localparam int CLASS  = 3;
+      localparam int ENTRY  = SOURCE * 4 + CLASS;
+      localparam int DEST   = 6;
+      localparam int EXTRA  = 25;
+      localparam int FRAMES = 120;
+      int        slices[2] = '{0, 7};
+      bit [63:0] old_entry;
+      bit [63:0] new_entry;
+      int        idle_cycles;
+      longint    raised;
+      longint    taken;
+      longint    answered;
+      longint    last_head;
+      int        met;
+      int        changed;
+      bit [31:0] rdata;
+      bit        aborted;
+
+      // The old mask names only the normal destination, which is ignored, so
+      // the stream has no extra copy and no tag word read.
+      old_entry = {32'h0A1D_0A1D, 32'h0000_0001 << DEST};
+      new_entry = {32'h0B2E_0B2E, 32'h0000_0001 << EXTRA};
+      set_ready(1000);
+      set_valid(1000);
+      program_lookup(8'h81, ENTRY, old_entry[31:0], old_entry[63:32]);
+      reg_check(slice_address(0, ENTRY));
+      idle_cycles = int'(cmd_ack_cycle - cmd_req_cycle);
+      $display("lookup read of an idle slice answered after %0d core cycles", idle_cycles);
+
+      foreach (slices[i]) begin
+         int s;
+         s = slices[i];
+         keep_heads = 1;
+
+         // Read
+         heads[s].delete();
+         head_stream(s, SOURCE, CLASS, DEST, FRAMES);
+         reg_check(slice_address(s, ENTRY));
+         raised   = cmd_req_cycle;
+         answered = cmd_ack_cycle;
+         reg_check(ADDR_DATA_HI);
+         drain(4000);
+         last_head = heads[s][$].head_cycle;
+         $display("slice %0d lookup read raised at cycle %0d, answered at %0d, last head at %0d", s, raised,
+                  answered, last_head);
+         if (last_head - raised < 2 * idle_cycles) begin
+            fail($sformatf("bench error: slice %0d head stream ended %0d cycles after the read was raised", s,
+                           last_head - raised));
+         end
+         if (answered <= last_head) begin
+            fail($sformatf("slice %0d: lookup read raised at cycle %0d answered at %0d, before the last head of the stream at %0d",
+                           s, raised, answered, last_head));
+         end
+
+         // Write, then a read behind it
+         reg_write_model(ADDR_DATA_LO, new_entry[31:0]);
+         reg_write_model(ADDR_DATA_HI, new_entry[63:32]);
+         heads[s].delete();
+         head_stream(s, SOURCE, CLASS, DEST, FRAMES);
+         top.slices[s].lookup_write_begin(ENTRY, new_entry);
+         reg_access(1, slice_address(s, ENTRY), 32'h0, rdata, aborted);
+         taken = cmd_ack_cycle;
+         reg_access(0, slice_address(s, ENTRY), 32'h0, rdata, aborted);
+         answered = cmd_ack_cycle;
+         top.slices[s].lookup_write_end();
+         top.read_done(slice_address(s, ENTRY), rdata);
+         if (rdata != new_entry[31:0]) begin
+            fail($sformatf("slice %0d: lookup read behind a held write returned %08h, expected %08h", s, rdata,
+                           new_entry[31:0]));
+         end
+         reg_check(ADDR_DATA_HI);
+         drain(4000);
+         last_head = heads[s][$].head_cycle;
+         $display("slice %0d lookup write taken by cycle %0d, read behind it answered at %0d, last head at %0d", s,
+                  taken, answered, last_head);
+         if (answered <= last_head) begin
+            fail($sformatf("slice %0d: read behind a lookup write answered at cycle %0d, before the last head of the stream at %0d",
+                           s, answered, last_head));
+         end
+         met     = 0;
+         changed = 0;
+         foreach (heads[s][f]) begin
+            if (heads[s][f].head_cycle >= taken) begin
+               met++;
+               if (heads[s][f].extras_seen != 0) begin
+                  changed++;
+                  fail($sformatf("%s: head at cycle %0d, while the lookup write waited, took the new mask",
+                                 heads[s][f].name(), heads[s][f].head_cycle));
+               end
+            end
+         end
+         $display("slice %0d frames whose head met the waiting lookup write: %0d, with the new mask: %0d", s, met,
+                  changed);
+         if (met == 0) begin
+            fail($sformatf("slice %0d: no head met the waiting lookup write", s));
+         end
+
+         // Frames after the write take the new entry
+         for (int f = 0; f < 4; f++) begin
+            queue_frame(s, SOURCE, CLASS, DEST, rng.range(64, 200));
+         end
+         drain(4000);
+         keep_heads = 0;
+      end
+      check_counters(8'h81);
+   endtask
+
+   // Frames of one segment on one entry, returning once the first is taken
+   task automatic head_stream(input int s, input int source, input int vlan_class, input int dest, input int frames);
+      longint first;
+      first = accepted_heads[s];
+      for (int f = 0; f < frames; f++) begin
+         queue_frame(s, source, vlan_class, dest, rng.range(1, SEG_BYTES));
+      end
+      while (accepted_heads[s] == first) begin
+         @(posedge core_clk);
+      end
    endtask
 
    // ==========================================================================
@@ -3048,6 +3398,86 @@ module narooma_rpl_tb;
       end
    endtask
 
+   // The charge of a pick made in the cycle after a pick of the same target.
+   // Behind held egress, each slice stores a plug of a 12-segment frame and
+   // two one-segment frames, then frames of 4, 60 and 2 segments to a run
+   // target and one of 2 segments to the next target. Once
+   // egress opens, the reader ends a plug copy in each of three consecutive
+   // cycles, so the run target is picked in consecutive cycles, and its
+   // second pick must charge its own 60 segments, which spends the quantum
+   // of 64. The copies must leave in the order of the scheduler model. Over
+   // 32 rounds every slice runs every target.
+   task automatic charge_sweep();
+      localparam int PLUG_SEGS = 12;
+      int    run_segs[3] = '{4, 60, 2};
+      rpl_scheduler_model model[NUM_SLICES];
+      int    run_target;
+      int    plug_target;
+      int    next_target;
+      string seen;
+      string expected;
+
+      set_valid(1000);
+      for (int round = 0; round < NUM_TARGETS; round++) begin
+         set_ready(0);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            run_target  = (round + s) % NUM_TARGETS;
+            next_target = (run_target + 1) % NUM_TARGETS;
+            plug_target = (run_target + 16) % NUM_TARGETS;
+            model[s] = new();
+            foreach (model[s].quantum[t]) begin
+               model[s].set_weight(t, top.effective_weight(t));
+            end
+            for (int f = 0; f < 3; f++) begin
+               queue_frame(s, 18, 0, plug_target, f == 0 ? SEG_BYTES * PLUG_SEGS : rng.range(1, SEG_BYTES));
+               void'(model[s].add_frame(plug_target, '0, f == 0 ? PLUG_SEGS : 1));
+               void'(model[s].pick());
+            end
+            foreach (run_segs[f]) begin
+               queue_frame(s, 18, 0, run_target, SEG_BYTES * run_segs[f] - rng.range(0, 31));
+               void'(model[s].add_frame(run_target, '0, run_segs[f]));
+            end
+            queue_frame(s, 18, 0, next_target, 2 * SEG_BYTES);
+            void'(model[s].add_frame(next_target, '0, 2));
+            while (model[s].pick() >= 0) begin
+            end
+         end
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            while (send_queue[s].size() > 0) @(posedge core_clk);
+         end
+         wait_cycles(12);
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            egress_order[s].delete();
+            order_segs[s].delete();
+            order_sop_cycle[s].delete();
+         end
+         record_order = 1;
+         set_ready(1000);
+         drain(4000);
+         record_order = 0;
+
+         for (int s = 0; s < NUM_SLICES; s++) begin
+            seen     = "";
+            expected = "";
+            foreach (egress_order[s][i]) begin
+               seen = {seen, $sformatf(" %0d:%0d", egress_order[s][i], order_segs[s][i])};
+            end
+            foreach (model[s].pick_target[i]) begin
+               expected = {expected, $sformatf(" %0d:%0d", model[s].pick_target[i],
+                                               model[s].frame_segs[model[s].pick_frame[i]])};
+            end
+            if (round == 0 && s == 0) begin
+               $display("slice %0d charge round %0d:%s", s, round, seen);
+            end
+            if (seen != expected) begin
+               fail($sformatf("slice %0d charge round %0d: copies left as (target:segments)%s, the deficits give%s",
+                              s, round, seen, expected));
+            end
+         end
+      end
+   endtask
+
    // A 288-segment frame to target 3, then a frame with its normal copy to 3
    // and an extra copy to 5: the extra copy waits behind the normal one and
    // must not hold off the refill of target 3
@@ -3067,6 +3497,7 @@ module narooma_rpl_tb;
          end
          deficit_ladder(deep, light, round < 2 ? 200 : 255, $sformatf("ladder %0d", round + 1));
       end
+      charge_sweep();
 
       program_lookup(8'hFF, lookup_index(16, 1), 32'h1 << 5, 32'h2E71_0001);
       program_lookup(8'hFF, lookup_index(16, 2), 32'h0000_0068, 32'h2E71_0002);
