@@ -11,7 +11,8 @@ plan step by step and recomputed its budgets, and each finding below was shown
 with a failing case. Findings DR-1 to DR-12 come from that review. R2-1 to R2-4
 come from the same kind of review of later changes, and R3-1 to R3-4 from the
 review of the one-pick-per-cycle scheduler (specification, section 2.5), made
-before its RTL. Every fix is carried by the Narooma-RPL Specification and the
+before its RTL. T-1 was found by a testbench run written after release 1.0,
+and is not fixed. Every fix is carried by the Narooma-RPL Specification and the
 Narooma-RPL Interface Specification. The findings are listed below, and the
 last column names the testbench run (Narooma-RPL Interface Specification,
 section 11), or the run record in runs/, that covers each. A part that no run
@@ -217,6 +218,23 @@ covers is named there.
        waits for it.
      - ``extra_copies`` (tag words checked under busy head lookups),
        scheduler assertion that every pick is in a ready slot
+   * - T-1
+     - Frames of one segment arrive one head a cycle while egress is held.
+       A descriptor is written into the descriptor memory in every cycle, and
+       a write takes the memory ahead of a read, so no descriptor moves into
+       the window while the stream lasts. The limit of DR-2 counts six frames
+       in the window, but here the window empties while up to 134
+       descriptors wait for 128 words. The write pointer passes the read
+       pointer, the memory's overflow assertion fires and copies leave with
+       other frames' lengths. The same happens with ingress at 70% and
+       egress ready 40% of cycles.
+     - serious
+     - None yet. The RTL is frozen, and the fix (a read that can take the
+       memory ahead of a write, or an admission limit that counts the
+       descriptors in the memory) changes the slice, so both levels must be
+       closed again.
+     - ``backpressure`` (148 one-segment frames a slice behind held egress),
+       which fails on the design
 
 2 Later changes of the architecture
 ===================================

@@ -167,6 +167,12 @@ The last row shows that for short frames the descriptor bound, not the ring,
 stops ingress. The descriptor slot is therefore reserved at the head as well,
 so a frame always has a descriptor to write at its ``ing_eop``.
 
+The bound of 134 holds only while descriptors can move into the window.
+Frames of one segment at one head a cycle write a descriptor in every cycle,
+and a write takes the descriptor memory ahead of a read, so the window
+empties and the memory overflows. This defect is open (Narooma-RPL Design
+Review, finding T-1).
+
 2.4 Descriptors and window
 --------------------------
 
