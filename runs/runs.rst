@@ -48,7 +48,10 @@ rows and signal routing from M2) is recorded in ``narooma_rpl_lvs_1.rst``,
 first pair whose ECO line (setup, hold and the slew and load limits) is timed
 on OpenROAD's extraction at both levels; sign-off's slack and electrical
 checks pass on both. Their flat timing under budget set 2 is
-``narooma_rpl_flat_2.rst``, beside set 1's in ``narooma_rpl_flat_1.rst``. The release 1.0 run, ``make
+``narooma_rpl_flat_2.rst``, beside set 1's in ``narooma_rpl_flat_1.rst``, and
+the same layouts rebuilt from a clean checkout of 862a0ef, with each short
+group's window and two trials of the top's clock step and port buffers, in
+``narooma_rpl_flat_3.rst``. The release 1.0 run, ``make
 signoff`` and ``make handoff`` from a clean checkout of d100958 with SIGNOFF
 PASS at both levels, is ``release_1_0.rst``; its layouts are those of slice
 route 6 and top route 8, byte for byte.
