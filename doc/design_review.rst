@@ -11,8 +11,9 @@ plan step by step and recomputed its budgets, and each finding below was shown
 with a failing case. Findings DR-1 to DR-12 come from that review. R2-1 to R2-4
 come from the same kind of review of later changes, and R3-1 to R3-4 from the
 review of the one-pick-per-cycle scheduler (specification, section 2.5), made
-before its RTL. T-1 was found by a testbench run written after release 1.0,
-and is not fixed. Every fix is carried by the Narooma-RPL Specification and the
+before its RTL. T-1 was found by a testbench run written after release 1.0.
+Its fix, the word check at the head (specification, section 2.3), was
+reviewed the same way, which gave R4-1 and R4-2. Every fix is carried by the Narooma-RPL Specification and the
 Narooma-RPL Interface Specification. The findings are listed below, and the
 last column names the testbench run (Narooma-RPL Interface Specification,
 section 11), or the run record in runs/, that covers each. A part that no run
@@ -229,19 +230,43 @@ covers is named there.
        other frames' lengths. The same happens with ingress at 70% and
        egress ready 40% of cycles.
      - serious
-     - None yet. The RTL is frozen, and the fix (a read that can take the
-       memory ahead of a write, or an admission limit that counts the
-       descriptors in the memory) changes the slice, so both levels must be
-       closed again.
-     - ``backpressure`` (148 one-segment frames a slice behind held egress),
-       which fails on the design
+     - A head is also accepted only while the descriptors bound for the
+       memory leave a word for its frame (the word check). The stream then
+       stops with the memory at most full, and the window fills from it.
+     - ``backpressure`` (148 one-segment frames a slice behind held egress,
+       134 frames held at the end), with the memory's overflow assertion
+   * - R4-1
+     - Counted as first written (the memory, the descriptor waiting for its
+       write, the admission stage and the head of the cycle), the check leaves
+       out a head in its lookup cycle when read against the cycle plan, where
+       lookup and admission are separate cycles. One-segment frames at one
+       head a cycle with egress ready then overflow the memory by two words.
+     - serious
+     - The count is defined by frame: every frame accepted at the head whose
+       descriptor has not yet left the memory, with the lookup cycle and the
+       admission cycle both named. The RTL had counted both from the start,
+       because its admission is formed in the cycle in which the lookup data
+       returns.
+     - ``backpressure`` (one-segment frames at one head a cycle with egress
+       ready), with the memory's overflow assertion
+   * - R4-2
+     - The text did not say that the head checks are made one cycle ahead or
+       against which value. Read one way, two heads take the last word (129
+       words). Read the other way, the memory tops out at 127 and only 133
+       frames are held with the window full.
+     - minor
+     - Section 2.3 states that the checks are taken after cycle t with that
+       cycle's head included, and that a head in cycle t+1 needs a count of
+       at most 127.
+     - ``backpressure`` (134 frames held with two-segment and with
+       one-segment frames behind held egress)
 
 2 Later changes of the architecture
 ===================================
 
 The RTL changes made after the freeze (Narooma-RPL Specification, section 10)
 are listed below with the review that each had and the runs that cover it.
-Only the scheduler change had a review of its own.
+The scheduler change and the word check had reviews of their own.
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +294,14 @@ Only the scheduler change had a review of its own.
        rpl_slice route 5
    * - Forwarded write-buffer data carried east one stage a bank (a7a6c6f)
      - None. The change was not reviewed.
-     - Run record rpl_slice route 5 (global route). No testbench run reads a
-       segment from the write buffer, so the forward path is not exercised in
-       simulation. Its commit states that the previous routed netlist was
-       proved equivalent to the new RTL, but no run record holds that proof.
+     - Run record rpl_slice route 5 (global route), and ``extra_copies``,
+       which reads segments from both write-buffer entries of every bank. Its
+       commit states that the previous routed netlist was proved equivalent
+       to the new RTL, but no run record holds that proof.
+   * - Word check at the head (T-1)
+     - R4-1 and R4-2, from the changed section before the RTL was committed
+     - ``backpressure``, with the descriptor memory's overflow assertion, and
+       the run records of both levels closed on the changed slice
 
 3 Not examined
 ==============

@@ -135,6 +135,18 @@ The ring follows these rules:
   maximum length (288 segments) and a descriptor slot is free, and it reserves
   both. At ``ing_eop`` the part of the 288 segments that the frame did not use
   is returned.
+* A head segment is also accepted only when the descriptor memory has a word
+  for its frame. The count held against the 128 words is that of the frames
+  accepted at the head whose descriptors have not yet left the memory: those
+  in the memory, the one waiting for its write, and those in their lookup
+  cycle (cycle 1 of section 2.7) and their admission cycle (cycle 2). A
+  frame that will be bypassed into the window is counted until its admission
+  cycle, which only makes the check stricter.
+* The head checks are made one cycle ahead, because ``ing_ready`` is
+  registered. The ring use, the frames held and the word count are taken
+  after cycle t with the head of cycle t included, and a head in cycle t+1
+  is accepted only if all three leave room for it (a word count of at most
+  127).
 * Ring space is freed in frame order, when the oldest frame has read or
   dropped all of its copies.
 * Every SRAM is single ported. A read has priority over a write to the same
@@ -167,10 +179,13 @@ The last row shows that for short frames the descriptor bound, not the ring,
 stops ingress. The descriptor slot is therefore reserved at the head as well,
 so a frame always has a descriptor to write at its ``ing_eop``.
 
-The bound of 134 holds only while descriptors can move into the window.
-Frames of one segment at one head a cycle write a descriptor in every cycle,
-and a write takes the descriptor memory ahead of a read, so the window
-empties and the memory overflows. This defect is open (Narooma-RPL Design
+The descriptor slot alone bounds the memory only while descriptors move into
+the window. A write takes the descriptor memory ahead of a read, so frames of
+one segment at one head a cycle, which write a descriptor in every cycle,
+leave the window short of its slots while the memory fills. The word check
+stops such a stream with the memory at most full, and the reads that follow
+fill the window. With the window full, the word check and the descriptor slot
+agree, so the bound of 134 frames held is unchanged (Narooma-RPL Design
 Review, finding T-1).
 
 2.4 Descriptors and window

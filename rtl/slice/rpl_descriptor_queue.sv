@@ -25,6 +25,9 @@ module rpl_descriptor_queue
    input  logic [3:0]               window_room,
    input  logic                     window_created,
 
+   // Descriptors bound for the memory
+   output logic [7:0]               descriptors_queued,
+
    // Into the window
    output logic                     bypass,
    output logic                     refill_valid,
@@ -130,13 +133,17 @@ module rpl_descriptor_queue
       end
    end
 
+   // The memory, the pending register and the admission stage, so that
+   // ingress admits a head only while every descriptor still has a word.
+   assign descriptors_queued = 8'(count) + 8'(pend_valid) + 8'(admit_valid);
+
    assign refill_extra_mask = ram_rdata[31:0];
    assign refill_dest       = ram_rdata[36:32];
    assign refill_index      = ram_rdata[43:37];
    assign refill_segs       = ram_rdata[52:44];
    assign refill_empty      = ram_rdata[57:53];
 
-   // Frames held are limited at the head, so the memory never overflows.
+   // Heads are admitted against the memory's words, so it never overflows.
 `ifndef SYNTHESIS
    // The checks start at the first reset, because the registers power up in
    // any state and a gate-level run starts them at random.

@@ -28,6 +28,7 @@ module rpl_ingress
    input  logic [RING_ADDR_BITS-1:0] ring_tail,
    input  logic                      frame_released,
    input  logic                      write_buffer_ok,
+   input  logic [7:0]                descriptors_queued,
    output logic [7:0]                frames_held,
 
    // Write path
@@ -213,12 +214,19 @@ module rpl_ingress
    // let a second segment in behind it.
    logic [RING_ADDR_BITS-1:0] ring_used_d;
    logic [7:0]                frames_held_d;
+   logic                      descriptor_room_d;
    logic                      incoming_head_blocked;
    logic                      ready_d;
 
    assign ring_used_d   = write_pointer_d - ring_tail;
    assign frames_held_d = frames_held + 8'(head) - 8'(frame_released);
-   assign admit_ok_d    = (ring_used_d <= RING_ADDR_BITS'(ROOM_LIMIT)) & (frames_held_d < 8'(HELD_LIMIT));
+   assign admit_ok_d    = (ring_used_d <= RING_ADDR_BITS'(ROOM_LIMIT)) & (frames_held_d < 8'(HELD_LIMIT)) &
+                          descriptor_room_d;
+
+   // A descriptor that waits behind writes to the memory holds no window slot,
+   // so the frames-held limit alone lets the memory overflow (one-segment
+   // frames at one head a cycle). The head in this cycle is counted as well.
+   assign descriptor_room_d = (descriptors_queued + 8'(head)) < 8'(DESC_DEPTH);
 
    assign incoming_head_blocked = accept & ing_sop & (mode_d == MODE_WAIT_SOP) & ~admit_ok_d;
    assign ready_d               = run & write_buffer_ok & ~stall & ~incoming_head_blocked;

@@ -99,6 +99,7 @@ module rpl_slice
    logic [RING_ADDR_BITS-1:0] ring_tail;
    logic                      frame_released;
    logic                      write_buffer_ok;
+   logic [7:0]                descriptors_queued;
    logic [7:0]                frames_held;
    logic                      push_valid;
    logic [RING_ADDR_BITS-1:0] push_addr;
@@ -116,35 +117,36 @@ module rpl_slice
    rpl_ingress #(
       .WINDOW_FRAMES (WINDOW_FRAMES)
    ) u_ingress (
-      .clk             (core_clk),
-      .reset           (reset),
-      .scan_en         (scan_en),
-      .run             (clear_done),
-      .ing_valid       (ing_valid),
-      .ing_ready       (ing_ready),
-      .ing_data        (ing_data),
-      .ing_sop         (ing_sop),
-      .ing_eop         (ing_eop),
-      .ing_empty       (ing_empty),
-      .ing_src_func    (ing_src_func),
-      .ing_vlan_class  (ing_vlan_class),
-      .ing_dest_func   (ing_dest_func),
-      .ring_tail       (ring_tail),
-      .frame_released  (frame_released),
-      .write_buffer_ok (write_buffer_ok),
-      .frames_held     (frames_held),
-      .push_valid      (push_valid),
-      .push_addr       (push_addr),
-      .push_data       (push_data),
-      .head_valid      (head_valid),
-      .head_index      (head_index),
-      .head_valid_q    (head_valid_q),
-      .head_dest_q     (head_dest_q),
-      .head_index_q    (head_index_q),
-      .frame_segs      (frame_segs),
-      .frame_closed    (frame_closed),
-      .frame_empty     (frame_empty),
-      .discard_event   (discard_event)
+      .clk                (core_clk),
+      .reset              (reset),
+      .scan_en            (scan_en),
+      .run                (clear_done),
+      .ing_valid          (ing_valid),
+      .ing_ready          (ing_ready),
+      .ing_data           (ing_data),
+      .ing_sop            (ing_sop),
+      .ing_eop            (ing_eop),
+      .ing_empty          (ing_empty),
+      .ing_src_func       (ing_src_func),
+      .ing_vlan_class     (ing_vlan_class),
+      .ing_dest_func      (ing_dest_func),
+      .ring_tail          (ring_tail),
+      .frame_released     (frame_released),
+      .write_buffer_ok    (write_buffer_ok),
+      .descriptors_queued (descriptors_queued),
+      .frames_held        (frames_held),
+      .push_valid         (push_valid),
+      .push_addr          (push_addr),
+      .push_data          (push_data),
+      .head_valid         (head_valid),
+      .head_index         (head_index),
+      .head_valid_q       (head_valid_q),
+      .head_dest_q        (head_dest_q),
+      .head_index_q       (head_index_q),
+      .frame_segs         (frame_segs),
+      .frame_closed       (frame_closed),
+      .frame_empty        (frame_empty),
+      .discard_event      (discard_event)
    );
 
    // ---------------------------------------------------------------------------
@@ -228,25 +230,26 @@ module rpl_slice
    logic [EMPTY_BITS-1:0]  refill_empty;
 
    rpl_descriptor_queue u_descriptor_queue (
-      .clk               (core_clk),
-      .reset             (reset),
-      .check_enable      (check_enable),
-      .admit_valid       (admit_valid),
-      .admit_extra_mask  (admit_extra_mask),
-      .admit_dest        (admit_dest),
-      .admit_index       (admit_index),
-      .frame_segs        (frame_segs),
-      .frame_closed      (frame_closed),
-      .frame_empty       (frame_empty),
-      .window_room       (4'(window_room)),
-      .window_created    (window_created),
-      .bypass            (bypass),
-      .refill_valid      (refill_valid),
-      .refill_extra_mask (refill_extra_mask),
-      .refill_dest       (refill_dest),
-      .refill_index      (refill_index),
-      .refill_segs       (refill_segs),
-      .refill_empty      (refill_empty)
+      .clk                (core_clk),
+      .reset              (reset),
+      .check_enable       (check_enable),
+      .admit_valid        (admit_valid),
+      .admit_extra_mask   (admit_extra_mask),
+      .admit_dest         (admit_dest),
+      .admit_index        (admit_index),
+      .frame_segs         (frame_segs),
+      .frame_closed       (frame_closed),
+      .frame_empty        (frame_empty),
+      .window_room        (4'(window_room)),
+      .window_created     (window_created),
+      .descriptors_queued (descriptors_queued),
+      .bypass             (bypass),
+      .refill_valid       (refill_valid),
+      .refill_extra_mask  (refill_extra_mask),
+      .refill_dest        (refill_dest),
+      .refill_index       (refill_index),
+      .refill_segs        (refill_segs),
+      .refill_empty       (refill_empty)
    );
 
    logic [SLOTS-1:0][NUM_TARGETS-1:0]    pick_clear;
