@@ -168,6 +168,8 @@ module narooma_rpl_tb;
    bit [31:0] drop_exempt;
    rpl_frame  heads[NUM_SLICES][$];
    bit        keep_heads;
+   longint    ingress_stalls[NUM_SLICES];
+   longint    word_stalls[NUM_SLICES];
 
    // Egress sinks
    int        ready_permille[NUM_SLICES];
@@ -234,6 +236,17 @@ module narooma_rpl_tb;
                         core_reset_active ? "during core reset" : "before the lookup clear can have ended",
                         cycle - (core_reset_active ? core_reset_start : core_release_cycle),
                         core_reset_active ? "fell" : "rose"));
+      end
+
+      // Segment held off. The slice never counts more frames held than the
+      // model, and at most three frames leave in the cycles that ing_ready
+      // lags its count. A stall with DESC_DEPTH to HELD_LIMIT - 4 frames held
+      // is therefore the word check's, not the frames-held limit's.
+      if (drive_valid[s] && !ing_ready[s] && !core_reset_active) begin
+         ingress_stalls[s]++;
+         if (top.slices[s].frames.size() inside {[DESC_DEPTH : HELD_LIMIT - 4]}) begin
+            word_stalls[s]++;
+         end
       end
 
       if (drive_valid[s] && ing_ready[s]) begin
@@ -1598,8 +1611,11 @@ module narooma_rpl_tb;
    // With egress held, 64-byte frames fill the descriptors before the ring,
    // and 1,514-byte frames fill the ring first
    task automatic run_backpressure();
+      localparam int STREAM_FRAMES = 400;
       bit [31:0] data;
       int        held;
+      longint    start;
+      bit [31:0] matched[NUM_SLICES];
 
       bring_up(64, 16);
       set_valid(1000);
@@ -1656,6 +1672,36 @@ module narooma_rpl_tb;
       end
       set_ready(1000);
       drain(20000);
+
+      // Descriptor memory filled with egress open. Frames of one segment
+      // write a descriptor in every cycle, so none is read into the window
+      // until the word check stops ingress.
+      set_ready(1000);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         accepted_heads[s] = 0;
+         ingress_stalls[s] = 0;
+         word_stalls[s]    = 0;
+         matched[s]        = top.slices[s].cnt_copies;
+         for (int f = 0; f < STREAM_FRAMES; f++) begin
+            queue_frame(s, 9, 0, s, rng.range(1, SEG_BYTES));
+         end
+      end
+      start = cycle;
+      drain(20000);
+      $display("slice 0 drained %0d one-segment frames in %0d cycles, %0d stalls, %0d at the word check",
+               accepted_heads[0], cycle - start, ingress_stalls[0], word_stalls[0]);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+         if (top.slices[s].cnt_copies - matched[s] != STREAM_FRAMES) begin
+            fail($sformatf("slice %0d: %0d of %0d one-segment frames matched the model at egress", s,
+                           top.slices[s].cnt_copies - matched[s], STREAM_FRAMES));
+         end
+         if (word_stalls[s] == 0) begin
+            fail($sformatf("slice %0d: ingress never stalled with %0d to %0d frames held (%0d stalls in all), so the descriptor memory never filled",
+                           s, DESC_DEPTH, HELD_LIMIT - 4, ingress_stalls[s]));
+         end
+         reg_expect(slice_address(s, SLICE_STATUS), 32'h1, $sformatf("slice %0d idle after the one-segment stream", s));
+         reg_expect(ADDR_OCCUPANCY + 16'(s), 0, $sformatf("target %0d after the one-segment stream", s));
+      end
 
       // Ring limit: room for a longest frame is needed at every head
       set_ready(0);
