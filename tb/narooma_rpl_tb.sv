@@ -1609,7 +1609,8 @@ module narooma_rpl_tb;
    endtask
 
    // With egress held, 64-byte frames fill the descriptors before the ring,
-   // and 1,514-byte frames fill the ring first
+   // and 1,514-byte frames fill the ring first. One-segment frames with egress
+   // open fill the descriptor memory, because its writes go ahead of its reads.
    task automatic run_backpressure();
       localparam int STREAM_FRAMES = 400;
       bit [31:0] data;
