@@ -1235,6 +1235,14 @@ reasons and the commits that made them.
        12,184 tracks over the macro row. The forward data now runs east like
        the read bus and joins it at its register. Function is unchanged.
      - a7a6c6f
+   * - Word check at the head
+     - The testbench run ``backpressure`` failed with one-segment frames at
+       one head a cycle behind held egress. The descriptor memory's write
+       goes ahead of the read that refills the window, so up to 134
+       descriptors waited for its 128 words and its overflow assertion fired
+       (Narooma-RPL Design Review, finding T-1). A head is now also accepted
+       only while the memory has a word for its frame (section 2.3).
+     - 405ba0c
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
 port slack per instance and the testbench figures) are recorded in runs/ and
