@@ -73,9 +73,13 @@ SLICE_PDN := \
   M6_PITCH=10.8 \
   M6_OFFSET=4.5
 
-# Global placement
+# Global placement. The placer's draw is pinned: the slice routes with little
+# to spare over the macro row, and with the netlist of the word check the first
+# draw left global route 118 gcell edges short of tracks (run record rpl_slice
+# route 7).
 SLICE_GPLACE := \
   PLACE_DENSITY=0.60 \
+  PLACE_SEED=2 \
   LAYER_ADJUSTMENT=0.25 \
   SIGNAL_LAYERS=M2-M6 \
   CLOCK_LAYERS=M4-M6
