@@ -46,6 +46,8 @@ source flow/common/reroute.tcl
 source flow/common/signoff_extraction.tcl
 repair_on_open_extraction $open_rounds $open_setup_margin $eco_hold_margin \
     [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+source flow/narooma_rpl/limit_repeaters.tcl
+repeat_limit_nets [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 keep_port_buffers_in_margins
 
 # ------------------------------------------------------------------------------

@@ -318,7 +318,7 @@ top-eco: top-final
 	  --set OPENROAD_EXE=$(OPENROAD) \
 	  --input flow/common/open_extract.tcl --input flow/common/signoff_extraction.tcl --input flow/common/case_ports.tcl \
 	  --input flow/common/reroute.tcl \
-	  $(top_route_inputs) --input flow/narooma_rpl/eco.tcl --input $(TOP_BUILD)/7_final.odb \
+	  $(top_route_inputs) --input flow/narooma_rpl/eco.tcl --input flow/narooma_rpl/limit_repeaters.tcl --input $(TOP_BUILD)/7_final.odb \
 	  --output $(TOP_BUILD)/8_eco.odb --output $(TOP_BUILD)/8_eco.def \
 	  --output $(TOP_BUILD)/8_eco.v --output $(TOP_BUILD)/8_eco.spef \
 	  --output $(TOP_REPORTS)/8_eco_summary.rpt \
