@@ -18,15 +18,15 @@ narooma_rpl,wire_length_um,983355
 rpl_slice,bench_copy_latency_cycles,10
 rpl_slice,bench_copy_rate_permille,500
 rpl_slice,bench_line_rate_permille,1000
-rpl_slice,cell_area_um2,7503.68
+rpl_slice,cell_area_um2,7338.29
 rpl_slice,core_area_um2,27408.4
 rpl_slice,die_area_um2,28204.4
 rpl_slice,excepted_endpoints,0
 rpl_slice,exceptions,2
-rpl_slice,hold_slack_ns,0.010664
+rpl_slice,hold_slack_ns,0.008419
 rpl_slice,period_ns,0.901
-rpl_slice,power_mw,47.7135
-rpl_slice,setup_slack_ns,0.018795
-rpl_slice,synth_cells,37916
+rpl_slice,power_mw,47.3377
+rpl_slice,setup_slack_ns,0.013298
+rpl_slice,synth_cells,38359
 rpl_slice,timed_endpoints,38020
-rpl_slice,wire_length_um,726100
+rpl_slice,wire_length_um,716927
