@@ -328,3 +328,11 @@ outside the scan ports and by up to 81.7 ps on the functional scan ports,
 where the top keeps a nominal 100 ps outside. Set 2 is the one revision
 allowed, so the shortfall is listed as open.
 
+The slice with the word check at the head was closed again with set 2 (run
+rpl_slice route 7) and the top laid out on it (narooma_rpl route 9). Flat
+timing of that pair (run narooma_rpl flat 4) again meets every path in both
+modes at SS and FF, with 80 port groups short of the budget. The worst
+margins are -29.0 ps on band-output hold, -11.4 ps on ingress setup and
+-4.3 ps on egress, and the functional scan ports are no longer short. The run
+record gives each instance's worst slack and margin.
+
