@@ -25,18 +25,18 @@ port groups that take more of the cycle than budget set 2 gives the top.
 The table compares the short groups by class with flat 3, the release
 layouts.
 
-==========================  ===========  ===========
-Class (worst margin)        Flat 3       Flat 4
-==========================  ===========  ===========
-Misses                      102          80
-Ingress setup               -17.2        -11.4
-Ingress hold                -13.8        -5.1
-Band outputs, hold          -14.7        -29.0
-Occupancy read, setup       -16.2        -0.8
-Egress                      -8.2         -4.3
-Functional scan ports       -81.7        none short
-Least window of a short bit 21.8         29.2
-==========================  ===========  ===========
+============================  ===========  ===========
+Class (worst margin)          Flat 3       Flat 4
+============================  ===========  ===========
+Misses                        102          80
+Ingress setup                 -17.2        -11.4
+Ingress hold                  -13.8        -5.1
+Band outputs, hold            -14.7        -29.0
+Occupancy read, setup         -16.2        -0.8
+Egress                        -8.2         -4.3
+Functional scan ports         -81.7        none short
+Least window of a short bit   21.8         29.2
+============================  ===========  ===========
 
 The worst band-output misses are ``cfg_rdata`` and ``occ_write_mask`` hold
 (``u_slice_4`` -29.0, ``u_slice_6`` -26.7, ``u_slice_5`` -26.2). The clock

@@ -29,6 +29,7 @@ narooma_rpl_route_7 top   ECO, GDS        -4.6   -11.9   +7.6   n/a      0     n
 rpl_slice_route_6   slice GDS             +23.3  0       +7.9   26,380   0     7,636  667888b
 narooma_rpl_route_8 top   ECO, GDS        +5.1   0       +10.1  0        0     n/a    667888b
 rpl_slice_route_7   slice GDS             +22.0  0       +8.4   25,170   0     7,338  fd08948
+narooma_rpl_route_9 top   ECO, GDS        +4.9   0       +7.9   0        0     7,327  98e5970
 =================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own; from narooma_rpl route 6 on, the top's
@@ -56,4 +57,6 @@ group's window and two trials of the top's clock step and port buffers, in
 signoff`` and ``make handoff`` from a clean checkout of d100958 with SIGNOFF
 PASS at both levels, is ``release_1_0.rst``; its layouts are those of slice
 route 6 and top route 8, byte for byte. Slice route 7 is the slice on the RTL with the word check at the head, with
-the placer's draw pinned, and its whole sign-off passed.
+the placer's draw pinned, and top route 9 the top on it, with the ECO's
+repeater step; the whole sign-off of both passed, and their flat timing is
+``narooma_rpl_flat_4.rst``.
