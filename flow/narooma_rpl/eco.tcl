@@ -44,6 +44,20 @@ keep_port_buffers_in_margins
 set timing_scenes {ss ff}
 source flow/common/reroute.tcl
 source flow/common/signoff_extraction.tcl
+
+# Budget scenes join the repair: the slice port budgets as margins at the
+# slice pins, at SS and FF, with the flat mean arrival as the reference of
+# the top's port budgets. The reference is chosen on OpenROAD's extraction.
+source flow/narooma_rpl/budget_scenes.tcl
+source flow/narooma_rpl/slice_clock_eco.tcl
+read_open_extraction open_extraction_budget
+if {[align_slice_clock_pins $slice_clock_eco_window $slice_clock_buffer \
+        [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]]} {
+    read_open_extraction open_extraction_budget
+}
+lassign $::env(SLICE_SLACKS) ss_name ss_slacks ff_name ff_slacks
+add_budget_scenes [list ss $::env(LIBS_SS) $ss_slacks ff $::env(LIBS_FF) $ff_slacks] \
+    $budget_guards
 repair_on_open_extraction $open_rounds $open_setup_margin $eco_hold_margin \
     [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 source flow/narooma_rpl/limit_repeaters.tcl
@@ -80,6 +94,7 @@ with_case_ports_released {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_limits.rpt
 }
 write_timing_summary 8_eco
+report_budget_scenes $reports_dir/8_eco_budget.rpt
 report_design_area
 
 # ------------------------------------------------------------------------------

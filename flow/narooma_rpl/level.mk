@@ -31,6 +31,11 @@ SLICE_ABSTRACT := $(VIEW_DIR)/rpl_slice.lef
 VIEW_CORNERS   := SS TT FF
 SLICE_VIEWS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rpl_slice_$(corner).lib)
 
+# The slice's own slack at each port, at the corners where the top repairs;
+# the ECO keeps them as margins at the slice pins (budget scenes).
+BUDGET_CORNERS := SS FF
+SLICE_SLACKS   := $(foreach corner,$(BUDGET_CORNERS),$(VIEW_DIR)/rpl_slice_$(corner).slack.tsv)
+
 # ------------------------------------------------------------------------------
 # Top views and constraints
 # ------------------------------------------------------------------------------
@@ -82,7 +87,7 @@ top_common_inputs = --input flow/common/open.tcl --input $(TOP_SETTINGS) \
 # The top's stages run on their own thread count; private keeps the slice
 # stages that they start on the slice's.
 TOP_TARGETS := top-abstract top-synth top-floorplan top-place-stage top-place-report \
-               top-place-shift top-picture top-place top-early $(SLICE_ABSTRACT) $(SLICE_VIEWS) \
+               top-place-shift top-picture top-place top-early $(SLICE_ABSTRACT) $(SLICE_VIEWS) $(SLICE_SLACKS) \
                top-cts top-grt top-droute top-final top-gds top-route-picture top-route \
                top-eco top-eco-gds
 $(TOP_TARGETS): private THREADS := $(TOP_THREADS)
@@ -124,6 +129,33 @@ $(VIEW_DIR)/rpl_slice_%.lib: slice-final
 	  $(addprefix --input ,$(SLICE_SDC_FILES)) \
 	  --output $(VIEW_DIR)/rpl_slice_$*.lib \
 	  -- $(PNR) flow/abstract/lib.tcl
+
+# One session for each corner, as for the views
+$(VIEW_DIR)/rpl_slice_%.slack.tsv: slice-final
+	$(STAGE) $(call stage_args,narooma_rpl,0_slack_$*) \
+	  --set THREADS=$(THREADS) \
+	  --set CORNER=$* \
+	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
+	  --set SLICE_DB=$(SLICE_FINAL) \
+	  --set SLACK_OUT=$@ \
+	  --set OPENROAD_EXE=$(OPENROAD) \
+	  --set 'SLICE_CELL_LEFS=$(SLICE_CELL_LEFS)' \
+	  --set 'SLICE_MACRO_LEFS=$(SLICE_MACRO_LEFS)' \
+	  --set 'TECH_LEF=$(TECH_LEF)' \
+	  --set CELL_LEFS= \
+	  --set MACRO_LEFS= \
+	  --set 'LIBS=$(call kit_libs,$(SLICE_VTS),$*) $(call macro_libs,$(SLICE_MACROS))' \
+	  --set 'SDC=$(SLICE_SDC)' \
+	  --set 'RC_SETTINGS=$(RC_SETTINGS)' \
+	  --set 'RCX_RULES=$(RCX_RULES)' \
+	  --set 'DONT_USE=$(SLICE_PNR_DONT_USE)' \
+	  --set 'PNR_VERSION=$(PNR_VERSION)' \
+	  --set REPORTS=$(TOP_REPORTS) \
+	  --input flow/common/open.tcl --input flow/abstract/port_slack.tcl --input flow/common/via_resistance.tcl \
+	  --input flow/common/open_extract.tcl --input flow/common/clock_arrival.tcl --input $(SLICE_FINAL) \
+	  $(addprefix --input ,$(SLICE_SDC_FILES)) \
+	  --output $@ \
+	  -- $(PNR) flow/abstract/port_slack.tcl
 
 top-synth: top-abstract
 	$(STAGE) $(call stage_args,narooma_rpl,1_synth) \
@@ -310,9 +342,11 @@ top-route: top-eco-gds top-route-picture
 
 .PHONY: top-eco top-eco-gds
 
-top-eco: top-final
+top-eco: top-final $(SLICE_SLACKS)
 	$(STAGE) $(call stage_args,narooma_rpl,8_eco) $(top_corner_views) \
 	  --set DB_IN=$(TOP_BUILD)/7_final.odb \
+	  --set 'SLICE_SLACKS=ss $(VIEW_DIR)/rpl_slice_SS.slack.tsv ff $(VIEW_DIR)/rpl_slice_FF.slack.tsv' \
+	  $(addprefix --input ,$(SLICE_SLACKS)) --input flow/narooma_rpl/budget_scenes.tcl --input flow/narooma_rpl/slice_clock_eco.tcl --input flow/common/clock_arrival.tcl \
 	  --set DB_OUT=$(TOP_BUILD)/8_eco \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  --set OPENROAD_EXE=$(OPENROAD) \
