@@ -1050,6 +1050,40 @@ ports at 0 ps, which sign-off refused (it asks a delay above 0), so with the
 top's 100 ps that T is about 100 ps shorter and the functional scan groups do
 not close. The scan ports carry no data in functional mode.
 
+7.2.3 Meeting the budgets in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is placed, routed and repaired on the slices' timing views, which give
+the slice's real delays, so the top meets its own timing and still takes more
+than the budget where the slice has slack to spare. Flat timing then finds the
+port group short of the budget even though every path meets. The top's last
+repair therefore also meets each budget itself, in two budget scenes of the
+functional mode, one at SS and one at FF:
+
+* Each path through a slice pin carries a margin equal to the slack that the
+  slice alone has at that port at that corner, under its own constraints, on
+  OpenROAD's extraction of its routed layout. A budget scene that meets a
+  path with that margin leaves the top's part of the path within the budget.
+* The top's own port budgets (``ing_`` and ``egr_`` ports) count from the
+  register nearest the mean clock arrival over every register of the die, the
+  slices' included, as in flat timing. The top on its views sees only its own
+  registers, whose mean stood 2.9 ps later than the die's at SS and 16.2 ps
+  later at FF on narooma_rpl route 9, so the budget scene takes the top
+  register nearest the die's mean, estimated from each slice's clock pin
+  arrival, register count and mean insertion.
+* A slice clock pin that the routed tree reaches more than 5 ps before the
+  median of the eight at SS gets a delay buffer first, since no port buffer
+  can recover a slice clocked early (on route 10, ``u_slice_6`` by 9.8 ps).
+* Each margin carries a guard for the difference between the budget scenes
+  and flat timing, measured on the route 9 and route 10 layouts: 5 ps more
+  on hold everywhere but the egress outputs (the scenes read the ingress
+  inputs' and band outputs' hold up to 5.7 ps better than flat timing), 7 ps
+  more on the egress outputs' setup (read up to 6.5 ps better), and 4 ps less
+  on the ingress inputs' setup (read 3.5 to 4.5 ps worse on every instance).
+
+The budget scenes steer the flow only. Sign-off and flat timing read the
+constraints of both levels as they stand, and the set of budgets is unchanged.
+
 7.3 Power, IR drop and cells
 ----------------------------
 
