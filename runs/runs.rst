@@ -8,29 +8,30 @@ capacity, DRC in detailed-router markers, and area is the standard-cell area in
 um2. Figures rest on the SRAMs' typical-only timing views, so they are
 estimates until sign-off.
 
-=================== ===== =============== ====== ======= ====== ======== ===== ====== =======
-Run                 Level Stage reached   WNS    TNS     Hold   Overflow DRC   Area   Commit
-=================== ===== =============== ====== ======= ====== ======== ===== ====== =======
-rpl_slice_place_1   slice detailed place  +20.5  0       +16.4  n/a      n/a   6,219  5d6ca9d
-narooma_rpl_place_1 top   detailed place  +36.6  0       +19.9  n/a      n/a   7,368  a635e1e
-rpl_slice_route_1   slice GDS             +22.6  0       +9.9   20,484   48    7,333  64edb36
-narooma_rpl_route_1 top   GDS             -153.1 -1656.8 +9.0   9        0     n/a    64edb36
-rpl_slice_sizing_1  slice synthesis       n/a    n/a     n/a    n/a      n/a   n/a    15d7eb3
-rpl_slice_route_2   slice GDS             +24.8  0       +11.9  7,482    0     n/a    15d7eb3
-narooma_rpl_route_2 top   global route    n/a    n/a     n/a    88 edges n/a   n/a    15d7eb3
-rpl_slice_route_3   slice GDS             +32.3  0       +10.1  11,817   0     6,593  34af8c1
-narooma_rpl_route_3 top   ECO             -16.3  -97.5   +5.3   0        0     n/a    793acd1
-narooma_rpl_route_4 top   global route    -195.6 -24279  +10.0  0        n/a   n/a    793acd1
-narooma_rpl_route_5 top   ECO, GDS        +7.9   0       +8.7   0        0     7,975  34af8c1
-rpl_slice_route_4   slice GDS             +30.0  0       +11.7  2,897    0     6,849  c9ad1b0
-rpl_slice_route_5   slice GDS             +22.8  0       +10.0  26,380   0     n/a    1201268
-narooma_rpl_route_6 top   ECO, GDS        +3.8   0       +7.5   1        0     n/a    1201268
-narooma_rpl_route_7 top   ECO, GDS        -4.6   -11.9   +7.6   n/a      0     n/a    ab1e239
-rpl_slice_route_6   slice GDS             +23.3  0       +7.9   26,380   0     7,636  667888b
-narooma_rpl_route_8 top   ECO, GDS        +5.1   0       +10.1  0        0     n/a    667888b
-rpl_slice_route_7   slice GDS             +22.0  0       +8.4   25,170   0     7,338  fd08948
-narooma_rpl_route_9 top   ECO, GDS        +4.9   0       +7.9   0        0     7,327  98e5970
-=================== ===== =============== ====== ======= ====== ======== ===== ====== =======
+==================== ===== =============== ====== ======= ====== ======== ===== ====== =======
+Run                  Level Stage reached   WNS    TNS     Hold   Overflow DRC   Area   Commit
+==================== ===== =============== ====== ======= ====== ======== ===== ====== =======
+rpl_slice_place_1    slice detailed place  +20.5  0       +16.4  n/a      n/a   6,219  5d6ca9d
+narooma_rpl_place_1  top   detailed place  +36.6  0       +19.9  n/a      n/a   7,368  a635e1e
+rpl_slice_route_1    slice GDS             +22.6  0       +9.9   20,484   48    7,333  64edb36
+narooma_rpl_route_1  top   GDS             -153.1 -1656.8 +9.0   9        0     n/a    64edb36
+rpl_slice_sizing_1   slice synthesis       n/a    n/a     n/a    n/a      n/a   n/a    15d7eb3
+rpl_slice_route_2    slice GDS             +24.8  0       +11.9  7,482    0     n/a    15d7eb3
+narooma_rpl_route_2  top   global route    n/a    n/a     n/a    88 edges n/a   n/a    15d7eb3
+rpl_slice_route_3    slice GDS             +32.3  0       +10.1  11,817   0     6,593  34af8c1
+narooma_rpl_route_3  top   ECO             -16.3  -97.5   +5.3   0        0     n/a    793acd1
+narooma_rpl_route_4  top   global route    -195.6 -24279  +10.0  0        n/a   n/a    793acd1
+narooma_rpl_route_5  top   ECO, GDS        +7.9   0       +8.7   0        0     7,975  34af8c1
+rpl_slice_route_4    slice GDS             +30.0  0       +11.7  2,897    0     6,849  c9ad1b0
+rpl_slice_route_5    slice GDS             +22.8  0       +10.0  26,380   0     n/a    1201268
+narooma_rpl_route_6  top   ECO, GDS        +3.8   0       +7.5   1        0     n/a    1201268
+narooma_rpl_route_7  top   ECO, GDS        -4.6   -11.9   +7.6   n/a      0     n/a    ab1e239
+rpl_slice_route_6    slice GDS             +23.3  0       +7.9   26,380   0     7,636  667888b
+narooma_rpl_route_8  top   ECO, GDS        +5.1   0       +10.1  0        0     n/a    667888b
+rpl_slice_route_7    slice GDS             +22.0  0       +8.4   25,170   0     7,338  fd08948
+narooma_rpl_route_9  top   ECO, GDS        +4.9   0       +7.9   0        0     7,327  98e5970
+narooma_rpl_route_10 top   ECO, GDS        +11.2  0       +7.9   0        0     7,445  e9ebbf7
+==================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own; from narooma_rpl route 6 on, the top's
 ECO line is on OpenROAD's extraction, as sign-off's is. Sign-off gave setup +44.9 ps and hold
@@ -59,4 +60,6 @@ PASS at both levels, is ``release_1_0.rst``; its layouts are those of slice
 route 6 and top route 8, byte for byte. Slice route 7 is the slice on the RTL with the word check at the head, with
 the placer's draw pinned, and top route 9 the top on it, with the ECO's
 repeater step; the whole sign-off of both passed, and their flat timing is
-``narooma_rpl_flat_4.rst``.
+``narooma_rpl_flat_4.rst``. Top route 10 reruns only the ECO of route 9, with
+budget scenes that meet the slice port budgets; its flat timing is
+``narooma_rpl_flat_5.rst``.
