@@ -10,6 +10,7 @@ module rpl_ingress
 ) (
    input  logic                      clk,
    input  logic                      reset,
+   input  logic                      check_enable,
    input  logic                      scan_en,
    input  logic                      run,
 
@@ -110,10 +111,7 @@ module rpl_ingress
    logic [1:0]                mode_d;
    logic [RING_ADDR_BITS-1:0] write_pointer;
    logic [RING_ADDR_BITS-1:0] write_pointer_d;
-   logic                      admit_ok_q;
-   logic                      admit_ok_d;
    logic                      head_candidate;
-   logic                      stall;
    logic                      proceed;
    logic                      head;
    logic                      in_frame_write;
@@ -121,9 +119,9 @@ module rpl_ingress
    logic [8:0]                segs_next;
    logic                      last;
 
+   // A held segment is always processed: a head is let in only with room.
    assign head_candidate = held_valid & (mode == MODE_WAIT_SOP) & held_sop;
-   assign stall          = head_candidate & ~admit_ok_q;
-   assign proceed        = held_valid & ~stall;
+   assign proceed        = held_valid;
    assign head           = proceed & head_candidate;
    assign in_frame_write = proceed & (mode == MODE_IN_FRAME);
    assign write          = head | in_frame_write;
@@ -209,38 +207,90 @@ module rpl_ingress
    // Head admission
    // ---------------------------------------------------------------------------
 
-   // The check is made one cycle ahead from the state after the current
-   // segment, so a head found without room is known before ing_ready would
-   // let a second segment in behind it.
+   // ing_ready for the next cycle is 0 whenever the segment that it would
+   // let in could be a head and would find no room. That segment is processed
+   // two cycles on, so the room is taken from the state after the segment
+   // processed in this cycle, with the segment transferred in this cycle
+   // counted as well (one more ring segment, and one more frame and
+   // descriptor word if it is a head). Room freed in the cycle between only
+   // adds to it, so a head that is let in always finds its room.
    logic [RING_ADDR_BITS-1:0] ring_used_d;
    logic [7:0]                frames_held_d;
-   logic                      descriptor_room_d;
-   logic                      incoming_head_blocked;
+   logic [7:0]                words_used_d;
+   logic                      incoming_head;
+   logic                      incoming_write;
+   logic                      next_may_be_head;
+   logic                      ring_room;
+   logic                      slot_room;
+   logic                      next_room;
    logic                      ready_d;
 
    assign ring_used_d   = write_pointer_d - ring_tail;
    assign frames_held_d = frames_held + 8'(head) - 8'(frame_released);
-   assign admit_ok_d    = (ring_used_d <= RING_ADDR_BITS'(ROOM_LIMIT)) & (frames_held_d < 8'(HELD_LIMIT)) &
-                          descriptor_room_d;
 
    // A descriptor that waits behind writes to the memory holds no window slot,
    // so the frames-held limit alone lets the memory overflow (one-segment
    // frames at one head a cycle). The head in this cycle is counted as well.
-   assign descriptor_room_d = (descriptors_queued + 8'(head)) < 8'(DESC_DEPTH);
+   assign words_used_d  = descriptors_queued + 8'(head);
 
-   assign incoming_head_blocked = accept & ing_sop & (mode_d == MODE_WAIT_SOP) & ~admit_ok_d;
-   assign ready_d               = run & write_buffer_ok & ~stall & ~incoming_head_blocked;
+   // The incoming segment is processed in the next cycle in mode mode_d. The
+   // segment after it can be a head only in MODE_WAIT_SOP: after a frame's
+   // last segment, after a stray segment without ing_sop, or with nothing
+   // transferred in this cycle.
+   assign incoming_head    = accept & ing_sop & (mode_d == MODE_WAIT_SOP);
+   assign incoming_write   = incoming_head | (accept & (mode_d == MODE_IN_FRAME));
+   assign next_may_be_head = accept ? (ing_eop | ((mode_d == MODE_WAIT_SOP) & ~ing_sop)) :
+                                      (mode_d == MODE_WAIT_SOP);
+
+   // Each bound is compared for both outcomes of the incoming segment, which
+   // then selects one, so the ports pass only a few gates to ready_q.
+   assign ring_room = incoming_write ? (ring_used_d < RING_ADDR_BITS'(ROOM_LIMIT)) :
+                                       (ring_used_d <= RING_ADDR_BITS'(ROOM_LIMIT));
+   assign slot_room = incoming_head ? ((frames_held_d < 8'(HELD_LIMIT - 1)) & (words_used_d < 8'(DESC_DEPTH - 1))) :
+                                      ((frames_held_d < 8'(HELD_LIMIT)) & (words_used_d < 8'(DESC_DEPTH)));
+   assign next_room = ring_room & slot_room;
+   assign ready_d   = run & write_buffer_ok & ~(next_may_be_head & ~next_room);
 
    always_ff @(posedge clk) begin
       if (reset) begin
          ready_q     <= 1'b0;
-         admit_ok_q  <= 1'b0;
          frames_held <= '0;
       end else begin
          ready_q     <= ready_d;
-         admit_ok_q  <= admit_ok_d;
          frames_held <= frames_held_d;
       end
    end
+
+   // ---------------------------------------------------------------------------
+   // Checks
+   // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+   // Every head that is processed finds room for 288 segments, a descriptor
+   // slot and a descriptor word, counted from the state before it. The checks
+   // start at the first reset, because the registers power up in any state
+   // and a gate-level run starts them at random.
+   logic checks_armed;
+   logic head_room_q;
+
+   initial checks_armed = 1'b0;
+
+   always @(posedge clk) begin
+      if (!check_enable) begin
+         checks_armed <= 1'b1;
+      end
+   end
+
+   always_ff @(posedge clk) begin
+      head_room_q <= (ring_used_d <= RING_ADDR_BITS'(ROOM_LIMIT)) & (frames_held_d < 8'(HELD_LIMIT)) &
+                     (words_used_d < 8'(DESC_DEPTH));
+   end
+
+   always_ff @(posedge clk) begin
+      if (check_enable && checks_armed && !reset) begin
+         assert (!(head && !head_room_q));
+      end
+   end
+`endif
 
 endmodule

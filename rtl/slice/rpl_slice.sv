@@ -119,6 +119,7 @@ module rpl_slice
    ) u_ingress (
       .clk                (core_clk),
       .reset              (reset),
+      .check_enable       (check_enable),
       .scan_en            (scan_en),
       .run                (clear_done),
       .ing_valid          (ing_valid),

@@ -72,10 +72,13 @@ module rpl_control_port (
 
    assign port_start = ctrl_rst_n && (port_state == PORT_IDLE) && request_in && request_low_seen && ack_low_seen;
 
-   // This flag has no reset and follows reg_req through a control reset, so
-   // a request held high across that reset is never taken a second time.
+   // This flag has no reset and follows reg_req through a control reset. A
+   // request seen at 1 while that reset is asserted clears it, so a request
+   // held high across the reset is not taken after it, whether or not the
+   // port had started it. The internal reset ends two ctrl_clk edges after
+   // ctrl_rst_n, so a request at any edge of the reset is seen here.
    always_ff @(posedge ctrl_clk) begin
-      request_low_seen <= !request_in || (request_low_seen && !port_start);
+      request_low_seen <= !request_in || (request_low_seen && !port_start && ctrl_rst_n);
    end
 
    always_ff @(posedge ctrl_clk) begin
