@@ -217,12 +217,15 @@ module rpl_ingress
    logic [RING_ADDR_BITS-1:0] ring_used_d;
    logic [7:0]                frames_held_d;
    logic [7:0]                words_used_d;
-   logic                      incoming_head;
-   logic                      incoming_write;
-   logic                      next_may_be_head;
    logic                      ring_room;
+   logic                      ring_room_after_write;
    logic                      slot_room;
-   logic                      next_room;
+   logic                      slot_room_after_head;
+   logic                      blocked_idle;
+   logic                      blocked_last_rest;
+   logic                      blocked_last_head;
+   logic                      blocked_last_body;
+   logic                      head_next_blocked;
    logic                      ready_d;
 
    assign ring_used_d   = write_pointer_d - ring_tail;
@@ -233,23 +236,34 @@ module rpl_ingress
    // frames at one head a cycle). The head in this cycle is counted as well.
    assign words_used_d  = descriptors_queued + 8'(head);
 
-   // The incoming segment is processed in the next cycle in mode mode_d. The
-   // segment after it can be a head only in MODE_WAIT_SOP: after a frame's
-   // last segment, after a stray segment without ing_sop, or with nothing
-   // transferred in this cycle.
-   assign incoming_head    = accept & ing_sop & (mode_d == MODE_WAIT_SOP);
-   assign incoming_write   = incoming_head | (accept & (mode_d == MODE_IN_FRAME));
-   assign next_may_be_head = accept ? (ing_eop | ((mode_d == MODE_WAIT_SOP) & ~ing_sop)) :
-                                      (mode_d == MODE_WAIT_SOP);
+   assign ring_room             = ring_used_d <= RING_ADDR_BITS'(ROOM_LIMIT);
+   assign ring_room_after_write = ring_used_d < RING_ADDR_BITS'(ROOM_LIMIT);
+   assign slot_room             = (frames_held_d < 8'(HELD_LIMIT)) & (words_used_d < 8'(DESC_DEPTH));
+   assign slot_room_after_head  = (frames_held_d < 8'(HELD_LIMIT - 1)) & (words_used_d < 8'(DESC_DEPTH - 1));
 
-   // Each bound is compared for both outcomes of the incoming segment, which
-   // then selects one, so the ports pass only a few gates to ready_q.
-   assign ring_room = incoming_write ? (ring_used_d < RING_ADDR_BITS'(ROOM_LIMIT)) :
-                                       (ring_used_d <= RING_ADDR_BITS'(ROOM_LIMIT));
-   assign slot_room = incoming_head ? ((frames_held_d < 8'(HELD_LIMIT - 1)) & (words_used_d < 8'(DESC_DEPTH - 1))) :
-                                      ((frames_held_d < 8'(HELD_LIMIT)) & (words_used_d < 8'(DESC_DEPTH)));
-   assign next_room = ring_room & slot_room;
-   assign ready_d   = run & write_buffer_ok & ~(next_may_be_head & ~next_room);
+   // The incoming segment is processed in mode mode_d. The segment after it
+   // can be a head only in MODE_WAIT_SOP: with nothing transferred now, after
+   // a stray segment without ing_sop, or after a frame's last segment. The
+   // outcome is formed for each kind of incoming segment and then selected by
+   // the port's valid, sop and eop, so the ports pass only a few gates.
+   assign blocked_idle      = (mode_d == MODE_WAIT_SOP) & ~(ring_room & slot_room);
+   assign blocked_last_rest = (mode_d == MODE_IN_FRAME) ? ~(ring_room_after_write & slot_room) :
+                                                          ~(ring_room & slot_room);
+   assign blocked_last_head = (mode_d == MODE_WAIT_SOP) ? ~(ring_room_after_write & slot_room_after_head) :
+                                                          blocked_last_rest;
+   assign blocked_last_body = (mode_d == MODE_WAIT_SOP) ? ~(ring_room & slot_room) : blocked_last_rest;
+
+   always_comb begin
+      if (!accept) begin
+         head_next_blocked = blocked_idle;
+      end else if (ing_eop) begin
+         head_next_blocked = ing_sop ? blocked_last_head : blocked_last_body;
+      end else begin
+         head_next_blocked = ~ing_sop & blocked_idle;
+      end
+   end
+
+   assign ready_d = run & write_buffer_ok & ~head_next_blocked;
 
    always_ff @(posedge clk) begin
       if (reset) begin
@@ -282,8 +296,7 @@ module rpl_ingress
    end
 
    always_ff @(posedge clk) begin
-      head_room_q <= (ring_used_d <= RING_ADDR_BITS'(ROOM_LIMIT)) & (frames_held_d < 8'(HELD_LIMIT)) &
-                     (words_used_d < 8'(DESC_DEPTH));
+      head_room_q <= ring_room & slot_room;
    end
 
    always_ff @(posedge clk) begin
