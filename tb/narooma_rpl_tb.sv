@@ -28,6 +28,10 @@ module narooma_rpl_tb;
 
    localparam int HANG_CYCLES      = 8000;
 
+   // Segments that the egress register and its six-entry skid buffer take
+   // while egr_ready is held low. The reader stops behind them.
+   localparam int EGRESS_DEPTH     = 7;
+
    string       test_name;
    int          seed;
    real         period_ns;
@@ -218,6 +222,11 @@ module narooma_rpl_tb;
    longint     cmd_ack_cycle;
    bit         ack_before;
    int         ack_count;
+
+   // Port driven by a run directly, with the edges it saw
+   bit         reg_direct;
+   int         direct_req_edges;
+   int         direct_ack_edges;
 
    // ==========================================================================
    // Core domain: senders, sinks and port rules
@@ -437,10 +446,16 @@ module narooma_rpl_tb;
          end
       end
       ack_before = reg_ack;
+      if (reg_direct) begin
+         direct_req_edges += int'(reg_req);
+         direct_ack_edges += int'(reg_ack);
+      end
 
       case (reg_state)
          REG_IDLE: begin
-            if (cmd_valid && !ctrl_reset_active) begin
+            if (reg_direct) begin
+               // Inputs left as the run drives them
+            end else if (cmd_valid && !ctrl_reset_active) begin
                reg_req       <= 1;
                reg_write     <= cmd_write;
                reg_addr      <= cmd_addr;
@@ -1608,32 +1623,60 @@ module narooma_rpl_tb;
       end
    endtask
 
+   // Frames of the run whose copies were read whole into the egress stage,
+   // oldest first. Such a frame no longer counts as held.
+   function automatic int frames_in_egress(int s);
+      int segs;
+      int count;
+      segs  = 0;
+      count = 0;
+      foreach (heads[s][f]) begin
+         if (!heads[s][f].closed) begin
+            break;
+         end
+         segs += heads[s][f].copy_segments(0);
+         if (segs > EGRESS_DEPTH) begin
+            break;
+         end
+         count++;
+      end
+      return count;
+   endfunction
+
    // With egress held, 64-byte frames fill the descriptors before the ring,
    // and 1,514-byte frames fill the ring first. One-segment frames with egress
    // open fill the descriptor memory, because its writes go ahead of its reads.
    task automatic run_backpressure();
-      localparam int STREAM_FRAMES = 400;
+      localparam int STREAM_FRAMES   = 400;
+      localparam int RING_FRAME_SEGS = (1514 + SEG_BYTES - 1) / SEG_BYTES;
+      localparam int RING_FRAMES     = (RING_SEGS - MAX_FRAME_SEGS) / RING_FRAME_SEGS + 1;
       bit [31:0] data;
       int        held;
+      int        expected;
       longint    start;
       bit [31:0] matched[NUM_SLICES];
 
       bring_up(64, 16);
       set_valid(1000);
 
-      // Descriptor limit
+      // Descriptor limit. A frame whose copy is read whole into the egress
+      // stage is no longer held, so exactly that many heads are taken beyond
+      // the limit.
       set_ready(0);
+      keep_heads = 1;
       for (int s = 0; s < NUM_SLICES; s++) begin
+         heads[s].delete();
          for (int f = 0; f < HELD_LIMIT + 14; f++) begin
             queue_frame(s, 9, 0, s, 64);
          end
       end
       wait_stalled(400, 8000);
       for (int s = 0; s < NUM_SLICES; s++) begin
-         $display("slice %0d held by descriptors after %0d frames", s, accepted_heads[s]);
-         if (accepted_heads[s] < HELD_LIMIT || accepted_heads[s] > HELD_LIMIT + 8) begin
-            fail($sformatf("slice %0d stopped after %0d 64-byte frames with egress held, expected %0d (and at most 8 more read out)",
-                           s, accepted_heads[s], HELD_LIMIT));
+         expected = HELD_LIMIT + frames_in_egress(s);
+         $display("slice %0d held by descriptors after %0d frames, expected %0d", s, accepted_heads[s], expected);
+         if (accepted_heads[s] != expected) begin
+            fail($sformatf("slice %0d stopped after %0d 64-byte frames with egress held, expected %0d",
+                           s, accepted_heads[s], expected));
          end
          reg_read_raw(slice_address(s, SLICE_STATUS), data);
          held = int'(data[15:8]);
@@ -1652,18 +1695,21 @@ module narooma_rpl_tb;
       set_ready(0);
       for (int s = 0; s < NUM_SLICES; s++) begin
          accepted_heads[s] = 0;
+         heads[s].delete();
          for (int f = 0; f < HELD_LIMIT + 14; f++) begin
             queue_frame(s, 9, 0, s, rng.range(1, SEG_BYTES));
          end
       end
       wait_stalled(400, 8000);
       for (int s = 0; s < NUM_SLICES; s++) begin
+         expected = HELD_LIMIT + frames_in_egress(s);
          if (s == 0) begin
-            $display("slice %0d held by descriptors after %0d one-segment frames", s, accepted_heads[s]);
+            $display("slice %0d held by descriptors after %0d one-segment frames, expected %0d", s,
+                     accepted_heads[s], expected);
          end
-         if (accepted_heads[s] < HELD_LIMIT || accepted_heads[s] > HELD_LIMIT + 8) begin
-            fail($sformatf("slice %0d stopped after %0d one-segment frames with egress held, expected %0d (and at most 8 more read out)",
-                           s, accepted_heads[s], HELD_LIMIT));
+         if (accepted_heads[s] != expected) begin
+            fail($sformatf("slice %0d stopped after %0d one-segment frames with egress held, expected %0d",
+                           s, accepted_heads[s], expected));
          end
          reg_read_raw(slice_address(s, SLICE_STATUS), data);
          held = int'(data[15:8]);
@@ -1671,6 +1717,7 @@ module narooma_rpl_tb;
             fail($sformatf("slice %0d SLICE_STATUS %08h, expected %0d frames held", s, data, HELD_LIMIT));
          end
       end
+      keep_heads = 0;
       set_ready(1000);
       drain(20000);
 
@@ -1704,7 +1751,9 @@ module narooma_rpl_tb;
          reg_expect(ADDR_OCCUPANCY + 16'(s), 0, $sformatf("target %0d after the one-segment stream", s));
       end
 
-      // Ring limit: room for a longest frame is needed at every head
+      // Ring limit. A head is taken with at most 735 segments held, so the
+      // sixteenth frame of 48 segments is the last. The egress stage holds
+      // less than one copy, so no frame is read whole and no room is freed.
       set_ready(0);
       for (int s = 0; s < NUM_SLICES; s++) begin
          accepted_heads[s] = 0;
@@ -1714,18 +1763,16 @@ module narooma_rpl_tb;
       end
       wait_stalled(400, 8000);
       for (int s = 0; s < NUM_SLICES; s++) begin
-         // 16 held frames use 768 segments and leave 256, less than 288.
-         // Frames whose copy the egress stage has read in whole are no
-         // longer held, so more than 16 may have been taken.
          reg_read_raw(slice_address(s, SLICE_STATUS), data);
          held = int'(data[15:8]);
-         if (held != 16 || accepted_heads[s] < 16) begin
-            fail($sformatf("slice %0d stopped with %0d 1,514-byte frames held (%0d taken) and egress held, expected 16 held",
-                           s, held, accepted_heads[s]));
+         if (held != RING_FRAMES || accepted_heads[s] != RING_FRAMES) begin
+            fail($sformatf("slice %0d stopped with %0d 1,514-byte frames held (%0d taken) and egress held, expected %0d of each",
+                           s, held, accepted_heads[s], RING_FRAMES));
          end
          reg_read_raw(ADDR_OCCUPANCY + 16'(s), data);
-         if (data > 16 * 48 || data <= 15 * 48) begin
-            fail($sformatf("occupancy of target %0d is %0d with 16 frames of 48 segments held", s, data));
+         if (data > RING_FRAMES * RING_FRAME_SEGS || data <= (RING_FRAMES - 1) * RING_FRAME_SEGS) begin
+            fail($sformatf("occupancy of target %0d is %0d with %0d frames of %0d segments held", s, data,
+                           RING_FRAMES, RING_FRAME_SEGS));
          end
          $display("slice %0d ring limit: %0d frames taken, %0d held, occupancy %0d", s, accepted_heads[s], held, data);
       end
@@ -3222,6 +3269,14 @@ module narooma_rpl_tb;
          sweep_ctrl_reset(offset, offset % 4, 1);
       end
 
+      // Request held at 1 across the reset, alone and with both resets
+      for (int drop = 0; drop < 8; drop++) begin
+         held_request(drop, 0);
+      end
+      for (int drop = 0; drop < 8; drop++) begin
+         held_request(drop, 1);
+      end
+
       // Traffic afterwards
       for (int s = 0; s < NUM_SLICES; s++) begin
          program_lookup(8'h01 << s, lookup_index(15, 1), 32'h1 << (24 + s % 8), 32'h0C72_0000 | s);
@@ -3306,6 +3361,79 @@ module narooma_rpl_tb;
          reg_check(addr);
       end else begin
          reg_expect(ADDR_ID, ID_VALUE, "ID read after a control reset");
+      end
+   endtask
+
+   // A write of WEIGHT[t] raised just before a minimum control reset (and
+   // with both, a minimum core reset beside it), held at 1 through it and
+   // dropped drop cycles after it ends. The port must never take that write,
+   // and a read of ID raised next must return the ID.
+   task automatic held_request(input int drop, input bit both);
+      bit [15:0] addr;
+      bit [31:0] data;
+      bit        aborted;
+      string     what;
+
+      addr = ADDR_WEIGHT + 16'(20 + drop);
+      what = $sformatf("a write held across a control reset and dropped %0d cycles after it", drop);
+      if (both) begin
+         what = {what, ", with a core reset"};
+      end
+      reg_write_model(addr, 6);
+
+      // Request raised between two ctrl_clk edges, reset about 1 ns later
+      @(negedge ctrl_clk);
+      reg_direct       = 1;
+      direct_req_edges = 0;
+      direct_ack_edges = 0;
+      @(posedge ctrl_clk);
+      #(500ps);
+      reg_write = 1;
+      reg_addr  = addr;
+      reg_wdata = 12;
+      reg_req   = 1;
+      @(negedge core_clk);
+      ctrl_reset_assert();
+      if (both) begin
+         core_reset_assert();
+      end
+      fork
+         begin
+            repeat (CTRL_RESET_MIN) @(posedge ctrl_clk);
+            @(negedge ctrl_clk);
+            ctrl_reset_release();
+            repeat (drop) @(negedge ctrl_clk);
+            reg_req = 0;
+         end
+         if (both) begin
+            repeat (CORE_RESET_MIN) @(posedge core_clk);
+            @(negedge core_clk);
+            core_reset_release();
+         end
+      join
+
+      // Read of ID once reg_ack is seen at 0
+      do begin
+         @(posedge ctrl_clk);
+      end while (reg_ack);
+      @(negedge ctrl_clk);
+      reg_direct = 0;
+      if (direct_req_edges != CTRL_RESET_MIN + drop) begin
+         fail($sformatf("bench error: held request up at %0d ctrl_clk edges, expected %0d", direct_req_edges,
+                        CTRL_RESET_MIN + drop));
+      end
+      if (direct_ack_edges != 0) begin
+         fail($sformatf("reg_ack high at %0d ctrl_clk edges for %s", direct_ack_edges, what));
+      end
+      reg_access(0, ADDR_ID, '0, data, aborted);
+      if (aborted) begin
+         fail($sformatf("ID read after %s abandoned", what));
+      end else if (data != ID_VALUE) begin
+         fail($sformatf("ID read after %s returned %08h", what, data));
+      end
+      reg_expect(addr, 32'(top.weight[20 + drop]), $sformatf("WEIGHT after %s", what));
+      if (both) begin
+         wait_status_ready(4000);
       end
    endtask
 
