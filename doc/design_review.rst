@@ -101,7 +101,8 @@ covers is named there.
        under a target's share.
      - minor
      - The specification states the headroom, 8 x (288 + 8) = 2,368 segments
-       above SHARE, and the share registers are set with it.
+       that extra copies can add above SHARE, and the share registers are set
+       with it. Normal copies are not bounded by SHARE.
      - ``drops``
    * - DR-9
      - A lookup write between a frame's head lookup and its window read gives

@@ -72,12 +72,13 @@ Reset             Minimum length             Domain
 ``ctrl_rst_n``    8 ``ctrl_clk`` cycles      register port
 ================  =========================  =====================================
 
-After ``core_rst_n`` is released each slice clears its lookup table, which
-takes about 130 core cycles. ``ing_ready`` stays 0 until then, and STATUS reads
-0xFF when every slice is ready. A slice then discards ingress segments until
-the first segment with sop, so the classifier need not stop in mid-frame. A
-core reset ends any copy in progress at egress without ``egr_eop``, and the DMA
-side must drop such a partial copy. It is followed by a copy that starts with
+After ``core_rst_n`` is released each slice clears its lookup table, in the
+number of core cycles given in the Narooma-RPL Interface Specification,
+section 10.1. ``ing_ready`` stays 0 until then, and STATUS reads 0xFF when
+every slice is ready. A slice then discards ingress segments until the first
+segment with sop, so the classifier need not stop in mid-frame. A core reset
+ends any copy in progress at egress without ``egr_eop``, and the DMA side must
+drop such a partial copy. It is followed by a copy that starts with
 ``egr_sop``. A core reset also returns every top register to its reset value,
 so the block must be configured again after it. A control reset alone leaves
 traffic and configuration untouched.
@@ -194,23 +195,24 @@ driven as follows:
 4. Drop ``reg_req``.
 5. Wait for ``reg_ack`` = 0 before the next access.
 
-The time to ``reg_ack`` is not fixed. A top register answers within a few
-control cycles, and a slice access waits for the slice, which serves its frame
-traffic first and holds accesses during the lookup clear. A driver should
-therefore wait without a short time-out. A 64-bit slice register is written
-with SLICE_DATA_LO and SLICE_DATA_HI first and then the slice address. A read
-of a slice address returns the low half and leaves the high half in
-SLICE_DATA_HI.
+The time to ``reg_ack`` is not fixed. A top register answers within the bound
+given in the Narooma-RPL Interface Specification, section 7, and a slice
+access waits for the slice, which serves its frame traffic first and holds
+accesses during the lookup clear. A driver should therefore wait without a
+short time-out. A 64-bit slice register is written with SLICE_DATA_LO and
+SLICE_DATA_HI first and then the slice address. A read of a slice address
+returns the low half and leaves the high half in SLICE_DATA_HI.
 
-An access cut by a control reset is not acknowledged. A ``reg_req`` held at
-1 across the reset is not taken again, so the chip's side must drop
-``reg_req`` and raise it again to start the next access.
+An access cut by a control reset is not acknowledged. A ``reg_req`` that is 1
+at any ``ctrl_clk`` edge during the reset is not taken after it, so the chip's
+side must drop ``reg_req`` and raise it again to start the next access.
 
 After a core reset, configure the block in this order:
 
 1. Read STATUS until it is 0xFF.
-2. Write SHARE, WEIGHT, RATE and BURST of each target in use. A SHARE value
-   protects a buffer space of SHARE + 2,368 segments for its target.
+2. Write SHARE, WEIGHT, RATE and BURST of each target in use. Extra copies
+   can take a target's occupancy at most 2,368 segments past its SHARE, and
+   normal copies are not bounded by it.
 3. Write the lookup entries that should replicate.
 
 The register map, the handshake and every reset outcome are given in the

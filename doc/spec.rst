@@ -119,7 +119,8 @@ ordinary segment of that frame. A frame that reaches 288 segments without
 ``ing_eop`` is closed there, with its 288th segment stored as the last and an
 empty count of 0. The segments that follow, up to and including the next
 ``ing_eop``, are accepted and discarded, and each counts in CNT_DISCARDS.
-One-segment frames are handled even though they lie below the supported length.
+Shorter frames, of one segment or of two segments below 64 bytes, are handled
+like any other frame, although they lie below the supported length.
 
 2.3 Frame buffer and ring
 -------------------------
@@ -142,19 +143,24 @@ The ring follows these rules:
   cycle (cycle 1 of section 2.7) and their admission cycle (cycle 2). A
   frame that will be bypassed into the window is counted until its admission
   cycle, which only makes the check stricter.
-* The head checks are made one cycle ahead, because ``ing_ready`` is
-  registered. The ring use, the frames held and the word count are taken
-  after cycle t with the head of cycle t included, and a head in cycle t+1
-  is accepted only if all three leave room for it (a word count of at most
-  127).
+* ``ing_ready`` is registered, so its value for cycle t+1 is formed in cycle
+  t for the segment that it lets in. The ring use, the frames held and the
+  word count are taken after the segment processed in cycle t (a head in
+  cycle t counts), and the segment transferred in cycle t is counted as well
+  (one ring segment, and one frame and one word if it is a head).
+  ``ing_ready`` is 0 when the next segment could be a head, that is, when the
+  slice is between frames after the segment transferred in cycle t or with
+  none transferred, and these counts leave it no room (a head needs a word
+  count of at most 127). Room freed in cycle t+1 only adds room, so no head is
+  transferred without room and no segment waits in the ingress register.
 * Ring space is freed in frame order, when the oldest frame has read or
   dropped all of its copies.
 * Every SRAM is single ported. A read has priority over a write to the same
   bank. The write then waits in the write buffer and is written in the next
   cycle in which its bank is free. A read of a segment that is still in the
   write buffer is served from it.
-* ``ing_ready`` is deasserted while the write buffer is full and while a head
-  segment would find no room.
+* ``ing_ready`` is deasserted while the write buffer is full and while the
+  segment that it would let in could be a head without room.
 
 The reservation is needed because copies are cut-through. Without it, an open
 frame whose copy was picked could stall its writer on a full ring, while the
@@ -168,16 +174,18 @@ Quantity                                        Value             Derivation
 ==============================================  ================  ==================================
 Longest frame                                   288 segments      9,216 bytes / 32 bytes
 Ring                                            1,024 segments    4 banks x 256 words
-Segments held when a head is still accepted     at most 736       1,024 - 288
+Segments held when a head is still accepted     at most 735       1,023 - 288
 Frames held (open frame included)               at most 134       128 descriptor words + 6 window
                                                                   slots (130 to 140 over the
                                                                   range of ``WINDOW_FRAMES``)
 Ring used by 134 frames of 64 bytes             268 segments      134 x 2
 ==============================================  ================  ==================================
 
-The last row shows that for short frames the descriptor bound, not the ring,
-stops ingress. The descriptor slot is therefore reserved at the head as well,
-so a frame always has a descriptor to write at its ``ing_eop``.
+One ring segment always stays free, so that a full ring is told from an
+empty one, and 1,023 segments count for the room of a head. The last row shows
+that for short frames the descriptor bound, not the ring, stops ingress. The
+descriptor slot is therefore reserved at the head as well, so a frame always
+has a descriptor to write at its ``ing_eop``.
 
 The descriptor slot alone bounds the memory only while descriptors move into
 the window. A write takes the descriptor memory ahead of a read, so frames of
@@ -365,7 +373,10 @@ the frame by half a segment behind the tag. The tag layout and byte order are
 given in the Interface Specification. The egress register drives every
 ``egr_`` output from a flip-flop, and ``egr_ready`` reaches a flip-flop
 through at most a few gates, so a skid buffer holds the segments already on
-their way when ``egr_ready`` falls.
+their way when ``egr_ready`` falls. With ``egr_ready`` at 0 the egress stage
+holds seven segments (the egress register and the six entries of the skid
+buffer), after which the reader reads no further. A frame stops counting as
+held once all its copies have been read into that stage.
 
 Copies of one slice to one target leave in ingress frame order. Within a frame
 the normal copy is picked before the extra copies. Copies to different targets
@@ -413,13 +424,17 @@ is at most 8 cycles (section 3.4). Take the last head admitted for target t
 while the slices saw t under its share. The occupancy was within the share at
 most 8 cycles before that admission. After that point each slice writes at most
 one segment per cycle for those 8 cycles, and then only the rest of the one
-frame that it has open, at most 288 segments in all. The occupancy of t can
-therefore exceed SHARE[t] by at most 8 x (288 + 8) = 2,368 segments.
+frame that it has open, at most 288 segments in all. Extra copies can
+therefore take the occupancy of t at most 8 x (288 + 8) = 2,368 segments past
+SHARE[t].
 
-A SHARE value therefore protects a buffer space of SHARE + 2,368 segments for
-its target. The reset value 0x3FFF (16,383) lies above the largest possible
-occupancy of 8 x 1,024 = 8,192 segments, so no extra copy is dropped until
-SHARE is programmed.
+Normal copies are never dropped and count in the occupancy as well, so they
+are not bounded by SHARE, and a target that is the normal destination of the
+traffic can go far past it.
+
+The reset value 0x3FFF (16,383) lies above the largest possible occupancy of
+8 x 1,024 = 8,192 segments, so no extra copy is dropped until SHARE is
+programmed.
 
 2.9 Configuration and counters
 ------------------------------
@@ -530,8 +545,9 @@ sized for the full 8 cycles.
 
 The register port is a four-phase handshake on ``ctrl_clk``.
 ``rpl_control_port`` registers ``reg_req``, ``reg_write``, ``reg_addr`` and
-``reg_wdata``, and its request register is cleared by the control reset. It
-captures the access into hold registers and raises a level request
+``reg_wdata``. It takes an access only after it has seen ``reg_req`` at 0, and
+a request that is 1 at an edge during the control reset is not taken after it.
+It captures the access into hold registers and raises a level request
 (``cross_request``), which is synchronized into the core domain. The address
 and data are sampled under it, since they are stable while ``cross_request`` is
 high. The core performs the access once and holds its acknowledge
@@ -643,10 +659,11 @@ testbench runs that cover them in the Narooma-RPL Interface Specification,
 section 10.
 
 After every core reset each slice writes zero to all 128 lookup entries, one a
-cycle, which takes about 130 cycles. ``ing_ready`` and ``cfg_ready`` stay 0
-until the clear is done, and STATUS bit s rises when slice s is ready. A lookup
-SRAM holds random data after power-up, so without the clear a slice could
-replicate frames to targets that were never programmed.
+cycle. ``ing_ready`` and ``cfg_ready`` stay 0 until the clear is done, and
+STATUS bit s rises when slice s is ready. The time from the release of
+``core_rst_n`` is given in the Narooma-RPL Interface Specification, section
+10.1. A lookup SRAM holds random data after power-up, so without the clear a
+slice could replicate frames to targets that were never programmed.
 
 After every core reset, and after the lookup clear, a slice accepts and
 discards segments until the first segment with ``ing_sop``. Those segments move
@@ -1283,6 +1300,29 @@ reasons and the commits that made them.
        (Narooma-RPL Design Review, finding T-1). A head is now also accepted
        only while the memory has a word for its frame (section 2.3).
      - 405ba0c
+   * - Ingress admission for the next segment
+     - With egress held and 1,514-byte frames back to back, ``ing_ready`` was
+       1 in cycle 768 with 768 segments held. The 17th head was transferred
+       and waited in the slice until the oldest frame freed its room, so it
+       was looked up, admitted and counted late, and a lookup write in that
+       time decided its copies (Narooma-RPL Interface Specification, section
+       9 gives the old mask to a frame whose head is transferred before the
+       slice takes a write). The same held at the descriptor limits and for
+       9,216-byte frames. ``ing_ready`` is formed for the segment that it lets
+       in, and is 0 while that segment could be a head without room (section
+       2.3).
+     - 4a17635
+   * - Register port drops a request held across a control reset
+     - ``request_low_seen``, which has no reset, followed ``reg_req`` through
+       the control reset but stayed 1 for a request raised less than two
+       ``ctrl_clk`` edges before the reset that the port had not yet started.
+       The port took that request after the reset, and its acknowledge was
+       held while the user's next request was high, so the next access got
+       the wrong acknowledge (a read of ID answered 0x00000000, and a
+       following write would be lost). A request seen at 1 while the internal
+       control reset is asserted clears the flag (Narooma-RPL Interface
+       Specification, section 10.1).
+     - 4a17635
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
 port slack per instance and the testbench figures) are recorded in runs/ and
