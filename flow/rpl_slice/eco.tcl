@@ -9,13 +9,20 @@ source $::env(PNR_HOOKS)
 
 read_db $::env(DB_IN)
 source flow/common/via_resistance.tcl
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 extract_for_timing $::env(RCX_RULES)
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen on the extracted wires, as sign-off chooses it. Chosen
+# before extraction, it arrived 12 ps late at FF and the stage read every
+# input's hold that much better than sign-off (slice route 8).
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_corners $::env(REPORTS)/11_eco_before.rpt "routed and extracted, before the ECO"
 
 # ------------------------------------------------------------------------------
