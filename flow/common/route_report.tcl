@@ -9,10 +9,15 @@ source $::env(PNR_HOOKS)
 
 read_db $::env(DB_IN)
 source flow/common/via_resistance.tcl
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)
 extract_for_timing $::env(RCX_RULES)
+
+# The port budgets count from the register chosen on the extracted wires, as
+# in the ECO and at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set reports $::env(REPORTS)
 set stage   [file rootname [file tail $::env(DB_IN)]]
