@@ -32,6 +32,8 @@ rpl_slice_route_7    slice GDS             +22.0  0       +8.4   25,170   0     
 narooma_rpl_route_9  top   ECO, GDS        +4.9   0       +7.9   0        0     7,327  98e5970
 narooma_rpl_route_10 top   ECO, GDS        +11.2  0       +7.9   0        0     7,445  e9ebbf7
 narooma_rpl_route_11 top   ECO, GDS        +11.3  0       +7.9   0        0     7,470  7360884
+rpl_slice_route_8    slice GDS             +13.3  0       +8.7   19,842   0     7,491  0e7c7d6
+narooma_rpl_route_12 top   ECO, GDS        +13.1  0       +7.5   2        0     7,400  0e7c7d6
 ==================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own; from narooma_rpl route 6 on, the top's
@@ -68,3 +70,10 @@ which now trims the leaf drive of early slice clock pins; its flat timing is
 ``narooma_rpl_flat_6.rst``, and its whole sign-off and that of slice route 7
 come from ``make signoff`` on a clean clone of 8af95cf, which rebuilt both
 layouts with the figures of both runs.
+Slice route 8 is the slice on the RTL whose ingress admission counts the
+segment that ``ing_ready`` lets in next, with its ECO reading the constraints
+on the extracted wires, and top route 12 the top on it with the register port
+that drops a request held across a control reset. Their whole sign-off comes
+from ``make signoff`` on a clean clone of 0e7c7d6, and their flat timing,
+which leaves 15 port groups short of budget set 2, is
+``narooma_rpl_flat_7.rst``.
