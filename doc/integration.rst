@@ -330,33 +330,38 @@ that pair 102 port groups still took more than the budget gave them, by up to
 ports, where the top keeps a nominal 100 ps outside. Set 2 is the one
 revision allowed, so the shortfall was taken to the top.
 
-The top's ECO now meets the budgets itself, in budget scenes that carry each
+The top's ECO repairs toward the budgets in budget scenes that carry each
 slice port's own slack as a margin at the slice pins, and lines the slice
 clock pins up on the extracted wires (Narooma-RPL Specification, section
 7.2.3). On the later layouts (rpl_slice route 7 with narooma_rpl route 9,
 then route 10 with the budget scenes, then route 11 with the slice clock
-drive trim; runs narooma_rpl flat 4, flat 5 and flat 6) the worst margins of
-each instance over the ``ing_``, ``egr_``, band and reset interfaces, both
-modes and both corners, are these (ps; setup / hold):
+drive trim, then rpl_slice route 8 with narooma_rpl route 12 on the ingress
+admission; runs narooma_rpl flat 4 to flat 7) the worst margins of each
+instance over the ``ing_``, ``egr_``, band and reset interfaces, both modes
+and both corners, are these (ps; setup / hold):
 
-=========  ================  ================  ================
-Instance   Route 9           Route 10          Route 11
-=========  ================  ================  ================
-u_slice_0  -0.8 / -17.3      +1.0 / +3.7       +6.2 / +4.7
-u_slice_1  -1.7 / -15.2      +3.7 / +9.2       +3.2 / +9.6
-u_slice_2  -4.4 / -16.9      +0.7 / +4.1       +2.7 / +2.9
-u_slice_3  -4.5 / -14.3      -0.04 / +5.0      +4.1 / +5.7
-u_slice_4  -3.9 / -29.0      +1.8 / +2.1       +1.3 / +5.0
-u_slice_5  -1.9 / -26.2      +3.8 / +1.7       +3.2 / +2.7
-u_slice_6  -11.4 / -26.7     +3.4 / +4.0       +2.8 / +2.1
-u_slice_7  +1.6 / -21.6      +1.3 / +2.6       +5.4 / +5.0
-=========  ================  ================  ================
+=========  ================  ================  ================  ================
+Instance   Route 9           Route 10          Route 11          Route 12
+=========  ================  ================  ================  ================
+u_slice_0  -0.8 / -17.3      +1.0 / +3.7       +6.2 / +4.7       -18.7 / +8.3
+u_slice_1  -1.7 / -15.2      +3.7 / +9.2       +3.2 / +9.6       -14.7 / +6.9
+u_slice_2  -4.4 / -16.9      +0.7 / +4.1       +2.7 / +2.9       -10.4 / +3.7
+u_slice_3  -4.5 / -14.3      -0.04 / +5.0      +4.1 / +5.7       -11.6 / +6.9
+u_slice_4  -3.9 / -29.0      +1.8 / +2.1       +1.3 / +5.0       -19.4 / +5.6
+u_slice_5  -1.9 / -26.2      +3.8 / +1.7       +3.2 / +2.7       -16.4 / +7.9
+u_slice_6  -11.4 / -26.7     +3.4 / +4.0       +2.8 / +2.1       -10.3 / +5.7
+u_slice_7  +1.6 / -21.6      +1.3 / +2.6       +5.4 / +5.0       -9.8 / +7.5
+=========  ================  ================  ================  ================
 
 On route 10 one port group was left short: ``egr_ready`` of ``u_slice_3``,
-setup at SS, by 0.04 ps. On route 11 none is: every instance meets set 2 at
+setup at SS, by 0.04 ps. On route 11 none was: every instance met set 2 at
 every port group, with at least 1.3 ps of setup and 2.1 ps of hold margin.
-The budget scenes and the clock step steer the flow only; the constraints of
-both levels and the set of budgets are those of set 2.
+On route 12, the current layout, 15 groups are short in setup at SS: the
+ingress inputs of every instance, which follow the top's port buffer delay,
+and the egress outputs, scan outputs or band inputs of four instances
+(run narooma_rpl flat 7). The budget scenes and the clock step steer the
+flow only; the constraints of both levels and the set of budgets are those of
+set 2.
 
 The slice with the word check at the head was closed again with set 2 (run
 rpl_slice route 7) and the top laid out on it (narooma_rpl route 9). Flat

@@ -1074,8 +1074,8 @@ The top is placed, routed and repaired on the slices' timing views, which give
 the slice's real delays, so the top meets its own timing and still takes more
 than the budget where the slice has slack to spare. Flat timing then finds the
 port group short of the budget even though every path meets. The top's last
-repair therefore also meets each budget itself, in two budget scenes of the
-functional mode, one at SS and one at FF:
+repair therefore also repairs toward each budget itself, in two budget scenes
+of the functional mode, one at SS and one at FF:
 
 * Each path through a slice pin carries a margin equal to the slack that the
   slice alone has at that port at that corner, under its own constraints, on
@@ -1106,6 +1106,8 @@ functional mode, one at SS and one at FF:
 
 The budget scenes steer the flow only. Sign-off and flat timing read the
 constraints of both levels as they stand, and the set of budgets is unchanged.
+On narooma_rpl route 12 the scene at SS ended 27.0 ps short, and flat timing
+found 15 port groups short of set 2 (run narooma_rpl flat 7).
 
 7.3 Power, IR drop and cells
 ----------------------------
@@ -1310,8 +1312,10 @@ reasons and the commits that made them.
        slice takes a write). The same held at the descriptor limits and for
        9,216-byte frames. ``ing_ready`` is formed for the segment that it lets
        in, and is 0 while that segment could be a head without room (section
-       2.3).
-     - 4a17635
+       2.3). Its outcome is formed for each kind of incoming segment and
+       selected by the port's valid, sop and eop last, so that ``ing_sop``
+       passes a few gates (nine cells and +2.8 ps at SS in the first form).
+     - 4a17635, 0fd5cd0
    * - Register port drops a request held across a control reset
      - ``request_low_seen``, which has no reset, followed ``reg_req`` through
        the control reset but stayed 1 for a request raised less than two
