@@ -62,6 +62,15 @@ if {[trim_slice_clock_drivers $slice_clock_trim_window $slice_clock_trim_cells \
 lassign $::env(SLICE_SLACKS) ss_name ss_slacks ff_name ff_slacks
 add_budget_scenes [list ss $::env(LIBS_SS) $ss_slacks ff $::env(LIBS_FF) $ff_slacks] \
     $budget_guards
+
+# Faster ingress port buffers, and hold buffers out of late paths that have
+# hold to spare in every scene (port_paths.tcl), timed on the extraction
+# read with the budget scenes in place.
+source flow/narooma_rpl/port_paths.tcl
+read_open_extraction open_extraction_ports
+mend_port_paths $ingress_port_buffer [concat $::timing_scenes $::shift_scenes] \
+    $unpad_setup_limit [expr {$eco_hold_margin + $unpad_hold_reserve}] $unpad_passes \
+    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 repair_on_open_extraction $open_rounds $open_setup_margin $eco_hold_margin \
     [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 source flow/narooma_rpl/limit_repeaters.tcl

@@ -346,7 +346,7 @@ top-eco: top-final $(SLICE_SLACKS)
 	$(STAGE) $(call stage_args,narooma_rpl,8_eco) $(top_corner_views) \
 	  --set DB_IN=$(TOP_BUILD)/7_final.odb \
 	  --set 'SLICE_SLACKS=ss $(VIEW_DIR)/rpl_slice_SS.slack.tsv ff $(VIEW_DIR)/rpl_slice_FF.slack.tsv' \
-	  $(addprefix --input ,$(SLICE_SLACKS)) --input flow/narooma_rpl/budget_scenes.tcl --input flow/narooma_rpl/slice_clock_eco.tcl --input flow/common/clock_arrival.tcl \
+	  $(addprefix --input ,$(SLICE_SLACKS)) --input flow/narooma_rpl/budget_scenes.tcl --input flow/narooma_rpl/port_paths.tcl --input flow/narooma_rpl/slice_clock_eco.tcl --input flow/common/clock_arrival.tcl \
 	  --set DB_OUT=$(TOP_BUILD)/8_eco \
 	  --set PNR_HOOKS=$(PNR_HOOKS) --input $(PNR_HOOKS) \
 	  --set OPENROAD_EXE=$(OPENROAD) \
