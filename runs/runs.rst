@@ -34,6 +34,7 @@ narooma_rpl_route_10 top   ECO, GDS        +11.2  0       +7.9   0        0     
 narooma_rpl_route_11 top   ECO, GDS        +11.3  0       +7.9   0        0     7,470  7360884
 rpl_slice_route_8    slice GDS             +13.3  0       +8.7   19,842   0     7,491  0e7c7d6
 narooma_rpl_route_12 top   ECO, GDS        +13.1  0       +7.5   2        0     7,400  0e7c7d6
+narooma_rpl_route_13 top   ECO, GDS        +13.1  0       +7.5   2        0     7,421  3ee6b2e
 ==================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own; from narooma_rpl route 6 on, the top's
@@ -76,4 +77,8 @@ on the extracted wires, and top route 12 the top on it with the register port
 that drops a request held across a control reset. Their whole sign-off comes
 from ``make signoff`` on a clean clone of 0e7c7d6, and their flat timing,
 which leaves 15 port groups short of budget set 2, is
-``narooma_rpl_flat_7.rst``.
+``narooma_rpl_flat_7.rst``. Top route 13 reruns only the ECO of route 12,
+with a step that makes the ingress port buffers faster, puts each level with
+its port and takes spare hold buffers out of late paths; its whole sign-off
+and slice route 8's come from ``make signoff`` on a clean clone of 3ee6b2e,
+and its flat timing, with no port group short, is ``narooma_rpl_flat_8.rst``.
