@@ -1103,11 +1103,28 @@ of the functional mode, one at SS and one at FF:
   inputs' and band outputs' hold up to 5.7 ps better than flat timing), 7 ps
   more on the egress outputs' setup (read up to 6.5 ps better), and 4 ps less
   on the ingress inputs' setup (read 3.5 to 4.5 ps worse on every instance).
+* Before the scenes' repair rounds, the port paths on the top's side are
+  mended in one routed step. The ingress port buffers become SLVT BUFx3,
+  since the budget leaves about 15 ps for the port buffer and its wire and
+  an RVT BUFx2 took 31 to 38 ps. Each ingress port buffer that placement
+  left more than 1 um along the edge from its port is put level with it,
+  since such a buffer drives a wire back to the slice pin (up to 8 um, about
+  11 ps). Hold buffers on paths whose setup is under 15 ps in any scene are
+  taken out where every scene of both modes keeps the hold margin and 3 ps
+  after their delay: hold repair on the global routes pads paths against
+  slice clock pins that the ECO later moves, and the scenes' setup repair
+  takes no hold buffer out (on route 12, six on each of some egress bits of
+  ``u_slice_2`` and ``u_slice_4``, with 52 ps of hold to spare at FF where
+  setup was 19.4 ps short).
 
 The budget scenes steer the flow only. Sign-off and flat timing read the
 constraints of both levels as they stand, and the set of budgets is unchanged.
-On narooma_rpl route 12 the scene at SS ended 27.0 ps short, and flat timing
-found 15 port groups short of set 2 (run narooma_rpl flat 7).
+On narooma_rpl route 12, before the port path step, the scene at SS ended
+27.0 ps short and flat timing found 15 port groups short of set 2 (run
+narooma_rpl flat 7). On route 13, with it, the scene at SS ended 6.7 ps short
+on ``ing_data[134]`` of every instance and up to 4.1 ps short on
+``egr_ready``, where flat timing found 9.8 to 12.7 ps and 1.5 to 4.9 ps of
+margin, and flat timing found no group short (run narooma_rpl flat 8).
 
 7.3 Power, IR drop and cells
 ----------------------------
