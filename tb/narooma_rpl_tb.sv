@@ -438,7 +438,7 @@ module narooma_rpl_tb;
          fail("reg_ack high during control reset");
       end
       if (reg_ack && !ack_before) begin
-         if (reg_state != REG_WAIT_ACK) begin
+         if (reg_state != REG_WAIT_ACK && !reg_direct) begin
             fail($sformatf("reg_ack rose with no request outstanding (last address %04h)", cmd_addr));
          end
          if (core_reset_active && cycle - core_reset_start > CORE_ACK_GRACE) begin
@@ -3220,6 +3220,8 @@ module narooma_rpl_tb;
       bit [31:0] data;
       bit        aborted;
       int        access_cycles;
+      int        ack_edges;
+      int        worst_edges;
 
       bring_up(CORE_RESET_MIN, CTRL_RESET_MIN);
       measure_access(access_cycles);
@@ -3276,6 +3278,19 @@ module narooma_rpl_tb;
       for (int drop = 0; drop < 8; drop++) begin
          held_request(drop, 1);
       end
+
+      // Read raised in the cycle of the release, alone and with both resets
+      worst_edges = 0;
+      for (int both = 0; both < 2; both++) begin
+         for (int release_ps = 100; release_ps <= 1600; release_ps += 375) begin
+            for (int step = 0; step <= 4; step++) begin
+               request_at_release(release_ps, release_ps + step * (3900 - release_ps) / 4, both, ack_edges);
+               worst_edges = ack_edges > worst_edges ? ack_edges : worst_edges;
+            end
+         end
+      end
+      $display("ID read raised as a control reset ends acknowledged at most %0d ctrl_clk edges after the release",
+               worst_edges);
 
       // Traffic afterwards
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -3432,6 +3447,93 @@ module narooma_rpl_tb;
          fail($sformatf("ID read after %s returned %08h", what, data));
       end
       reg_expect(addr, 32'(top.weight[20 + drop]), $sformatf("WEIGHT after %s", what));
+      if (both) begin
+         wait_status_ready(4000);
+      end
+   endtask
+
+   // A read of ID raised rise_ps after the last edge of a minimum control
+   // reset, in the cycle of its release at release_ps (with both, a minimum
+   // core reset beside it). reg_req is 0 at every edge of the reset, so the
+   // port must take the read. The reset is asserted release_ps after an edge,
+   // as a reset launched from a ctrl_clk register would be.
+   task automatic request_at_release(input int release_ps, input int rise_ps, input bit both,
+                                     output int ack_edges);
+      // Edges after the release by which reg_ack must be seen. The reset
+      // synchronizer holds the port for two edges, and the port takes one
+      // more to see cross_ack low and one to raise cross_request. A top
+      // access is acknowledged within 7 cycles of its request, of which the
+      // input register and the start take two, so five edges remain for the
+      // request synchronizer, the core and the acknowledge synchronizer. One
+      // edge is added for the phase of core_clk at the two crossings.
+      localparam int ACK_EDGES_MAX = 2 + 1 + 1 + 5 + 1;
+      string what;
+
+      what = $sformatf("ID read raised %0d ps after the 8th edge of a control reset released %0d ps after it",
+                       rise_ps, release_ps);
+      if (both) begin
+         what = {what, ", with a core reset"};
+      end else begin
+         what = {what, ", alone"};
+      end
+
+      // Port idle, reg_req 0
+      @(negedge ctrl_clk);
+      reg_direct = 1;
+      reg_req    = 0;
+
+      @(posedge ctrl_clk);
+      #(release_ps * 1ps);
+      ctrl_reset_assert();
+      if (both) begin
+         core_reset_assert();
+      end
+      fork
+         begin
+            repeat (CTRL_RESET_MIN) @(posedge ctrl_clk);
+            #(release_ps * 1ps);
+            ctrl_reset_release();
+            #((rise_ps - release_ps) * 1ps);
+            reg_write = 0;
+            reg_addr  = ADDR_ID;
+            reg_wdata = '0;
+            reg_req   = 1;
+
+            // Four-phase handshake
+            ack_edges = 0;
+            do begin
+               @(posedge ctrl_clk);
+               ack_edges++;
+            end while (!reg_ack && ack_edges < ACK_EDGES_MAX);
+            if (!reg_ack) begin
+               fail($sformatf("%s: no reg_ack within %0d ctrl_clk edges of the release", what, ACK_EDGES_MAX));
+            end else if (reg_rdata !== ID_VALUE) begin
+               fail($sformatf("%s: reg_rdata %08h at reg_ack, expected %08h", what, reg_rdata, ID_VALUE));
+            end
+            last_activity = cycle;
+            reg_req <= 0;
+
+            // A late acknowledge must end before the driver takes the port
+            // back, or the driver reports it as one with no request
+            if (!reg_ack) begin
+               repeat (ACK_EDGES_MAX) @(posedge ctrl_clk);
+            end
+            for (int edges = 0; reg_ack; edges++) begin
+               if (edges == ACK_EDGES_MAX) begin
+                  fail($sformatf("%s: reg_ack still high %0d ctrl_clk edges after reg_req fell", what, edges));
+                  break;
+               end
+               @(posedge ctrl_clk);
+            end
+         end
+         if (both) begin
+            repeat (CORE_RESET_MIN) @(posedge core_clk);
+            @(negedge core_clk);
+            core_reset_release();
+         end
+      join
+      @(negedge ctrl_clk);
+      reg_direct = 0;
       if (both) begin
          wait_status_ready(4000);
       end

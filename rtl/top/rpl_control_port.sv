@@ -56,6 +56,7 @@ module rpl_control_port (
 
    port_state_t port_state;
    logic        ack_synced;
+   logic        request_late;
    logic        request_low_seen;
    logic        ack_low_seen;
    logic        port_start;
@@ -72,13 +73,17 @@ module rpl_control_port (
 
    assign port_start = ctrl_rst_n && (port_state == PORT_IDLE) && request_in && request_low_seen && ack_low_seen;
 
-   // This flag has no reset and follows reg_req through a control reset. A
-   // request seen at 1 while that reset is asserted clears it, so a request
-   // held high across the reset is not taken after it, whether or not the
-   // port had started it. The internal reset ends two ctrl_clk edges after
-   // ctrl_rst_n, so a request at any edge of the reset is seen here.
+   // This flag and request_late have no reset, so the flag follows reg_req
+   // through a control reset. The internal reset is released two ctrl_clk
+   // edges after ctrl_rst_n, and request_late is reg_req two edges late, so
+   // the two are compared as of the same edge: a reg_req at 1 at an edge
+   // where ctrl_rst_n is asserted clears the flag, and a request held from
+   // there is not taken after the reset, whether or not the port had started
+   // it. A reg_req at 0 at every such edge leaves the flag set, so a request
+   // raised as the reset is released is taken.
    always_ff @(posedge ctrl_clk) begin
-      request_low_seen <= !request_in || (request_low_seen && !port_start && ctrl_rst_n);
+      request_late     <= request_in;
+      request_low_seen <= !request_in || (request_low_seen && !port_start && !(request_late && !ctrl_rst_n));
    end
 
    always_ff @(posedge ctrl_clk) begin
