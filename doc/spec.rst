@@ -1334,16 +1334,16 @@ reasons and the commits that made them.
        passes a few gates (nine cells and +2.8 ps at SS in the first form).
      - 4a17635, 0fd5cd0
    * - Register port drops a request held across a control reset
-     - ``request_low_seen``, which has no reset, followed ``reg_req`` through
-       the control reset but stayed 1 for a request raised less than two
-       ``ctrl_clk`` edges before the reset that the port had not yet started.
-       The port took that request after the reset, and its acknowledge was
-       held while the user's next request was high, so the next access got
-       the wrong acknowledge (a read of ID answered 0x00000000, and a
-       following write would be lost). A request seen at 1 while the internal
-       control reset is asserted clears the flag (Narooma-RPL Interface
+     - A request raised less than two ``ctrl_clk`` edges before the reset,
+       which the port had not yet started, was taken after the reset, and
+       its acknowledge went to the user's next access. ``request_low_seen``,
+       which has no reset, follows ``reg_req`` through the control reset. It
+       is cleared when ``reg_req`` was 1 at an edge where ``ctrl_rst_n`` was
+       asserted, read as the request two edges late against the internal
+       reset, which is released two edges after the pin. A request raised
+       as the reset is released is then taken (Narooma-RPL Interface
        Specification, section 10.1).
-     - 4a17635
+     - 4a17635, ebadce9
 
 The measured figures (cell counts, timing, skew, SLVT share, power, IR drop,
 port slack per instance and the testbench figures) are recorded in runs/ and
