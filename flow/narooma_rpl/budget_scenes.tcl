@@ -25,9 +25,13 @@ source flow/common/clock_arrival.tcl
 # moved hold delay onto their setup, while their setup read up to 6.5 ps
 # better on u_slice_2 (route 10, trials 1 to 3). The ingress inputs' setup
 # read 3.5 to 4.5 ps worse on every instance, and left as it was it kept a
-# target that no repair could reach ahead of every other setup end.
+# target that no repair could reach ahead of every other setup end. On route
+# 14, without a hold guard on the egress outputs, the clock trims left the
+# egress hold of u_slice_6 0.3 ps short at FF in flat timing (trial D); with
+# 4 ps every egress group kept at least 4.1 ps of hold and 4.4 ps of setup
+# (trial H).
 set budget_guards {
-    {egr_*   output   7 0}
+    {egr_*   output   7 4}
     {ing_*   input   -4 5}
     {*       *        0 5}
 }
@@ -36,15 +40,34 @@ set budget_guards {
 # the extracted wires gets a delay buffer in the ECO (slice_clock_eco.tcl).
 set slice_clock_eco_window 5
 
-# A slice clock pin still more than this before the median gets the leaf drive
-# among these that brings it nearest (slice_clock_eco.tcl). On route 10 a
+# A slice clock pin still more than this before the trim target gets the leaf
+# drive among these that brings it nearest (slice_clock_eco.tcl). On route 10 a
 # BUFx10 or an LVT BUFx12f in place of the SLVT BUFx12f moved u_slice_3's pin
 # by 4.1 to 4.5 ps at SS, which brought it within 1 ps of the median.
-set slice_clock_trim_window 2
+set slice_clock_trim_window 0.5
 set slice_clock_trim_cells {
     BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_SL BUFx10_ASAP7_75t_L
     BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L
+    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L
 }
+
+# In flat timing egr_ready's setup margin follows the slice clock pin at SS
+# against the flat reference: on route 14, -0.6 ps on u_slice_5, whose pin
+# stood 1.9 ps before the median, and +3.0 to +3.5 ps on the three whose pins
+# stood 1.9 to 3.2 ps after it (trial A). The trim aims this far (ps) after
+# the median, and the delay buffers of the ECO are among the drivers that it
+# may swap, for which the BUFx4f and BUFx6f cells are candidates. The
+# reference follows the slice registers, so the pins cannot all be made
+# late: with a target 2.5 ps after the median and a 2 ps window, five pins
+# moved 2.5 to 4.5 ps, the reference 3.3 ps, and egr_ready of u_slice_0 kept
+# -1.2 ps (trial B).
+set slice_clock_trim_offset 2.0
+
+# egr_ready's setup slack in the budget scene at SS, read before the port
+# path step, below which a slice's leaf clock drive is trimmed again
+# (slice_clock_eco.tcl). On route 14 the least flat margin of egr_ready was
+# +0.2 ps with -3.0 ps here and +0.9 ps with -2.5 ps (trials G and H).
+set ready_trim_target -2.5
 
 # The slice's own slack at each port at one corner, with the count of its
 # registers and their mean clock insertion behind its clock pin.

@@ -55,7 +55,7 @@ if {[align_slice_clock_pins $slice_clock_eco_window $slice_clock_buffer \
         [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]]} {
     read_open_extraction open_extraction_budget
 }
-if {[trim_slice_clock_drivers $slice_clock_trim_window $slice_clock_trim_cells \
+if {[trim_slice_clock_drivers $slice_clock_trim_window $slice_clock_trim_offset $slice_clock_trim_cells \
         [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]]} {
     read_open_extraction open_extraction_budget
 }
@@ -68,10 +68,17 @@ add_budget_scenes [list ss $::env(LIBS_SS) $ss_slacks ff $::env(LIBS_FF) $ff_sla
 # read with the budget scenes in place.
 source flow/narooma_rpl/port_paths.tcl
 read_open_extraction open_extraction_ports
+if {[trim_ready_clock_pins $ready_trim_target $slice_clock_trim_cells \
+        [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]]} {
+    read_open_extraction open_extraction_ports
+}
 mend_port_paths $ingress_port_buffer [concat $::timing_scenes $::shift_scenes] \
     $unpad_setup_limit [expr {$eco_hold_margin + $unpad_hold_reserve}] $unpad_passes \
     [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 repair_on_open_extraction $open_rounds $open_setup_margin $eco_hold_margin \
+    [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+mend_hold_buffers [concat $::timing_scenes $::shift_scenes] \
+    $unpad_setup_limit [expr {$eco_hold_margin + $unpad_hold_reserve}] $unpad_passes \
     [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 source flow/narooma_rpl/limit_repeaters.tcl
 repeat_limit_nets [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------------------
 # port_paths.tcl
 # Slice port paths on the top's side: faster ingress port buffers, each level
-# with its port, and hold buffers taken out where hold has the room
+# with its port, and hold buffers taken out or made faster where hold has the
+# room
 # ------------------------------------------------------------------------------
 
 # Flat timing of top route 12 against budget set 2 (run narooma_rpl flat 7)
@@ -34,6 +35,24 @@ set ingress_port_buffer BUFx3_ASAP7_75t_SL
 set unpad_setup_limit  15
 set unpad_hold_reserve 3
 set unpad_passes       6
+
+# On the first routed top of route 14, flat timing left 125 egress bits of
+# u_slice_0 and 117 of u_slice_4 short by up to 4.9 ps in setup at SS, each
+# behind one RVT BUFx4 hold buffer (33.5 ps at SS, 15.5 ps at FF) that the
+# budget scene at FF would not let go (2.8 ps of hold left without it);
+# flat timing read 21.5 ps of hold to spare on the same bits. The worst
+# ingress bits of u_slice_2 and u_slice_6 (0.5 and 0.9 ps short) ran through
+# an RVT BUFx2 port buffer, put back after the swap above by the budget
+# rounds. A hold buffer that must stay, and an ingress or egr_ready port
+# buffer, on a path under the setup limit gets the cell among these that
+# gives the best setup while every scene keeps the hold floor, each tried in
+# place on the current timing.
+set hold_buffer_cells {
+    BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL
+}
+set input_port_buffer_cells {
+    BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+}
 
 proc speed_ingress_port_buffers {cell} {
     set swapped 0
@@ -180,6 +199,79 @@ proc unpad_hold_buffers {scenes setup_limit floor passes} {
     return $removed
 }
 
+# ------------------------------------------------------------------------------
+# Cells of buffers on late paths
+# ------------------------------------------------------------------------------
+
+# Tries each candidate cell in place of one buffer and keeps the one with the
+# best setup at its output, worst over every scene, among those that keep
+# hold at the floor there; the buffer keeps its cell if none does better.
+# Returns 1 if the cell changed.
+proc best_buffer_cell {inst candidates floor} {
+    set name [$inst getName]
+    set cell [get_cells $name]
+    set out [get_pins $name/Y]
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_setup [get_property $out slack_max]
+    if {![is_number $best_setup]} { return 0 }
+    foreach candidate $candidates {
+        if {$candidate eq $original} continue
+        set lib_cell [get_lib_cells -quiet */$candidate]
+        if {![llength $lib_cell]} {
+            error "buffer cells: no cell $candidate"
+        }
+        replace_cell $cell $lib_cell
+        set setup [get_property $out slack_max]
+        set hold [get_property $out slack_min]
+        if {[is_number $setup] && [is_number $hold] && $hold >= $floor && $setup > $best_setup} {
+            set best $candidate
+            set best_setup $setup
+        }
+    }
+    replace_cell $cell [get_lib_cells */$best]
+    expr {$best ne $original}
+}
+
+# Hold buffers still on paths under the setup limit
+proc size_hold_buffers {candidates setup_limit floor} {
+    set resized 0
+    set looked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+        if {![is_number $setup] || $setup >= $setup_limit} continue
+        incr looked
+        incr resized [best_buffer_cell $inst $candidates $floor]
+    }
+    puts "hold buffers on late paths: $looked, given another cell: $resized"
+    return $resized
+}
+
+# Port buffers of the ingress inputs and egr_ready on paths under the setup
+# limit
+proc size_input_port_buffers {candidates setup_limit floor} {
+    set resized 0
+    set looked 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set port [$bterm getName]
+        if {!([string match ing_* $port] || [string match egr_ready* $port]) || [$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+            set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+            if {![is_number $setup] || $setup >= $setup_limit} continue
+            incr looked
+            incr resized [best_buffer_cell $inst $candidates $floor]
+        }
+    }
+    puts "input port buffers on late paths: $looked, given another cell: $resized"
+    return $resized
+}
+
 # The edits in one incremental route; a try that leaves router markers is
 # taken back whole.
 proc mend_port_paths {cell scenes setup_limit floor passes route_args} {
@@ -188,6 +280,8 @@ proc mend_port_paths {cell scenes setup_limit floor passes route_args} {
     set swapped [speed_ingress_port_buffers $cell]
     incr swapped [place_ingress_buffers_at_ports $::ingress_buffer_offset]
     set removed [unpad_hold_buffers $scenes $setup_limit $floor $passes]
+    incr swapped [size_hold_buffers $::hold_buffer_cells $setup_limit $floor]
+    incr swapped [size_input_port_buffers $::input_port_buffer_cells $setup_limit $floor]
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args
@@ -200,4 +294,29 @@ proc mend_port_paths {cell scenes setup_limit floor passes route_args} {
     }
     end_try 1
     return [expr {$swapped + $removed}]
+}
+
+# The budget rounds' hold repair pads paths anew after the step above (3,975
+# hold buffers and 80 cells sized down in the first round of route 14, among
+# them the egress buffers of u_slice_0 and u_slice_4 and ingress port
+# buffers), so the hold buffers and input port buffers are judged once more
+# after the rounds, in one incremental route taken back on router markers.
+proc mend_hold_buffers {scenes setup_limit floor passes route_args} {
+    begin_try
+    global_route -start_incremental
+    set changed [unpad_hold_buffers $scenes $setup_limit $floor $passes]
+    incr changed [size_hold_buffers $::hold_buffer_cells $setup_limit $floor]
+    incr changed [size_input_port_buffers $::input_port_buffer_cells $setup_limit $floor]
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    reroute_marked_nets $::env(REPORTS)/hold_buffers_drc.rpt $route_args
+    set markers [router_markers $::env(REPORTS)/hold_buffers_drc.rpt]
+    if {$markers} {
+        end_try 0
+        puts "hold buffers after the rounds: taken back, $markers router markers"
+        return 0
+    }
+    end_try 1
+    return $changed
 }
