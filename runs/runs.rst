@@ -35,6 +35,7 @@ narooma_rpl_route_11 top   ECO, GDS        +11.3  0       +7.9   0        0     
 rpl_slice_route_8    slice GDS             +13.3  0       +8.7   19,842   0     7,491  0e7c7d6
 narooma_rpl_route_12 top   ECO, GDS        +13.1  0       +7.5   2        0     7,400  0e7c7d6
 narooma_rpl_route_13 top   ECO, GDS        +13.1  0       +7.5   2        0     7,421  3ee6b2e
+narooma_rpl_route_14 top   ECO, GDS        +5.8   0       +9.1   3        0     7,393  fde1dfe
 ==================== ===== =============== ====== ======= ====== ======== ===== ====== =======
 
 The routed figures are the flow's own; from narooma_rpl route 6 on, the top's
@@ -82,3 +83,10 @@ with a step that makes the ingress port buffers faster, puts each level with
 its port and takes spare hold buffers out of late paths; its whole sign-off
 and slice route 8's come from ``make signoff`` on a clean clone of 3ee6b2e,
 and its flat timing, with no port group short, is ``narooma_rpl_flat_8.rst``.
+Top route 14 is the top laid out anew from synthesis on the register port
+that takes an access raised as the control reset is released, on slice route
+8, with the ECO's sizing of hold and input port buffers on late paths, its
+egress hold guard and its trim of slice clock drives for ``egr_ready``; its
+whole sign-off and slice route 8's come from ``make signoff`` on a clean
+clone of fde1dfe, and its flat timing, with no port group short, is
+``narooma_rpl_flat_9.rst``.

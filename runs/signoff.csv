@@ -2,19 +2,19 @@ name,figure,value
 narooma_rpl,bench_copy_latency_cycles,10
 narooma_rpl,bench_copy_rate_permille,500
 narooma_rpl,bench_line_rate_permille,1000
-narooma_rpl,cell_area_um2,7421.05
+narooma_rpl,cell_area_um2,7392.88
 narooma_rpl,core_area_um2,268832
 narooma_rpl,die_area_um2,268981
 narooma_rpl,excepted_endpoints,352
 narooma_rpl,exceptions,15
-narooma_rpl,hold_slack_ns,0.007457
+narooma_rpl,hold_slack_ns,0.009045
 narooma_rpl,max_delays_ns,0.901
 narooma_rpl,period_ns,0.901
-narooma_rpl,power_mw,399.683
-narooma_rpl,setup_slack_ns,0.013374
-narooma_rpl,synth_cells,30409
-narooma_rpl,timed_endpoints,46065
-narooma_rpl,wire_length_um,997297
+narooma_rpl,power_mw,400.273
+narooma_rpl,setup_slack_ns,0.005784
+narooma_rpl,synth_cells,30531
+narooma_rpl,timed_endpoints,46069
+narooma_rpl,wire_length_um,975499
 rpl_slice,bench_copy_latency_cycles,10
 rpl_slice,bench_copy_rate_permille,500
 rpl_slice,bench_line_rate_permille,1000
