@@ -336,23 +336,24 @@ clock pins up on the extracted wires (Narooma-RPL Specification, section
 7.2.3). On the later layouts (rpl_slice route 7 with narooma_rpl route 9,
 then route 10 with the budget scenes, then route 11 with the slice clock
 drive trim, then rpl_slice route 8 with narooma_rpl route 12 on the ingress
-admission, then route 13 with the port path step; runs narooma_rpl flat 4
-to flat 8) the worst margins of each
+admission, then route 13 with the port path step, then route 14 on the register port
+mend with the buffer sizing and the ``egr_ready`` trim; runs narooma_rpl
+flat 4 to flat 9) the worst margins of each
 instance over the ``ing_``, ``egr_``, band and reset interfaces, both modes
 and both corners, are these (ps; setup / hold):
 
-=========  ================  ================  ================  ================  ================
-Instance   Route 9           Route 10          Route 11          Route 12          Route 13
-=========  ================  ================  ================  ================  ================
-u_slice_0  -0.8 / -17.3      +1.0 / +3.7       +6.2 / +4.7       -18.7 / +8.3      +2.6 / +4.6
-u_slice_1  -1.7 / -15.2      +3.7 / +9.2       +3.2 / +9.6       -14.7 / +6.9      +2.9 / +6.3
-u_slice_2  -4.4 / -16.9      +0.7 / +4.1       +2.7 / +2.9       -10.4 / +3.7      +3.3 / +3.1
-u_slice_3  -4.5 / -14.3      -0.04 / +5.0      +4.1 / +5.7       -11.6 / +6.9      +2.3 / +6.3
-u_slice_4  -3.9 / -29.0      +1.8 / +2.1       +1.3 / +5.0       -19.4 / +5.6      +4.0 / +5.1
-u_slice_5  -1.9 / -26.2      +3.8 / +1.7       +3.2 / +2.7       -16.4 / +7.9      +4.9 / +8.2
-u_slice_6  -11.4 / -26.7     +3.4 / +4.0       +2.8 / +2.1       -10.3 / +5.7      +2.8 / +6.8
-u_slice_7  +1.6 / -21.6      +1.3 / +2.6       +5.4 / +5.0       -9.8 / +7.5       +1.5 / +7.5
-=========  ================  ================  ================  ================  ================
+=========  ================  ================  ================  ================  ================  ================
+Instance   Route 9           Route 10          Route 11          Route 12          Route 13          Route 14
+=========  ================  ================  ================  ================  ================  ================
+u_slice_0  -0.8 / -17.3      +1.0 / +3.7       +6.2 / +4.7       -18.7 / +8.3      +2.6 / +4.6       +0.9 / +6.6
+u_slice_1  -1.7 / -15.2      +3.7 / +9.2       +3.2 / +9.6       -14.7 / +6.9      +2.9 / +6.3       +1.2 / +7.5
+u_slice_2  -4.4 / -16.9      +0.7 / +4.1       +2.7 / +2.9       -10.4 / +3.7      +3.3 / +3.1       +1.3 / +4.1
+u_slice_3  -4.5 / -14.3      -0.04 / +5.0      +4.1 / +5.7       -11.6 / +6.9      +2.3 / +6.3       +1.6 / +6.1
+u_slice_4  -3.9 / -29.0      +1.8 / +2.1       +1.3 / +5.0       -19.4 / +5.6      +4.0 / +5.1       +1.0 / +5.8
+u_slice_5  -1.9 / -26.2      +3.8 / +1.7       +3.2 / +2.7       -16.4 / +7.9      +4.9 / +8.2       +1.1 / +10.0
+u_slice_6  -11.4 / -26.7     +3.4 / +4.0       +2.8 / +2.1       -10.3 / +5.7      +2.8 / +6.8       +1.0 / +8.3
+u_slice_7  +1.6 / -21.6      +1.3 / +2.6       +5.4 / +5.0       -9.8 / +7.5       +1.5 / +7.5       +0.9 / +12.1
+=========  ================  ================  ================  ================  ================  ================
 
 On route 10 one port group was left short: ``egr_ready`` of ``u_slice_3``,
 setup at SS, by 0.04 ps. On route 11 none was: every instance met set 2 at
@@ -360,14 +361,19 @@ every port group, with at least 1.3 ps of setup and 2.1 ps of hold margin.
 On route 12, 15 groups were short in setup at SS: the ingress inputs of
 every instance, which followed the top's port buffer delay, and the egress
 outputs, scan outputs or band inputs of four instances (run narooma_rpl
-flat 7). On route 13, the current layout, the top's ECO first makes the
-ingress port buffers faster and puts each level with its port, and takes
-out hold buffers that late paths no longer need (specification, section
-7.2.3); every instance meets set 2 at every port group, with at least 1.5 ps
-of setup and 3.1 ps of hold margin on these interfaces (run narooma_rpl
-flat 8). The budget scenes, the port path step and the clock step steer the
-flow only; the constraints of both levels and the set of budgets are those of
-set 2.
+flat 7). On route 13 the top's ECO first made the ingress port buffers
+faster and put each level with its port, and took out hold buffers that late
+paths no longer needed (specification, section 7.2.3); every instance met
+set 2 at every port group, with at least 1.5 ps of setup and 3.1 ps of hold
+margin on these interfaces (run narooma_rpl flat 8). On route 14, the
+current layout, the top was laid out anew on the register port mend; the ECO
+also sizes the hold buffers and input port buffers of late paths before and
+after the budget rounds, guards the egress outputs' hold, and trims the
+clock of a slice whose ``egr_ready`` is short in the budget scene. Every
+instance meets set 2 at every port group, with at least 0.9 ps of setup and
+4.1 ps of hold margin on these interfaces (run narooma_rpl flat 9). The
+budget scenes, the port path step and the clock step steer the flow only;
+the constraints of both levels and the set of budgets are those of set 2.
 
 The slice with the word check at the head was closed again with set 2 (run
 rpl_slice route 7) and the top laid out on it (narooma_rpl route 9). Flat

@@ -1091,18 +1091,25 @@ of the functional mode, one at SS and one at FF:
 * A slice clock pin that the routed tree reaches more than 5 ps before the
   median of the eight at SS gets a delay buffer first, since no port buffer
   can recover a slice clocked early (on route 10, ``u_slice_6`` by 9.8 ps).
-* A slice clock pin still more than 2 ps before the median then gets the
-  drive of its leaf driver that brings it nearest the median, where that
-  driver drives the pin alone (BUFx10 to BUFx24, SLVT or LVT), since a delay
-  buffer would overshoot and the margins of a slice's input groups follow
-  its pin's arrival (on route 11, ``u_slice_3`` by 4.2 ps and ``u_slice_2``
-  by 3.4 ps).
+* A slice clock pin more than 0.5 ps before a target 2 ps after the median
+  then gets the drive of its leaf driver that brings it nearest the target,
+  where that driver drives the pin alone (BUFx4f to BUFx24, SLVT or LVT, the
+  delay buffers above included), since a delay buffer would overshoot and
+  the margins of a slice's input groups follow its pin's arrival (on route
+  11, ``u_slice_3`` by 4.2 ps and ``u_slice_2`` by 3.4 ps).
+* A slice whose ``egr_ready`` setup in the budget scene at SS is under
+  -2.5 ps then gets the leaf drive among the same cells that brings it
+  there with the least move of its pin. ``egr_ready`` passes one buffer, so
+  its margin follows the pin, but at one arrival it differed by up to
+  1.8 ps between slices on route 14, and moving every pin later moves the
+  flat reference with them.
 * Each margin carries a guard for the difference between the budget scenes
-  and flat timing, measured on the route 9 and route 10 layouts: 5 ps more
-  on hold everywhere but the egress outputs (the scenes read the ingress
-  inputs' and band outputs' hold up to 5.7 ps better than flat timing), 7 ps
-  more on the egress outputs' setup (read up to 6.5 ps better), and 4 ps less
-  on the ingress inputs' setup (read 3.5 to 4.5 ps worse on every instance).
+  and flat timing, measured on the route 9, 10 and 14 layouts: 5 ps more on
+  hold everywhere but the egress outputs (the scenes read the ingress
+  inputs' and band outputs' hold up to 5.7 ps better than flat timing), 4 ps
+  more on the egress outputs' hold and 7 ps more on their setup (read up to
+  6.5 ps better), and 4 ps less on the ingress inputs' setup (read 3.5 to
+  4.5 ps worse on every instance).
 * Before the scenes' repair rounds, the port paths on the top's side are
   mended in one routed step. The ingress port buffers become SLVT BUFx3,
   since the budget leaves about 15 ps for the port buffer and its wire and
@@ -1115,7 +1122,16 @@ of the functional mode, one at SS and one at FF:
   slice clock pins that the ECO later moves, and the scenes' setup repair
   takes no hold buffer out (on route 12, six on each of some egress bits of
   ``u_slice_2`` and ``u_slice_4``, with 52 ps of hold to spare at FF where
-  setup was 19.4 ps short).
+  setup was 19.4 ps short). A hold buffer that stays, and an ingress or
+  ``egr_ready`` port buffer, on such a path then gets the cell (SLVT, LVT
+  or RVT BUFx2 to BUFx6f) that gives the best setup while every scene keeps
+  that hold.
+* After the rounds the hold buffers are taken out or sized, and the input
+  port buffers sized, once more in the same way, because the rounds' hold
+  repair pads paths anew (on route 14, 3,969 buffers in the first round, one
+  RVT BUFx4 of 33.5 ps on each of 242 egress bits of ``u_slice_0`` and
+  ``u_slice_4`` that flat timing found up to 4.9 ps short in setup, with
+  21.5 ps of hold to spare).
 
 The budget scenes steer the flow only. Sign-off and flat timing read the
 constraints of both levels as they stand, and the set of budgets is unchanged.
@@ -1125,6 +1141,11 @@ narooma_rpl flat 7). On route 13, with it, the scene at SS ended 6.7 ps short
 on ``ing_data[134]`` of every instance and up to 4.1 ps short on
 ``egr_ready``, where flat timing found 9.8 to 12.7 ps and 1.5 to 4.9 ps of
 margin, and flat timing found no group short (run narooma_rpl flat 8).
+On route 14, the top laid out anew on the register port mend, the ECO of
+route 13 left 7 groups short (egress by up to 4.9 ps, ingress by 0.9 ps,
+``egr_ready`` by 1.1 ps), and with the sizing, the egress hold guard and
+the ``egr_ready`` trim flat timing found no group short, with at least
+0.9 ps of setup and 4.1 ps of hold margin (run narooma_rpl flat 9).
 
 7.3 Power, IR drop and cells
 ----------------------------
