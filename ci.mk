@@ -171,7 +171,7 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The README's small picture is made from the run record's picture.
-README_PICTURE_SOURCE := runs/narooma_rpl_route_13.png
+README_PICTURE_SOURCE := runs/narooma_rpl_route_14.png
 
 .PHONY: readme-picture
 readme-picture:
